@@ -1,0 +1,166 @@
+=========================
+Gunnlod-SPB design review
+=========================
+
+The plan of Gunnlod-SPB was reviewed against the statement of work before design work began, by
+working concrete cases through it and recomputing its budgets. Rows R1 to R13 are the findings of
+that review. Rows C1 to C5 come from a second review of the decisions taken after it, on the lane
+banks, the resynchronization of the streams, the pruner, the core reset and the state after BIST.
+Every fix is now part of the specification and the interface specification.
+
+The bench runs are named by their plusargs. Timing and layout items are covered by the placed-run
+timing report or by the floorplan check in CI.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A pass that accepts only pairs alone in both their row and their column clears nothing else,
+       so passes two to four never accept anything. With a0 {s0, s1} and a1 {s1} every pair is
+       dropped.
+     - serious
+     - A candidate alone in its row or in its column is eligible. The handling of conflicts was
+       changed again under C3.
+     - ``+test=ghosts`` (pairs accepted in each of the four passes and pairs left over), reference
+       model
+   * - R2
+     - Dropping both heads on a number mismatch never recovers. With stereo module 5 missing, or
+       after a core reset that clears the buffers at different modules on each side, every later
+       pair of heads differs and every module is dropped.
+     - serious
+     - Only the head that is behind (modulo 512) is dropped and counted. After a reset or a start
+       word inside an open module a side discards words until the next start word. The
+       empty-module word and the rising module order are input requirements.
+     - ``+test=errors`` (a module missing on each side, a start word inside an open module),
+       ``+test=resets`` (core reset in mid-traffic, traffic resuming inside a module)
+   * - R3
+     - ``bist_en`` went straight to every ``BIST_EN`` pin. Raised in mid-traffic it breaks the
+       datasheet's guard cycle around a port A write, and points built from BIST patterns leave
+       with ``point_valid`` high.
+     - serious
+     - While BIST is on the core is disabled (and since C5 held in reset). ``BIST_EN`` reaches the
+       macros one cycle after the functional enables fall, and the BIST memory enables are low in
+       the cycle on each side of every change.
+     - ``+test=bist`` (``bist_en`` raised and dropped in mid-traffic with assertions on the SRAM
+       enables around each change, write and read-back of every port)
+   * - R4
+     - The slow-corner clock-to-output of the SRAMs is 6.48 ns (512x64) and 6.62 ns (two-port
+       512x32) of 8.316 ns. Any logic or long wire between DOUT and the first flop, such as the
+       axial data into the overlap address or the stereo data into the lane banks, fails setup.
+     - serious
+     - Every DOUT is registered beside its macro with no logic in between, and the address, data
+       and enable registers sit at the pin edge.
+     - placed-run timing report (SRAM-to-register paths at the slow corner, listed in the run
+       record)
+   * - R5
+     - A 12-entry point FIFO against a credit loop of up to 13 cycles idles the pair issue one
+       cycle in 13, so the rate falls to 0.92 points a cycle.
+     - serious
+     - 16 entries, with the depth derived from the 11-cycle loop in the specification.
+     - ``+test=workload`` (``bench_point_rate_pct``), ``+test=random`` (``point_ready`` toggling)
+   * - R6
+     - An APB bank read while the pipeline runs would take the single port of a coefficient bank
+       from the rotation array, which cannot stall.
+     - minor
+     - Table reads are refused like table writes while the block is enabled or busy.
+     - ``+test=apb`` (refused read)
+   * - R7
+     - An asserting core reset could drop an SRAM enable or an output in the middle of a cycle and
+       cut a write or a point word.
+     - minor
+     - The flops that drive SRAM enables and outputs take the reset through its synchronizer. C4
+       extends this to every core flop.
+     - ``+test=resets`` (reset during a table write, neighbouring entries read back)
+   * - R8
+     - An APB reset could clear the held address and data while the core acts on them, so a
+       different register could be written.
+     - minor
+     - The held address, data, direction and read-data flops have no reset and load only when a
+       request is launched.
+     - ``+test=resets`` (APB reset in mid-transfer, no other register changes)
+   * - R9
+     - PSLVERR during a core reset suggests that nothing changed, but the core may have done the
+       access before the reset asserted.
+     - minor
+     - The interface specification states that the outcome is unknown and software rewrites the
+       entry.
+     - interface specification (Core reset alone), ``+test=resets`` (PSLVERR during the reset)
+   * - R10
+     - The empty-module word is also a legal one-cluster module with charge 0, so the two cannot
+       be told apart.
+     - minor
+     - Charge 0 is reserved for the empty-module word.
+     - interface specification, ``+test=extremes`` (empty module on each side)
+   * - R11
+     - An at-speed BIST read from the far DOUT bit of bank X to a register at the south centre
+       (about 1.84 mm) needs 8.39 ns against 8.066 ns.
+     - serious
+     - Read data is registered beside each macro (the banks reuse their coefficient registers) and
+       the multiplexer selects registered words in the next cycle. ``bist_dout`` and APB table
+       reads take one more cycle.
+     - placed-run timing report (read-back paths at the slow corner), ``+test=bist`` (read-back)
+   * - R12
+     - The plan's 630,000 um2 of cells is too low. About 7,900 scan flops at 63.5 um2 give 750,000
+       to 800,000 um2, so the core is nearer 2,140 x 1,430 um.
+     - minor
+     - The outline is taken from the first synthesis and fixed at RTL freeze. The specification
+       derives it.
+     - first synthesis run record (utilization), floorplan check in CI
+   * - R13
+     - The centre column was stated as about 500 um, but 2,035 - 686 - 785 = 564 um at the old
+       estimate, before any channel.
+     - minor
+     - The specification derives the width with its halos and edge channels.
+     - floorplan check in CI
+   * - C1
+     - With two lane banks, a 16 x 16 module followed by a 1 x 1 module keeps the comparator busy
+       only 53% of the time, because the next load waits for a free bank.
+     - serious
+     - Three lane banks, so the stereo load runs up to two modules ahead.
+     - ``+test=workload`` (16 x 16 modules), ``+test=extremes`` (alternating 16 x 16 and 1 x 1
+       modules, point rate)
+   * - C2
+     - The modulo-512 comparison picks the right head only when the heads are less than 256 modules
+       apart. If a sender leaves out modules without clusters, the heads after a loss can be far
+       apart (axial at module 10, stereo at 300), the wrong head is dropped and the streams stay
+       apart.
+     - serious
+     - Every event carries all 512 modules in rising order on both streams, with empty-module
+       words. This is an input requirement in the interface specification.
+     - ``+test=errors`` (a lost module at the event boundary from 511 to 0), interface
+       specification
+   * - C3
+     - Breaking a conflict by the lower index accepts one of two equally possible pairs by
+       position. With a0 {s0, s1} and nobody else on s0 or s1, (a0, s0) is sent whether or not it
+       is the real pair, and the result depends on the cluster order.
+     - serious
+     - An eligible candidate is accepted only when no other eligible candidate shares its row or
+       column. Conflicts wait for the next pass and are dropped after the fourth, counted and
+       flagged PRUNED.
+     - ``+test=ghosts`` (worked cases a to e of the specification), reference model
+   * - C4
+     - The core reset was asserted asynchronously, yet it must never cut an SRAM write. Even a
+       synchronizer with an asynchronous clear passes the assertion straight through, so
+       ``rst_n`` falling a few ns after an edge during a table write clears the enables before the
+       macro's next edge.
+     - serious
+     - ``rst_n`` enters the D input of a two-flop synchronizer without reset, and a third flop
+       drives the reset pins, so assertion and release both follow a clock edge and are timed as
+       recovery and removal. ``rst_n`` must be held low for at least 4 ``clk`` cycles with the
+       clock running. In ``test_mode`` the reset comes from the pin.
+     - ``+test=resets`` (reset during a table write, access in the first cycle after the reset),
+       placed-run timing report (recovery and removal)
+   * - C5
+     - After BIST the descriptors point at overwritten slots, the tables hold test patterns and
+       ENABLE may still be set, so traffic resumes and gives wrong points with no error.
+     - serious
+     - While the registered ``bist_en`` is high the whole core except the BIST port is held in
+       synchronous reset. After BIST the block is disabled and software reloads the tables.
+     - ``+test=bist`` (state after BIST, registers at reset values, counters 0, tables reloaded
+       before traffic)

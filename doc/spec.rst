@@ -1,0 +1,851 @@
+=========================
+Gunnlod-SPB specification
+=========================
+
+Gunnlod-SPB is the stereo space-point builder of a strip tracker's readout-driver ASIC. One instance
+serves a group of 512 double-sided modules. It takes the axial and the stereo clusters of each module
+on two streams, pairs them inside the module, removes ghost pairs, and turns every surviving pair into
+a global (x, y, z) point for the trigger formatter. The chip carries four instances.
+
+The block is one flat hard macro, ``gunnlod_spb``, in IHP SG13G2. The core clock ``clk`` runs at
+120.24 MHz (8.316 ns), three times the bunch-crossing clock, and the APB clock ``pclk`` at 50 MHz,
+asynchronous to it. The design holds about 32,000 standard cells and six SRAM macros, and it builds
+one space point per cycle. The number of comparator lanes is the parameter ``LANES``, planned at 16.
+Values from 8 to 16 are allowed, and the first synthesis sets it.
+
+What the neighbours see at the pins (ports, word formats, registers, tables and the rules where
+requests meet) is specified in the interface specification. This document explains how the block
+works, how it is laid out and how its budgets were derived.
+
+Data flow
+=========
+
+Clusters enter on the west edge, one word per cycle on each stream, and are stored per module in
+two cluster buffers. The module sequencer pairs the two sides' modules by number. It loads the
+stereo clusters of a module into a lane bank and then reads the axial clusters one per cycle. For
+each axial cluster the overlap lookup gives a window of stereo positions, and every lane tests one
+stereo cluster against that window and against the charge ratio. The results of a module fill a
+16 x 16 candidate matrix, which the ghost pruner reduces to unique pairs. The pair issue sends one
+pair a cycle into the crossing and the rotation array, and the finished points leave through a
+16-entry FIFO on the east edge.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - unit
+     - contents
+     - estimated cells
+   * - cluster buffers (one per side)
+     - skid register, writer on port A of a two-port 512x32 SRAM, descriptor FIFO, overflow and
+       protocol checks
+     - 2 x 1,300
+   * - module sequencer
+     - head pairing, three lane banks of 16 entries, port B reads of both buffers, pruner credits
+     - 2,300
+   * - overlap lookup
+     - module type from seven bounds, single-port 512x32 table, window register
+     - 700
+   * - comparator and charge-ratio lanes
+     - ``LANES`` lanes, window test and charge test, broadcast copies
+     - 16 x 260
+   * - candidate matrix and ghost pruner
+     - 16 x 16 build buffer, four pass stages, centroids carried with the module
+     - 9,000
+   * - pair issue and crossing
+     - one pair a cycle, point FIFO credits, stereo coordinate multiply
+     - 2,000
+   * - rotation array
+     - three single-port 512x64 coefficient banks, six 16 x 16 multipliers, adders, rounding
+     - 7,000
+   * - point FIFO
+     - 16 x 64 bits, registered outputs
+     - 2,300
+   * - control
+     - APB4 slave on ``pclk``, request and acknowledge crossing, registers, counters, table access
+     - 2,500
+   * - BIST port
+     - input registers, common buses to the eight SRAM ports, read-back multiplexer
+     - 1,100
+
+The cell counts are first estimates, and the first synthesis replaces them.
+
+Units
+=====
+
+Cluster buffers
+---------------
+
+Each side has its own buffer (``u_axial_buffer``, ``u_stereo_buffer``). A skid register takes the
+incoming word, so the stream's ready is a registered output. The buffer stores the clusters of a
+module in one slot of its two-port 512x32 SRAM. There are 32 slots of 16 clusters, addressed as
+``{slot[4:0], index[3:0]}``, and slots are taken and freed in FIFO order. Port A writes, and port B
+belongs to the sequencer.
+
+When the end word of a module has been written, the buffer pushes a descriptor (module number, count
+of 0 to 16 clusters, overflow flag, slot). A cluster after the sixteenth of a module is not stored
+and marks the module as overflowed. The buffer also checks the framing. A start word with a module
+number above 511 drops that module, and a start word inside an open module drops the open one and
+starts the new module. After either error, and after a reset, the side discards words until the next
+start word. The exact rules and the counters are in the interface specification.
+
+A slot is released when the sequencer has read the module's clusters or dropped the module. Because
+port A only writes free or open slots and port B only reads closed ones, the two ports never meet on
+one address.
+
+Module sequencer
+----------------
+
+The sequencer takes the two descriptor heads. Equal module numbers make a pair. Otherwise it
+computes d = (stereo - axial) mod 512. For d from 1 to 255 the axial head is behind and is dropped,
+and for d from 256 to 511 the stereo head is dropped. Only one head is dropped at a time, so after a
+lost module the streams line up again on the next module. For example, with the axial head at
+module 510 and the stereo head at module 1 of the next event, d = 3, so axial 510 is dropped. This
+rule needs every event to carry all 512 modules in rising order, which is an input requirement on
+the neighbours.
+
+A paired module with no clusters on one side makes no candidates. It retires in the sequencer and
+frees both slots without entering the pruner.
+
+Stereo clusters (centroid and charge, 20 bits) are loaded one per cycle from port B of the stereo
+buffer into a lane bank. There are three banks of 16 entries, so the load can run up to two modules
+ahead of the comparator (see Pipeline and throughput for the reason). The axial clusters of the
+module in the comparator are read one per cycle from port B of the axial buffer. The sequencer starts
+a module in the comparator only while it holds a pruner credit. When the block is disabled, no new
+module starts and the modules already started finish.
+
+Overlap lookup
+--------------
+
+The module type is the number of bounds ``BOUND0`` to ``BOUND6`` that the module number reaches
+(0 to 7), so the bounds need not be sorted. The table index is ``{type[2:0], Ca[11:6]}``, where Ca
+is the axial centroid. The single-port 512x32 table gives two signed 13-bit offsets, LO and HI, and
+the window register holds LO_ABS = Ca + LO and HI_ABS = Ca + HI as 14-bit signed values, with Ca and
+the axial charge Qa beside them.
+
+The table address is a register at the macro's pin edge and the read data is registered beside the
+macro, as for every SRAM in the block.
+
+Comparator and charge-ratio lanes
+---------------------------------
+
+Lane j compares stereo cluster j (Cs, Qs) of the loaded bank with the current axial cluster. It
+reports a candidate when::
+
+    LO_ABS <= Cs <= HI_ABS and 8 |Qa - Qs| <= T (Qa + Qs)
+
+where T is ``THRESHOLD[3:0]``. Lanes beyond the module's stereo count report 0. For example, with
+Qa = 100 and Qs = 80 the left side of the charge test is 160 and the right side is 180 T, so the pair
+passes for T = 1 and fails for T = 0. With the reset value T = 0 only equal charges pass.
+
+With fewer than 16 lanes an axial cluster is compared with the stereo clusters in groups of
+``LANES``. The window, Qa and T are broadcast to every lane, so they are registered again once per
+four lanes to keep each copy's fan-out small.
+
+Candidate matrix and ghost pruner
+---------------------------------
+
+Row i of the 16 x 16 build buffer receives the lane results of axial cluster i. A complete module
+moves into four pass stages, one pass each. A stage loads when it is empty or when its contents move
+on, so bubbles collapse. The axial and stereo centroids, the module number, the type and the
+OVERFLOW flag travel with the matrix.
+
+The pass rule works in two steps.
+
+1. A candidate (i, j) is *eligible* when it is the only candidate in row i or the only candidate in
+   column j.
+2. An eligible candidate is *accepted* when no other eligible candidate lies in row i or column j.
+
+Accepted pairs are recorded, and their rows and columns are cleared. An eligible candidate that
+conflicts with another stays for the next pass. The candidates left after the fourth pass are dropped.
+Their number (0 to 256) is added to ``PAIR_DROPS``, and a nonzero number sets the PRUNED flag on
+every point of the module.
+
+We do not resolve a conflict by index order. Two eligible candidates in one row or column mean that
+either pairing is possible, and picking one by position would send a ghost point as often as a real
+one. The following cases are used by the reference model and by the testbench's ghost run
+(``+test=ghosts``).
+
+.. list-table:: Worked cases of the pass rule
+   :header-rows: 1
+   :widths: 6 30 48 16
+
+   * - case
+     - candidates
+     - passes
+     - dropped
+   * - a
+     - a0 {s0, s1}, a1 {s1}
+     - Pass 1 accepts (a0, s0), alone in column 0, and (a1, s1), alone in row 1. They share no row
+       or column.
+     - 0
+   * - b
+     - a0 {s0}, a1 {s0}
+     - Both are eligible (alone in their rows) and share column 0, so no pass accepts either.
+     - 2, PRUNED
+   * - c
+     - a0 {s0, s1}, a1 {s1, s2}, a2 {s2}
+     - Pass 1 accepts (a0, s0) and (a2, s2). Clearing their rows and columns leaves (a1, s1) alone,
+       and pass 2 accepts it.
+     - 0
+   * - d
+     - a0 {s0, s1}, a1 {s1, s2}, a2 {s2, s3}, a3 {s3, s4}, a4 {s4, s5}, a5 {s5, s6}, a6 {s5, s6}
+     - Pass k accepts (a(k-1), s(k-1)) for k = 1 to 4, each clearing the way for the next. After
+       pass 4 the candidates (a4, s4), (a4, s5) and the 2 x 2 block of a5, a6 with s5, s6 are left.
+       A fifth pass would have accepted (a4, s4), and the block can never be resolved.
+     - 6, PRUNED
+   * - e
+     - a0 {s0, s1}, nobody else on s0 or s1
+     - Both are eligible (alone in their columns) and share row 0, so neither is accepted.
+     - 2, PRUNED
+
+Accepted pairs are issued in ascending axial index. Each axial row holds at most one accepted pair,
+so this order is well defined.
+
+Pair issue and crossing
+-----------------------
+
+The pair issue sends at most one pair a cycle, and only while the point FIFO has a free entry for
+every pair in flight (see Point FIFO). When a module has left the pair issue, after its last pair or
+at once if it has none, a pruner credit returns to the sequencer. The credit count is five, one for
+each module slot from the first pass stage to the issue holding register.
+
+The crossing forms the local coordinates from the pair's centroids:
+
+* u = (Ca - 2048) x 8, a 16-bit signed value,
+* v = sat16((Cs - Ca) x K[type]), where Cs - Ca is 13-bit signed and K is the unsigned 8-bit
+  register ``KCONSTn`` of the module's type.
+
+A clipped v sets the point's SATURATED flag. The crossing register holds u, v, the module number
+(which is the bank address) and the flags.
+
+Rotation array
+--------------
+
+The three banks X, Y and Z are single-port 512x64 SRAMs addressed by the module number. Each word
+holds RU and RV (Q1.15 signed) and a 24-bit signed translation T. For each axis the array
+computes::
+
+    acc = T x 2^15 + RU x u + RV x v,   r = floor((acc + 2^14) / 2^15),   out = sat20(r)
+
+which is the translation plus the rotated local point, rounded half up and saturated to 20 bits.
+As an example, with T = 1000, RU = RV = 0x4000 (one half), u = 800 and v = 41, the exact value is
+1000 + 400 + 20.5 = 1420.5 and the output is 1421. A value of -20.5 rounds to -20.
+
+The array never stalls, so its latency is fixed. The two multipliers of each axis work in
+parallel, six in all.
+
+.. list-table:: Rotation array stages
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - what is loaded
+   * - 0
+     - crossing register, and the three bank address registers at the macros' pin edges
+   * - 1
+     - SRAM read
+   * - 2
+     - coefficients, registered beside each bank
+   * - 3
+     - multiplier operands (RU, u, RV, v for each axis)
+   * - 4
+     - multiplier stage one, partial products reduced to two rows
+   * - 5
+     - multiplier stage two, the two rows added
+   * - 6
+     - sum of the translation and both products
+   * - 7
+     - round, saturate and point register
+
+From the crossing register to the point register the array takes 7 cycles, against the limit of 9
+in the statement of work (section Targets). An assertion in the RTL holds the figure.
+
+Point FIFO
+----------
+
+The FIFO holds 16 words of 64 bits, and ``point_valid`` and ``point_data`` come straight from its
+registers. Its depth follows from the credit loop of the pair issue. A credit is taken when a pair
+is issued and comes back after the word has left the FIFO:
+
+.. list-table:: Credit loop
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles
+   * - issue to crossing register
+     - 1
+   * - rotation array
+     - 7
+   * - FIFO write
+     - 1
+   * - pop
+     - 1
+   * - registered credit return
+     - 1
+   * - total
+     - 11
+
+With ``point_ready`` high, at most 11 pairs are in flight, so the issue never waits for a credit
+when the FIFO has 11 or more entries. We chose 16 entries. The five spare entries cover a crossing
+that takes two stages (a 13-cycle loop), and they let the FIFO absorb a short drop of
+``point_ready`` without stopping the issue at once. The FIFO can never overflow, because an entry is
+reserved when its pair is issued.
+
+Control
+-------
+
+Control is an APB4 slave on ``pclk`` that passes each access into the core domain by a four-phase
+request and acknowledge. The registers, the counters and the access paths to the four tables are in
+the core domain. Table accesses and writes of the configuration registers are accepted only while
+the pipeline is disabled and idle, so a module never sees its tables or thresholds change. The
+crossing is described under Clock-domain crossing, and the register map in the interface
+specification.
+
+BIST port
+---------
+
+The BIST pins are registered at the south edge and drive common address, data and mask buses to
+the eight SRAM ports, each with its own memory, write and read enables. The read data of every port
+is registered beside its macro (the banks reuse their coefficient registers), and a registered
+multiplexer near the pins selects one port for ``bist_dout``. A BIST read therefore takes three
+edges from the pins to ``bist_dout``. ``BIST_CLK`` of each macro is its own ``CLK`` net, so BIST runs
+at speed on ``clk``, and ``A_DLY`` and ``B_DLY`` are tied to 1 as the datasheets require.
+
+While the registered ``bist_en`` is high, the whole core except the BIST port is held in
+synchronous reset. The functional SRAM enables fall first, ``BIST_EN`` reaches the macros one cycle
+later, and the BIST memory enables are held low in the cycle on each side of every ``BIST_EN``
+change. The datasheets allow no read or write in those cycles. After BIST the block is disabled and
+the tables hold test patterns until software reloads them.
+
+Pipeline and throughput
+=======================
+
+In the comparator a module takes::
+
+    A x ceil(S / LANES) cycles
+
+for A axial and S stereo clusters (A, S >= 1). With ``LANES`` = 16 and at most 16 clusters a side,
+this is one cycle per axial cluster, and a module whose pairs all survive gives one point per
+cycle. With ``LANES`` = 8 a 16 x 16 module takes 32 cycles while its words arrive in 16, so the
+readies drop and the streams wait. The stereo load needs S cycles and the input streams deliver a
+module in max(A, S) cycles, so with 16 lanes the comparator keeps pace with the streams.
+
+Every unit boundary has a registered valid and ready, so no ready path crosses more than one unit.
+Back-pressure from ``point_ready`` stops at the pair issue and, through the pruner credits, at the
+sequencer. Long enables (pass stages, lane banks) are clock gates, so their fan-out sits in the
+clock tree.
+
+A module holds one of the five pruner credits from its first comparator cycle until its last pair
+has left the pair issue. A run of modules that each take fewer comparator cycles than a fifth of
+that turn-around is therefore limited by the credits. The sustained workload run measures the rate
+(``bench_point_rate_pct``, goal 99 or more).
+
+Why three lane banks
+--------------------
+
+A bank is busy from the start of its load until the comparator has finished the module. Take
+modules alternating between 16 x 16 and 1 x 1 clusters. With two banks, the load of the third module
+cannot start until the first module has left the comparator, and the comparator then waits for it.
+
+.. list-table:: Alternating 16 x 16 and 1 x 1 modules, cycle numbers
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - module
+     - load, two banks
+     - compare, two banks
+     - load, three banks
+     - compare, three banks
+   * - M0 16 x 16
+     - 0 to 15
+     - 16 to 31
+     - 0 to 15
+     - 16 to 31
+   * - M1 1 x 1
+     - 16
+     - 32
+     - 16
+     - 32
+   * - M2 16 x 16
+     - 32 to 47
+     - 48 to 63
+     - 17 to 32
+     - 33 to 48
+   * - M3 1 x 1
+     - 48
+     - 64
+     - 33
+     - 49
+   * - M4 16 x 16
+     - 64 to 79
+     - 80 to 95
+     - 34 to 49
+     - 50 to 65
+
+With two banks each pair of modules takes 32 cycles for 17 cycles of comparison, so the comparator
+is busy 53% of the time. With three banks the load runs up to two modules ahead and the comparator
+is busy in every cycle.
+
+For clarity the table starts the comparator only when a load is complete. The sequencer starts it
+while the last few stereo reads are still in flight, which moves the cycle numbers but not the
+conclusion.
+
+Clocks and resets
+=================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 15 25 25 35
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``clk``
+     - 8.316 ns
+     - 40 ns
+     - pipeline, registers, counters, tables, BIST port
+   * - ``pclk``
+     - 20 ns
+     - 40 ns
+     - APB slave
+
+Core reset
+----------
+
+``rst_n`` enters the D input of a two-flop synchronizer whose flops have no asynchronous reset. A
+third flop gives the internal core reset, which drives the asynchronous reset pins of the core
+flops. Both the assertion and the release therefore happen just after a ``clk`` edge, and they are
+timed as recovery and removal checks.
+
+We made the assertion synchronous as well as the release because of the SRAMs and the output
+ports. An asynchronous assertion would clear the flops that drive the SRAM enables in the middle of
+a cycle. A table write or a buffer write in flight could then fail its setup at the macro and
+corrupt the addressed word, and a ready or valid output could fall in the middle of a cycle seen by
+a neighbour. With the synchronized assertion every enable and every output changes on a clock edge.
+The price is that the reset needs a running clock and takes effect a few edges after ``rst_n``
+falls. The minimum pulse width is given in the integration notes.
+
+SRAM address, data and mask flops and the held APB data have no reset, since their values are never
+used before they are loaded. In ``test_mode`` the flops' asynchronous resets come directly from
+``rst_n`` and ``presetn`` through a multiplexer in the reset path, so that the tester controls them.
+
+APB reset
+---------
+
+``presetn`` clears the APB side asynchronously and is released through a two-flop synchronizer
+whose flops have an asynchronous clear. An APB reset alone leaves the pipeline and the core
+registers running.
+
+BIST hold
+---------
+
+The registered ``bist_en`` holds the core in synchronous reset through the core reset block, as
+described under BIST port. It does not reset the BIST port itself.
+
+Clock-domain crossing
+=====================
+
+The only crossing between ``clk`` and ``pclk`` is the APB access path, and every synchronizer is
+the two-flop wrapper.
+
+.. list-table:: Crossing signals
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - signal
+     - direction
+     - scheme
+   * - request
+     - ``pclk`` to ``clk``
+     - two-flop synchronizer, and the core acts only on a request that rises after it has seen
+       the request low
+   * - address, write data, strobes, direction
+     - ``pclk`` to ``clk``
+     - held flops without reset, loaded only when a request is launched, qualified by the
+       synchronized request
+   * - acknowledge
+     - ``clk`` to ``pclk``
+     - two-flop synchronizer, reset to 1 (busy) on the APB side
+   * - read data, error
+     - ``clk`` to ``pclk``
+     - held flops without reset in the core domain, qualified by the synchronized acknowledge
+   * - core busy
+     - ``clk`` to ``pclk``
+     - two-flop synchronizer, reset to 1 on the APB side, and a new request waits until it is low
+   * - core ready
+     - ``clk`` to ``pclk``
+     - two-flop synchronizer, low while the core is in reset
+   * - ``rst_n``
+     - asynchronous to ``clk``
+     - core reset synchronizer (see Core reset)
+   * - ``presetn``
+     - asynchronous to ``pclk``
+     - asynchronous assertion, two-flop release
+
+Because the acknowledge and busy synchronizers reset to 1, an APB reset cannot launch a new request
+until the core has dropped its acknowledge, and because the core waits for the request to be seen
+low, a core reset cannot make it act twice on one request. The held data is stable for at least the
+two synchronizer edges before it is used. The constraints therefore bound every path between the two
+clocks with a data-path-only maximum delay of one core period (8.316 ns) instead of cutting them.
+
+Scan and test
+=============
+
+Every flop is a scan flop. Sixteen chains run on ``clk`` (``scan_in[15:0]``, ``scan_out[15:0]``)
+and one on ``pclk`` (``scan_in[16]``, ``scan_out[16]``). They are stitched by location after
+placement, so each chain stays within a region of the floorplan. No chain ends on the first stage
+of a synchronizer, because that flop must drive only the short net to its second stage. At the
+estimate of about 7,900 flops a ``clk`` chain holds about 490 flops, and one load takes about
+20 us at the 25 MHz shift clock. The scan stitching report will give the actual chain lengths.
+
+The clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with their test enable on
+``scan_en``, so every gated clock runs during shift. The SRAM wrappers hold all memory enables,
+functional and BIST, low while ``scan_en`` is high, so shifting cannot write a table. In
+``test_mode`` the asynchronous resets come from the reset pins directly (see Core reset).
+
+Floorplan
+=========
+
+The die is a 3:2 rectangle, wider than tall, whose core holds the netlist and the six SRAMs at 53%
+utilization. Data flows west to east in three columns. The west column holds the cluster buffers and
+the overlap table, the centre column the lanes, the pruner, the pair issue, control and the BIST
+port, and the east column the coefficient banks with the multipliers and the point FIFO. Every SRAM
+faces a logic strip with its pin edge.
+
+::
+
+    north
+    +---------------------+--------------------+------------------------+
+    | axial buffer   R0   |                    | bank X           R0    |
+    |      pins down      |                    |      pins down         |
+    | strip A: axial      |  centre column:    | strip 1: x and y       |
+    | input, reads,       |  lane banks,       | multipliers, adders,   |
+    | overlap access      |  lanes, matrix,    | point FIFO     point ->|
+    |      pins up        |  pruner, pair      |      pins up           |
+    | overlap table  MX   |  issue, crossing   | bank Y           MX    |
+    | stereo buffer  R0   |                    | bank Z           R0    |
+    |      pins down      |                    |      pins down         |
+    | strip B: stereo     |  control,          | strip 2: z             |
+    | input, lane load    |  BIST port         | multipliers            |
+    +---------------------+--------------------+------------------------+
+    south: APB, clk, rst_n, BIST and scan pins along the whole edge
+
+Macros
+------
+
+The kit's SRAMs have their signal pins on the south edge in R0, and on the north edge when
+mirrored (MX).
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 28 26 18 14 14
+
+   * - instance
+     - macro
+     - size (um)
+     - area (um2)
+     - orientation
+   * - ``u_axial_sram``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 150,650
+     - R0
+   * - ``u_overlap_sram``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - 79,720
+     - MX
+   * - ``u_stereo_sram``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 150,650
+     - R0
+   * - ``u_bank_x_sram``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 150,102
+     - R0
+   * - ``u_bank_y_sram``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 150,102
+     - MX
+   * - ``u_bank_z_sram``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 150,102
+     - R0
+
+The sizes are those of the kit's LEF views, and the macros together cover 831,327 um2.
+
+Core size
+---------
+
+The utilization counts cells and macros over the core area, so the core area is::
+
+    A_core = (A_cells + 831,327 um2) / 0.53,   W = sqrt(1.5 A_core),   H = W / 1.5
+
+with the width rounded to whole sites (0.48 um) and the height to whole rows (3.78 um).
+
+.. list-table:: Core size against cell area
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - cell area
+     - A_core (um2)
+     - W (um)
+     - H (um)
+   * - 630,000 um2 (first estimate)
+     - 2,757,000
+     - 2,034
+     - 1,356
+   * - 750,000 um2 (design review, low end)
+     - 2,984,000
+     - 2,116
+     - 1,410
+   * - 800,000 um2 (design review, high end)
+     - 3,078,000
+     - 2,149
+     - 1,433
+
+The design review estimated the cells at 750,000 to 800,000 um2 (about 7,900 scan flops of
+63.5 um2). The outline is taken from the first synthesis and fixed at RTL freeze.
+The first synthesis gives A_cells = (to be filled from the first synthesis) um2, so the core is
+(to be filled from the first synthesis) um wide and (to be filled from the first synthesis) um high.
+
+Margins and columns
+-------------------
+
+Every macro keeps a keep-out of 20 um on its pin edge and 10 um on its sides, in which no rows are
+placed. Two macros placed back to back (non-pin edges facing) are 15 um apart. The macro columns sit
+against the west, east and north core edges, and the die adds a margin of 10.08 um around the core.
+The overlap table is aligned with the west core edge, so the space east of it joins strip A. In a
+20 um band beyond each pin-edge keep-out the cell density is limited to 50%, so that the SRAM pins
+can escape through the first rows.
+
+The centre column is what remains between the two macro columns and their side keep-outs::
+
+    W_centre = W - 685.49 - 784.48 - 2 x 10 = W - 1,489.97 um
+
+which is about 626 um at the design review's low estimate (W = 2,116 um) and 544 um at the first
+estimate. The final figure follows from the first synthesis.
+
+The strips take the height that the macros leave, and each includes the keep-outs of the pin edges
+that face it. In the west column, H - 2 x 219.77 - 191.34 - 15 = H - 645.88 um is split equally
+between strips A and B (about 382 um each at H = 1,410 um). In the east column,
+H - 3 x 191.34 - 15 = H - 589.02 um is split 60 to 40 between strips 1 and 2 (about 493 and 328 um),
+because strip 1 holds four of the six multipliers, the adders and the point FIFO.
+
+The centre column holds about two thirds of the cells. At the low estimate that is about
+500,000 um2 of cells in 626 x 1,410 um, about 57% local density, and the strips take what does not
+fit. The placement run reports the achieved utilization.
+
+Pins
+----
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - edge
+     - pins
+     - count
+   * - west
+     - axial stream beside strip A, stereo stream beside strip B
+     - 34 + 34
+   * - east
+     - space points beside strip 1
+     - 66
+   * - south
+     - ``clk`` and ``rst_n`` at the middle, then APB, BIST and scan along the whole edge
+     - 358
+   * - north
+     - none
+     - 0
+
+The south pins are on Metal2 and the west and east pins on Metal3. The 358 south pins on a 2,100 um
+edge leave about 6 um each, far above the routing pitch, and the 66 east pins fit in strip 1 with
+about 7 um each. The floorplan check in CI holds the utilization,
+the keep-outs, the pin sides and the macro orientations.
+
+Clock tree
+==========
+
+``clk`` enters at the middle of the south edge. A trunk runs north up the centre column and branches
+east and west at the height of each strip, so that the SRAM clock pins and the flops of a strip hang
+on one branch. Each macro's ``CLK`` and ``BIST_CLK`` pins sit near the middle of its pin edge, which
+gives 16 SRAM clock pins. The budget is 2.7 ns of insertion delay and 0.6 ns of skew over every sink,
+SRAM clock pins included, at every corner (statement of work, section Targets). The project's own
+script measures both on the routed database.
+
+The farthest sinks are the clock pins of the axial buffer and of bank X, about 1.9 mm (Manhattan)
+from the clock pin at the low-estimate outline, and the flops at the far ends of strips A and 1,
+about 2.2 mm away. The estimate below uses the slow-corner Liberty tables of the kit's buffers and
+the wire rate of the design review (0.3 ns/mm).
+
+.. list-table:: Insertion delay estimate to the farthest flop, slow corner
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - estimate (ns)
+   * - root buffer at the pin
+     - 0.2
+   * - trunk and branch, 2.2 mm with repeaters
+     - 0.7
+   * - distribution in the strip, three to four buffer levels
+     - 0.75 to 1.0
+   * - clock gate (``sg13g2_slgcp_1``)
+     - 0.35
+   * - total
+     - 2.0 to 2.25
+
+This leaves about 0.45 ns of the 2.7 ns budget for detours around the macros. The near sinks in
+the south of the centre column are delayed to match. Because the wire share of a branch changes
+between corners differently from its buffer share, every branch is built from the same buffer and
+wire mix, so that the skew stays within 0.6 ns at the fast corner too. The port registers are
+clocked near the mean insertion delay so that the port budgets hold as the neighbours see them. The
+clock tree run will give the measured insertion delay and skew.
+
+Power grid
+==========
+
+The grid has three parts:
+
+* Metal1 rails, 0.44 um wide, along the standard-cell rows,
+* TopMetal1 straps 2.2 um wide running north to south across the whole core, a ``VDD`` and a
+  ``VSS`` strap in every 75.6 um (twenty rows), which are also the block's supply pins,
+* Metal5 straps 2.0 um wide at a pitch of 20 um running east to west over each SRAM, joining its
+  Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and reaching the TopMetal1 straps
+  through TopVia1.
+
+The rails reach the straps through via stacks at every crossing. ``VDD!`` and ``VDDARRAY!`` both
+connect to ``VDD``. Nothing is drawn on TopMetal2, which belongs to the chip. The chip crosses the
+TopMetal1 straps with its own TopMetal2 straps and feeds the block at those crossings, at the pitch
+stated in the integration notes.
+
+The static drop must stay within 3% of the supply on each rail (36 mV at 1.20 V), measured from the
+feed points. A hand estimate shows that the Metal1 rails are not the limit. A 0.44 um rail has
+0.31 ohm/um, and with the straps of each net 75.6 um apart and an assumed 100 mW for the whole core
+(not a measured figure) the drop along a rail between two straps is below 0.1 mV. The straps are
+kept narrow because each via stack down to Metal1 blocks the vertical tracks beneath it. The via
+stacks and the SRAM supply pins carry more current per contact, so the ir check on the routed
+database gives the real figure.
+
+Timing budget
+=============
+
+All figures below are for the slow corner (1.08 V, 125 C), with the 0.25 ns setup uncertainty,
+which leaves 8.066 ns of the 8.316 ns period. The flop figures are read from the kit's Liberty
+tables at moderate slew and load (clock to output about 0.5 ns, setup 0.3 to 0.5 ns). They are
+estimates, and the placed-run timing report replaces them.
+
+SRAM read
+---------
+
+The slow-corner clock-to-output of the SRAMs is about 6.5 ns (6.48 ns for the 512x64 and 6.62 ns for
+the two-port 512x32 in their datasheets). No logic may sit between a macro's DOUT and its first flop,
+so every read data register is placed beside its macro.
+
+.. list-table:: SRAM output to the register beside the macro
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - part
+     - 2P 512x32 (ns)
+     - 1P 512x64 (ns)
+   * - clock to output, with 5% derate
+     - 6.95
+     - 6.80
+   * - wire to the register, under 100 um
+     - 0.05
+     - 0.05
+   * - setup
+     - 0.35
+     - 0.35
+   * - clock skew between macro pin and register
+     - 0.10
+     - 0.10
+   * - slack against 8.066 ns
+     - 0.62
+     - 0.77
+
+The address, data and enable registers also sit at the macro's pin edge, so the macro's input setup
+is met from a short wire. Any path from a read data register to the next unit, such as the axial
+centroid into the overlap table address, then has a full cycle.
+
+Multipliers
+-----------
+
+A 16 x 16 multiply nearly fills the period, so it is split into two stages. Stage one forms the
+partial products and reduces them to two rows in a carry-save tree, and stage two adds the rows.
+
+.. list-table:: Rotation array stages, logic budget of about 6.9 ns each
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - edges
+     - logic
+     - estimate (ns)
+   * - 3 to 4
+     - AND array and about six levels of 3:2 compression
+     - 4.5
+   * - 4 to 5
+     - 32-bit carry-propagate adder
+     - 3.0
+   * - 5 to 6
+     - translation plus two products (one 3:2 level and a 40-bit adder)
+     - 4.0
+   * - 6 to 7
+     - add 2^14, shift, saturate to 20 bits, flag
+     - 3.5
+
+The 6.9 ns is the 8.066 ns less a flop's clock to output, its setup and the 5% derate. One stage
+for the whole multiply (about 7.5 ns of logic) would not fit, and splitting the adders differently
+would leave stage one as the longest. The coefficient registers beside banks X and Y feed strip 1,
+and those beside bank Z feed strip 2, so the wide coefficient buses never cross the block.
+
+BIST read-back
+--------------
+
+The design review (finding R11) showed that a one-cycle read-back fails. From the far DOUT bit of
+bank X to a register at the south centre is about 1.84 mm, and 6.82 ns of derated clock to output,
+0.56 ns of wire, 0.68 ns of multiplexer and 0.33 ns of setup make 8.39 ns against 8.066 ns. The
+read data is therefore registered beside each macro, and the multiplexer selects registered words
+in the next cycle. That path starts from a flop, so it needs about 0.5 + 0.56 + 0.68 + 0.33 =
+2.1 ns and has a wide margin. ``bist_dout`` and the APB table reads take the extra cycle.
+
+Port budgets
+------------
+
+.. list-table:: Time left inside the block at the ports
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - ports
+     - budget outside
+     - inside, after uncertainty
+   * - cluster streams, BIST
+     - 3.75 ns
+     - 4.32 ns to the first register
+   * - space points
+     - 3.3 ns
+     - 4.77 ns from the FIFO register, and to it for ``point_ready``
+   * - APB
+     - 10 ns
+     - 9.4 ns of the 20 ns ``pclk`` period
+
+Every input is registered close to its pin and every output comes straight from a flop, so each of
+these paths is a short wire and a buffer. ``point_ready`` drives the pop of the FIFO and the load of
+its 64-bit output register, so it is buffered once into a small tree in strip 1.
+
+Broadcast and pass control
+--------------------------
+
+The window, Qa and T go to every lane and the pass control of the pruner reaches every matrix bit.
+The broadcast operands are registered once per four lanes, and the stage enables of the pruner and
+the lane banks are clock gates, so their fan-out is carried by the clock tree and not by a data
+path.
