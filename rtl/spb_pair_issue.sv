@@ -1,0 +1,229 @@
+// Pair issue and crossing. A pruned module waits in the holding register while its accepted pairs
+// move, lowest axial row first, into the pair register, which already holds the centroid difference.
+// A pair is issued into the crossing register only with a point FIFO credit, and the crossing forms
+// u and the saturated v. A pruner credit returns when a module has left the holding register.
+
+module spb_pair_issue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         module_valid,
+  output logic         module_ready,
+  input  logic [15:0]  module_rows,
+  input  logic [63:0]  module_columns,
+  input  logic [191:0] module_axial,
+  input  logic [191:0] module_stereo,
+  input  logic [8:0]   module_number,
+  input  logic [2:0]   module_type,
+  input  logic         module_overflow,
+  input  logic         module_pruned,
+
+  input  logic [63:0]  kconst,
+  input  logic         credit_return,
+  output logic         prune_credit,
+
+  output logic         read_valid,
+  output logic [8:0]   read_module,
+
+  output logic         crossing_valid,
+  output logic [15:0]  crossing_u,
+  output logic [15:0]  crossing_v,
+  output logic         crossing_last,
+  output logic         crossing_overflow,
+  output logic         crossing_pruned,
+  output logic         crossing_saturated,
+
+  input  logic         pruner_busy,
+  output logic         busy
+);
+
+  localparam logic [4:0] FIFO_ENTRIES = 5'd16;
+
+  // Holding register
+  logic         holding_valid;
+  logic [15:0]  holding_rows;
+  logic [63:0]  holding_columns;
+  logic [191:0] holding_axial;
+  logic [191:0] holding_stereo;
+  logic [8:0]   holding_module;
+  logic [7:0]   holding_constant;
+  logic         holding_overflow;
+  logic         holding_pruned;
+  logic         holding_load;
+  logic         holding_done;
+  logic         holding_clk;
+  logic         rows_clk;
+
+  logic [15:0]  first_row;
+  logic [15:0]  other_rows;
+  logic         take;
+  logic         pair_free;
+
+  assign first_row = holding_rows & (~holding_rows + 16'd1);
+  assign other_rows = holding_rows & ~first_row;
+  assign take = holding_valid & (|holding_rows) & pair_free;
+  assign holding_done = holding_valid & (~(|holding_rows) | (take & ~(|other_rows)));
+  assign module_ready = ~holding_valid | holding_done;
+  assign holding_load = module_valid & module_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holding_valid <= 1'b0;
+      prune_credit <= 1'b0;
+    end else begin
+      if (module_ready) begin
+        holding_valid <= module_valid;
+      end
+      prune_credit <= holding_done;
+    end
+  end
+
+  spb_clock_gate u_holding_gate (
+    .clk(clk),
+    .enable(holding_load),
+    .test_enable(scan_en),
+    .gated_clk(holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
+    holding_columns <= module_columns;
+    holding_axial <= module_axial;
+    holding_stereo <= module_stereo;
+    holding_module <= module_number;
+    holding_constant <= kconst[8*module_type +: 8];
+    holding_overflow <= module_overflow;
+    holding_pruned <= module_pruned;
+  end
+
+  spb_clock_gate u_rows_gate (
+    .clk(clk),
+    .enable(holding_load | take),
+    .test_enable(scan_en),
+    .gated_clk(rows_clk)
+  );
+
+  always_ff @(posedge rows_clk) begin
+    holding_rows <= holding_load ? module_rows : other_rows;
+  end
+
+  // Pair selection
+  logic [11:0] next_axial;
+  logic [3:0]  next_column;
+  logic [11:0] next_stereo;
+  logic [12:0] next_difference;
+
+  always_comb begin
+    next_axial = '0;
+    next_column = '0;
+    for (int i = 0; i < 16; i++) begin
+      next_axial = next_axial | (holding_axial[12*i +: 12] & {12{first_row[i]}});
+      next_column = next_column | (holding_columns[4*i +: 4] & {4{first_row[i]}});
+    end
+  end
+
+  assign next_stereo = holding_stereo[12*next_column +: 12];
+  assign next_difference = {1'b0, next_stereo} - {1'b0, next_axial};
+
+  // Pair register
+  logic        pair_valid;
+  logic [11:0] pair_axial;
+  logic [12:0] pair_difference;
+  logic [7:0]  pair_constant;
+  logic [8:0]  pair_module;
+  logic        pair_last;
+  logic        pair_overflow;
+  logic        pair_pruned;
+  logic        pair_clk;
+  logic        issue;
+
+  assign pair_free = ~pair_valid | issue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+    end else if (pair_free) begin
+      pair_valid <= take;
+    end
+  end
+
+  spb_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_axial <= next_axial;
+    pair_difference <= next_difference;
+    pair_constant <= holding_constant;
+    pair_module <= holding_module;
+    pair_last <= ~(|other_rows);
+    pair_overflow <= holding_overflow;
+    pair_pruned <= holding_pruned;
+  end
+
+  // Point FIFO credits
+  // An entry is reserved when its pair is issued and comes back one cycle after the pop.
+  logic [4:0] credits;
+
+  assign issue = pair_valid & (|credits);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= FIFO_ENTRIES;
+    end else if (issue != credit_return) begin
+      credits <= issue ? credits - 5'd1 : credits + 5'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    assert (credits <= FIFO_ENTRIES);
+    assert (!credit_return || (credits != FIFO_ENTRIES) || issue);
+  end
+
+  // The bank addresses load at the same edge as the crossing register.
+  assign read_valid = issue;
+  assign read_module = pair_module;
+
+  // Crossing
+  logic signed [21:0] product;
+  logic               clipped;
+  logic               crossing_clk;
+
+  assign product = $signed(pair_difference) * $signed({1'b0, pair_constant});
+  assign clipped = (product[21:15] != {7{product[15]}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crossing_valid <= 1'b0;
+    end else begin
+      crossing_valid <= issue;
+    end
+  end
+
+  spb_clock_gate u_crossing_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gated_clk(crossing_clk)
+  );
+
+  // u = (Ca - 2048) x 8, where Ca - 2048 is Ca with its top bit inverted
+  always_ff @(posedge crossing_clk) begin
+    crossing_u <= {~pair_axial[11], ~pair_axial[11], pair_axial[10:0], 3'b000};
+    if (clipped) begin
+      crossing_v <= product[21] ? 16'h8000 : 16'h7fff;
+    end else begin
+      crossing_v <= product[15:0];
+    end
+    crossing_last <= pair_last;
+    crossing_overflow <= pair_overflow;
+    crossing_pruned <= pair_pruned;
+    crossing_saturated <= clipped;
+  end
+
+  assign busy = pruner_busy | holding_valid | pair_valid | crossing_valid;
+
+endmodule
