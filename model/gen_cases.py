@@ -519,6 +519,10 @@ def pruner_cases(rng, clusters):
     module_from(12, [base + 20 * row for row in range(6)] + [base + 100],
                 [base - 10 + 20 * column for column in range(7)],
                 [[0, 1], [1, 2], [2, 3], [3, 4], [4, 5], [5, 6], [5, 6]])
+    # a row with two eligible pairs among rows 4 to 7, unresolved through all four passes
+    module_from(15, [1931, 1938, 1933, 1928, 1951], [1962, 1952, 1933, 1953, 1929, 1942],
+                [[2, 4], [2, 4, 5], [2, 4, 5], [2, 4], [1, 3, 5]])
+
     # modules chosen so that every pass meets accepted pairs and conflicts in every group of four
     # rows and columns
     for number, (axial, stereo) in enumerate(conflict_modules(rng, config, 60)):

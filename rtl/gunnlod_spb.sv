@@ -5,7 +5,7 @@
 // APB clock, and the BIST port reaches the six SRAMs from the block pins.
 
 module gunnlod_spb #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,14 +1,16 @@
 // Candidate matrix and ghost pruner. The lane results of a module are collected row by row in a
-// build buffer, and the complete module then moves through four pass stages, one pass each, with
-// its centroids, module number, type and OVERFLOW flag. A stage loads when it is empty or when its
-// contents move on. The last stage gives the accepted pair of each row to the pair issue, and the
-// candidates left over are counted as dropped pairs.
+// build buffer. A complete module waits in four queue stages and then takes its passes in one
+// pass stage, one pass a cycle, as many passes as it has rows with candidates and at most four.
+// Each stage loads when it is empty or when its contents move on. The pass stage gives the
+// accepted pair of each row to the pair issue, and the candidates left over are counted.
 
 module spb_pruner #(
   parameter int LANES = 16
 ) (
   input  logic             clk,
+  // verilator lint_off SYNCASYNCNET
   input  logic             rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic             scan_en,
 
   input  logic             cand_valid,
@@ -127,20 +129,29 @@ module spb_pruner #(
     end
   end
 
-  // Pass stages
-  // Index 0 is the build buffer. Stage k holds the matrix after pass k.
+  // Queue stages
+  // Index 0 is the build buffer. A module needs no more passes than it has rows with candidates,
+  // because a pass that accepts no new pair changes nothing.
   logic [255:0] stage_matrix [5];
   logic [191:0] stage_axial [5];
   logic [191:0] stage_stereo [5];
   logic [8:0]   stage_module [5];
   logic [2:0]   stage_type [5];
   logic [4:0]   stage_overflow;
+  logic [1:0]   stage_passes [5];
   logic [4:0]   stage_valid;
   logic [5:1]   stage_ready;
   logic [4:1]   stage_load;
-  logic [255:0] pass_result [1:4];
-  logic [15:0]  pass_accepted_rows [1:4];
-  logic [15:0]  final_rows;
+  logic [15:0]  build_rows_used;
+  logic [4:0]   build_rows_count;
+
+  always_comb begin
+    build_rows_count = '0;
+    for (int i = 0; i < 16; i++) begin
+      build_rows_used[i] = |build_candidates[16*i +: 16];
+      build_rows_count = build_rows_count + 5'(build_rows_used[i]);
+    end
+  end
 
   assign stage_matrix[0] = build_candidates;
   assign stage_axial[0] = build_axial;
@@ -148,10 +159,10 @@ module spb_pruner #(
   assign stage_module[0] = build_module;
   assign stage_type[0] = build_type;
   assign stage_overflow[0] = build_overflow;
+  assign stage_passes[0] = (build_rows_count > 5'd4) ? 2'd3 : (build_rows_count == 5'd0) ? 2'd0 : 2'(build_rows_count - 5'd1);
   assign stage_valid[0] = build_full;
-  assign stage_ready[5] = module_ready;
 
-  for (genvar k = 1; k <= 4; k++) begin : g_stage
+  for (genvar k = 1; k <= 4; k++) begin : g_queue
     logic         stage_clk;
     logic         valid_q;
     logic [255:0] matrix_q;
@@ -160,12 +171,7 @@ module spb_pruner #(
     logic [8:0]   module_q;
     logic [2:0]   type_q;
     logic         overflow_q;
-
-    spb_prune_pass u_pass (
-      .candidates(stage_matrix[k-1]),
-      .remaining(pass_result[k]),
-      .accepted_rows(pass_accepted_rows[k])
-    );
+    logic [1:0]   passes_q;
 
     assign stage_ready[k] = ~valid_q | stage_ready[k+1];
     assign stage_load[k] = stage_valid[k-1] & stage_ready[k];
@@ -186,12 +192,13 @@ module spb_pruner #(
     );
 
     always_ff @(posedge stage_clk) begin
-      matrix_q <= pass_result[k];
+      matrix_q <= stage_matrix[k-1];
       axial_q <= stage_axial[k-1];
       stereo_q <= stage_stereo[k-1];
       module_q <= stage_module[k-1];
       type_q <= stage_type[k-1];
       overflow_q <= stage_overflow[k-1];
+      passes_q <= stage_passes[k-1];
     end
 
     assign stage_valid[k] = valid_q;
@@ -201,19 +208,91 @@ module spb_pruner #(
     assign stage_module[k] = module_q;
     assign stage_type[k] = type_q;
     assign stage_overflow[k] = overflow_q;
+    assign stage_passes[k] = passes_q;
+  end
 
-    // Only the last pass reports its accepted rows, which include those of earlier passes.
-    if (k == 4) begin : g_final_rows
-      always_ff @(posedge stage_clk) begin
-        final_rows <= pass_accepted_rows[k];
+  // A complete module always finds the first stage free, because the sequencer starts a module
+  // only with a credit, and with a module held in the pass stage the queue still has one more
+  // slot than the credits left.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!build_full || stage_ready[1]);
+    end
+  end
+
+  // Pass stage
+  // The first pass is taken on the way in. passes_left counts the passes still to come.
+  logic         pass_valid;
+  logic         pass_done;
+  logic         pass_load;
+  logic         pass_again;
+  logic [1:0]   passes_left;
+  logic [255:0] pass_input;
+  logic [255:0] pass_output;
+  logic [15:0]  pass_rows;
+  logic [255:0] final_matrix;
+  logic [15:0]  final_rows;
+  logic [191:0] final_axial;
+  logic [191:0] final_stereo;
+  logic [8:0]   final_module;
+  logic [2:0]   final_type;
+  logic         final_overflow;
+  logic         pass_clk;
+  logic         pass_info_clk;
+
+  assign pass_done = passes_left == 2'd0;
+  assign stage_ready[5] = ~pass_valid | (pass_done & module_ready);
+  assign pass_load = stage_valid[4] & stage_ready[5];
+  assign pass_again = pass_valid & ~pass_done;
+  assign pass_input = pass_again ? final_matrix : stage_matrix[4];
+
+  spb_prune_pass u_pass (
+    .candidates(pass_input),
+    .remaining(pass_output),
+    .accepted_rows(pass_rows)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_valid <= 1'b0;
+      passes_left <= '0;
+    end else begin
+      if (stage_ready[5]) begin
+        pass_valid <= stage_valid[4];
+      end
+      if (pass_load) begin
+        passes_left <= stage_passes[4];
+      end else if (pass_again) begin
+        passes_left <= passes_left - 2'd1;
       end
     end
   end
 
-  // A complete module always finds the first stage free, because the sequencer starts a module
-  // only with a credit and there is one more slot than credits.
-  always @(posedge clk) begin
-    assert (!build_full || stage_ready[1]);
+  spb_clock_gate u_pass_gate (
+    .clk(clk),
+    .enable(pass_load | pass_again),
+    .test_enable(scan_en),
+    .gated_clk(pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    final_matrix <= pass_output;
+    final_rows <= pass_rows;
+  end
+
+  spb_clock_gate u_pass_info_gate (
+    .clk(clk),
+    .enable(pass_load),
+    .test_enable(scan_en),
+    .gated_clk(pass_info_clk)
+  );
+
+  always_ff @(posedge pass_info_clk) begin
+    final_axial <= stage_axial[4];
+    final_stereo <= stage_stereo[4];
+    final_module <= stage_module[4];
+    final_type <= stage_type[4];
+    final_overflow <= stage_overflow[4];
   end
 
   // Accepted pairs
@@ -226,34 +305,34 @@ module spb_pruner #(
         module_columns[4*i+b] = 1'b0;
         for (int j = 0; j < 16; j++) begin
           if (j[b]) begin
-            module_columns[4*i+b] = module_columns[4*i+b] | stage_matrix[4][16*i+j];
+            module_columns[4*i+b] = module_columns[4*i+b] | final_matrix[16*i+j];
           end
         end
       end
-      leftovers[16*i +: 16] = stage_matrix[4][16*i +: 16] & {16{~final_rows[i]}};
+      leftovers[16*i +: 16] = final_matrix[16*i +: 16] & {16{~final_rows[i]}};
     end
   end
 
-  assign module_valid = stage_valid[4];
+  assign module_valid = pass_valid & pass_done;
   assign module_rows = final_rows;
-  assign module_axial = stage_axial[4];
-  assign module_stereo = stage_stereo[4];
-  assign module_number = stage_module[4];
-  assign module_type = stage_type[4];
-  assign module_overflow = stage_overflow[4];
+  assign module_axial = final_axial;
+  assign module_stereo = final_stereo;
+  assign module_number = final_module;
+  assign module_type = final_type;
+  assign module_overflow = final_overflow;
   assign module_pruned = |leftovers;
 
   // Dropped pairs
   // The count is taken in two steps, rows first, to keep a 256-input sum out of one cycle.
-  logic       module_leaves;
-  logic       drops_pending;
+  logic             module_leaves;
+  logic             drops_pending;
   logic [15:0][4:0] row_drops;
   logic [15:0][4:0] row_drops_q;
-  logic [8:0] drops_total;
-  logic       row_drops_clk;
-  logic       drops_total_clk;
+  logic [8:0]       drops_total;
+  logic             row_drops_clk;
+  logic             drops_total_clk;
 
-  assign module_leaves = stage_valid[4] & module_ready;
+  assign module_leaves = module_valid & module_ready;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -303,6 +382,6 @@ module spb_pruner #(
     end
   end
 
-  assign busy = build_full | (|stage_valid[4:1]) | drops_pending | ev_pair_drops;
+  assign busy = build_full | (|stage_valid[4:1]) | pass_valid | drops_pending | ev_pair_drops;
 
 endmodule
