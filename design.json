@@ -60,8 +60,20 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=errors",
+      "+test=pruner",
+      "+test=extremes",
+      "+test=interface",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=bist",
+      "+test=ready"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/spb_model.py",

@@ -634,16 +634,15 @@ samples ``bist_en`` low.
 * After E the core reset is requested, and after E + 1 the core is in reset and the functional SRAM
   enables are low.
 * ``BIST_EN`` reaches the macros after E + 2.
-* Operations sampled at the edges from E + 3 to F act, and all others are ignored. Note that the
-  edge F, which already samples ``bist_en`` low, still takes an operation. A read sampled at F gives
-  its word after F + 3.
+* Operations sampled at the edges from E + 3 to F - 1 act, and all others are ignored. The edge F
+  already begins the exit, so an operation sampled there is dropped like the ones after it.
 * ``BIST_EN`` falls at the macros after F + 2, and the core leaves reset after F + 3.
   ``STATUS.BIST_ACTIVE`` is high from E until F + 2.
 * ``bist_en`` can be raised again at any time, since the block keeps the guard cycles itself.
 * BIST needs ``rst_n`` high. While the core reset is asserted the BIST port is in reset too.
 
 The BIST memory enables are forced low in the cycle on each side of every ``BIST_EN`` change, which
-is why the operations sampled at E + 1, E + 2, F + 1 and F + 2 are ignored. ``bist_dout`` is 0 after
+is why the operations sampled at E + 1, E + 2, F, F + 1 and F + 2 are ignored. ``bist_dout`` is 0 after
 a core reset and holds the last word read until the next read arrives.
 
 State after BIST

@@ -1329,7 +1329,7 @@ module gunnlod_spb_tb;
     stop_feeds();
     hold_armed = 1;
 
-    // operations sampled at E to E + 2 and at F + 1 and F + 2 are ignored, the one at F acts
+    // operations sampled at E to E + 2 and at F to F + 2 are ignored
     for (int slot = 0; slot < 3; slot++)
       stored[0][slot] = {32'($urandom), 32'($urandom)};
     bist_begin();
@@ -1365,7 +1365,7 @@ module gunnlod_spb_tb;
     repeat (8) @(negedge clk);
     apb_wait_ready();
     table_expect(1, 3, stored[0][0]);
-    table_expect(2, 4, word);
+    table_expect(2, 4, stored[0][1]);
     table_expect(2, 5, stored[0][2]);
 
     // short bist_en pulses still reset the core
