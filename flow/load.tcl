@@ -1,0 +1,37 @@
+# Kit views and corners for every OpenROAD stage
+
+source flow/settings/design.tcl
+set build $::env(BUILD)
+file mkdir $build/reports
+set_thread_count $threads
+
+read_lef $tech_lef
+read_lef $stdcell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $stdcell_lib($corner)
+  foreach lib $sram_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# The flow times the functional mode with scan_en free, so that electrical
+# repair buffers its net (case analysis would hide it) and hold repair after
+# the clock tree sees the shift paths. Paths from scan_en itself are dropped
+# here: it is 0 in the functional mode, and the shift mode times it at 40 ns.
+proc read_flow_sdc {} {
+  global flow_sdc
+  read_sdc $flow_sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
+proc set_wire_parasitics {} {
+  global wire_resistance wire_capacitance clock_wire_resistance clock_wire_capacitance
+  set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance
+  set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+}

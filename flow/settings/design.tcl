@@ -1,0 +1,42 @@
+# Design and kit
+
+set design gunnlod_spb
+set threads 8
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set stdcell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# SRAM masters by role
+set sram_buffer RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_table RM_IHPSG13_1P_512x32_c2_bm_bist
+set sram_bank RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_masters [list $sram_buffer $sram_table $sram_bank]
+set sram_lefs [lmap master $sram_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
+
+# Corners
+# The slow corner sets setup and the fast corner hold. The SRAMs' fast view is
+# characterized at -55 C, the cells' at -40 C.
+set corners {slow fast}
+set stdcell_lib(slow) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set stdcell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_libs(slow) [lmap master $sram_masters { string cat $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]
+set sram_libs(fast) [lmap master $sram_masters { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]
+
+# Mode used by the flow
+set flow_sdc constraints/func.sdc
+
+# Cells kept out of synthesis and repair
+# Clock gates come only from the RTL wrapper, and scan flops are swapped in
+# at the floorplan. Synthesis maps no latch, and leaves delay cells to hold
+# repair.
+set dont_use_synth {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_antennanp}
+set dont_use_repair {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Wire parasitics before routing
+# Per-micron averages over Metal2 to Metal5 that the IHP platform of
+# OpenROAD-flow-scripts correlated against extraction (kohm and pF).
+set wire_resistance 2.07259e-3
+set wire_capacitance 1.73072e-4
+set clock_wire_resistance 2.48603e-3
+set clock_wire_capacitance 1.44812e-4
