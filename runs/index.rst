@@ -1,0 +1,52 @@
+Runs
+====
+
+One row per run of the flow. Slack is at the slow corner for setup and the worse corner for hold, in
+ns; before the clock tree the clocks are ideal and the wiring estimated. Overflow and DRC count are
+given from global and detailed routing on; a dash means the run stopped before that stage. Area is the
+core; cells are logic cells at synthesis. Records of the runs that decided something are beside this
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - core (um)
+     - cells
+   * - :doc:`01 <01_first_synthesis>`
+     - full RTL, LANES 8 to 16
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 47,636 to 49,227
+   * - :doc:`02 <02_first_placement>`
+     - LANES 16, four pass stages
+     - detailed placement
+     - -0.034
+     - -0.034
+     - -0.616
+     - -
+     - -
+     - 2329.92 x 1542.24
+     - 49,227
+   * - :doc:`03 <03_placement_lanes8>`
+     - commit eb3b15e, LANES 8, one pass stage
+     - detailed placement
+     - -0.004
+     - -0.004
+     - -0.611
+     - -
+     - -
+     - 2296.32 x 1523.34
+     - 37,933
