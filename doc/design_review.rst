@@ -6,7 +6,10 @@ The plan of Gunnlod-SPB was reviewed against the statement of work before design
 working concrete cases through it and recomputing its budgets. Rows R1 to R13 are the findings of
 that review. Rows C1 to C5 come from a second review of the decisions taken after it, on the lane
 banks, the resynchronization of the streams, the pruner, the core reset and the state after BIST.
-Every fix is now part of the specification and the interface specification.
+Rows A1 and A2 cover the RTL as built. A1 is the change of the pruner to a single pass stage, and A2
+is a throughput limit of the pruner credits, found by reasoning and by a unit simulation of the
+back end, which is still open. Every fix is now part of the specification and the interface
+specification.
 
 The bench runs are named by their plusargs. Timing and layout items are covered by the placed-run
 timing report or by the floorplan check in CI.
@@ -27,7 +30,7 @@ timing report or by the floorplan check in CI.
      - serious
      - A candidate alone in its row or in its column is eligible. The handling of conflicts was
        changed again under C3.
-     - ``+test=ghosts`` (pairs accepted in each of the four passes and pairs left over), reference
+     - ``+test=pruner`` (pairs accepted in each of the four passes and pairs left over), reference
        model
    * - R2
      - Dropping both heads on a number mismatch never recovers. With stereo module 5 missing, or
@@ -38,7 +41,7 @@ timing report or by the floorplan check in CI.
        word inside an open module a side discards words until the next start word. The
        empty-module word and the rising module order are input requirements.
      - ``+test=errors`` (a module missing on each side, a start word inside an open module),
-       ``+test=resets`` (core reset in mid-traffic, traffic resuming inside a module)
+       ``+test=core_reset`` (core reset in mid-traffic, traffic resuming inside a module)
    * - R3
      - ``bist_en`` went straight to every ``BIST_EN`` pin. Raised in mid-traffic it breaks the
        datasheet's guard cycle around a port A write, and points built from BIST patterns leave
@@ -46,9 +49,12 @@ timing report or by the floorplan check in CI.
      - serious
      - While BIST is on the core is disabled (and since C5 held in reset). ``BIST_EN`` reaches the
        macros one cycle after the functional enables fall, and the BIST memory enables are low in
-       the cycle on each side of every change.
+       the cycle on each side of every change. An operation acts only when ``bist_en`` was sampled
+       high at its own edge and the three before, so with E the first edge that samples it high
+       and F the first that samples it low, the operations from E + 3 to F - 1 act.
      - ``+test=bist`` (``bist_en`` raised and dropped in mid-traffic with assertions on the SRAM
-       enables around each change, write and read-back of every port)
+       enables around each change, write and read-back of every port, operations sampled at E to
+       E + 2 and at F to F + 2 ignored)
    * - R4
      - The slow-corner clock-to-output of the SRAMs is 6.48 ns (512x64) and 6.62 ns (two-port
        512x32) of 8.316 ns. Any logic or long wire between DOUT and the first flop, such as the
@@ -63,40 +69,42 @@ timing report or by the floorplan check in CI.
        cycle in 13, so the rate falls to 0.92 points a cycle.
      - serious
      - 16 entries, with the depth derived from the 11-cycle loop in the specification.
-     - ``+test=workload`` (``bench_point_rate_pct``), ``+test=random`` (``point_ready`` toggling)
+     - ``+test=workload`` (``bench_point_rate_pct``), ``+test=random`` and ``+test=ready``
+       (``point_ready`` toggling)
    * - R6
      - An APB bank read while the pipeline runs would take the single port of a coefficient bank
        from the rotation array, which cannot stall.
      - minor
      - Table reads are refused like table writes while the block is enabled or busy.
-     - ``+test=apb`` (refused read)
+     - ``+test=interface`` (refused read)
    * - R7
      - An asserting core reset could drop an SRAM enable or an output in the middle of a cycle and
        cut a write or a point word.
      - minor
      - The flops that drive SRAM enables and outputs take the reset through its synchronizer. C4
        extends this to every core flop.
-     - ``+test=resets`` (reset during a table write, neighbouring entries read back)
+     - ``+test=core_reset`` (reset during a table write, neighbouring entries read back)
    * - R8
      - An APB reset could clear the held address and data while the core acts on them, so a
        different register could be written.
      - minor
      - The held address, data, direction and read-data flops have no reset and load only when a
        request is launched.
-     - ``+test=resets`` (APB reset in mid-transfer, no other register changes)
+     - ``+test=apb_reset`` (APB reset in mid-transfer, no other register changes)
    * - R9
      - PSLVERR during a core reset suggests that nothing changed, but the core may have done the
        access before the reset asserted.
      - minor
      - The interface specification states that the outcome is unknown and software rewrites the
        entry.
-     - interface specification (Core reset alone), ``+test=resets`` (PSLVERR during the reset)
+     - interface specification (Core reset alone), ``+test=core_reset`` (PSLVERR during the reset
+       and in the first cycle after it)
    * - R10
      - The empty-module word is also a legal one-cluster module with charge 0, so the two cannot
        be told apart.
      - minor
      - Charge 0 is reserved for the empty-module word.
-     - interface specification, ``+test=extremes`` (empty module on each side)
+     - interface specification, ``+test=errors`` (empty module on each side)
    * - R11
      - An at-speed BIST read from the far DOUT bit of bank X to a register at the south centre
        (about 1.84 mm) needs 8.39 ns against 8.066 ns.
@@ -123,8 +131,8 @@ timing report or by the floorplan check in CI.
        only 53% of the time, because the next load waits for a free bank.
      - serious
      - Three lane banks, so the stereo load runs up to two modules ahead.
-     - ``+test=workload`` (16 x 16 modules), ``+test=extremes`` (alternating 16 x 16 and 1 x 1
-       modules, point rate)
+     - ``+test=workload`` (modules of ``LANES`` x ``LANES`` clusters), ``+test=pruner`` (modules of
+       ``LANES`` x ``LANES`` clusters alternating with 1 x 1 modules, ``alternating_rate_pct``)
    * - C2
      - The modulo-512 comparison picks the right head only when the heads are less than 256 modules
        apart. If a sender leaves out modules without clusters, the heads after a loss can be far
@@ -143,7 +151,7 @@ timing report or by the floorplan check in CI.
      - An eligible candidate is accepted only when no other eligible candidate shares its row or
        column. Conflicts wait for the next pass and are dropped after the fourth, counted and
        flagged PRUNED.
-     - ``+test=ghosts`` (worked cases a to e of the specification), reference model
+     - ``+test=pruner`` (worked cases a to e of the specification), reference model
    * - C4
      - The core reset was asserted asynchronously, yet it must never cut an SRAM write. Even a
        synchronizer with an asynchronous clear passes the assertion straight through, so
@@ -154,13 +162,39 @@ timing report or by the floorplan check in CI.
        drives the reset pins, so assertion and release both follow a clock edge and are timed as
        recovery and removal. ``rst_n`` must be held low for at least 4 ``clk`` cycles with the
        clock running. In ``test_mode`` the reset comes from the pin.
-     - ``+test=resets`` (reset during a table write, access in the first cycle after the reset),
-       placed-run timing report (recovery and removal)
+     - ``+test=core_reset`` (reset during a table write, access in the first cycle after the
+       reset), placed-run timing report (recovery and removal)
    * - C5
      - After BIST the descriptors point at overwritten slots, the tables hold test patterns and
        ENABLE may still be set, so traffic resumes and gives wrong points with no error.
      - serious
-     - While the registered ``bist_en`` is high the whole core except the BIST port is held in
-       synchronous reset. After BIST the block is disabled and software reloads the tables.
+     - While the registered ``bist_en`` is high the whole core except the BIST port and the core
+       side of the APB handshake is held in synchronous reset, so register reads still answer
+       during BIST. After BIST the block is disabled and software reloads the tables.
      - ``+test=bist`` (state after BIST, registers at reset values, counters 0, tables reloaded
        before traffic)
+   * - A1
+     - The plan's four pipelined pass stages, one pass each, synthesized to about 22,000 cells for
+       the pruner alone. The whole design came to 47,636 logic cells at ``LANES`` = 8 and 49,227
+       at ``LANES`` = 16, against the plan's 32,000.
+     - minor
+     - A complete module waits in four queue stages and takes its passes in one pass stage, one a
+       cycle, as many as it has rows with candidates and at most four. The results equal those of
+       four passes, because a pass that accepts nothing leaves the matrix unchanged and each
+       productive pass settles at least one row. A module with A rows occupies the comparator at
+       least A cycles, so the pass stage keeps up with it. The pruner is now about 12,300 cells,
+       and the design 37,933 logic cells at ``LANES`` = 8 and 38,843 at ``LANES`` = 16.
+     - ``+test=pruner`` and ``+test=random`` (every point and ``PAIR_DROPS`` compared with the
+       reference model)
+   * - A2
+     - A module holds a pruner credit from its first comparator cycle until it has left the pair
+       issue, about 14 cycles for a module with one row, and the credit is back at the sequencer
+       about three cycles later. With five credits, a stream of 1 x 1 modules gets about five
+       modules through in 17 cycles instead of one a cycle. A unit simulation of the back end,
+       whose driver takes the credit at the candidate rows and so sees a shorter loop, measured
+       100 one-point modules in 193 cycles.
+     - serious
+     - No fix yet, and the item is open. The specification states the limit and its loop
+       (Pipeline and throughput).
+     - reasoning on the credit loop, unit simulation of the back end (100 one-point modules). No
+       bench run measures a stream of 1 x 1 modules yet.

@@ -342,7 +342,7 @@ Registers are 32 bits at byte addresses. Bits not listed read as 0 and ignore wr
      - meaning
    * - 0
      - IDLE
-     - no module between its start in the comparator and the point FIFO write of its last point
+     - no module between the start of its stereo load and the point FIFO write of its last point
    * - 1
      - ENABLE
      - copy of ``CTRL.ENABLE``
@@ -377,7 +377,7 @@ write to ``CTRL`` clear them.
      - one for each paired module, including pairs with no clusters on a side
    * - 0x0088
      - ``PAIR_DROPS``
-     - the candidates left after the fourth pass of a module, 0 to 256
+     - the candidates left after the last pass of a module, 0 to 256
    * - 0x008C
      - ``OVERFLOWS``
      - one for each side of a module that overflowed, when it closes (two if both sides did)
@@ -457,8 +457,8 @@ APB
 The slave follows APB4 with any number of wait states. Each access is passed to the core domain and
 answered from there, so ``pready`` stays low for a few ``pclk`` cycles. With both clocks at their
 nominal rates and neither domain in reset, every access ends within 16 ``pclk`` cycles of its setup
-phase. The longest case waits for the previous access's acknowledge to fall (about two ``clk`` and
-two ``pclk`` cycles), crosses into the core (three ``clk`` cycles), reads a table (five ``clk``
+phase. The longest case waits for the previous access's acknowledge to fall (about three ``clk``
+and two ``pclk`` cycles), crosses into the core (three ``clk`` cycles), reads a table (five ``clk``
 cycles) and crosses back (three ``pclk`` cycles).
 
 * ``pstrb`` gives the byte enables of a write, for registers and tables alike. A byte whose strobe
@@ -484,15 +484,16 @@ cycles) and crosses back (three ``pclk`` cycles).
      - nothing changes
    * - read or write of a table while ENABLE is 1 or IDLE is 0
      - nothing changes
-   * - any write, or any table access, while BIST is active
+   * - any write, or any table access, while the core is held for BIST (see State after BIST)
      - nothing changes
    * - any access while the core is in reset or not yet ready after it
      - nothing changes
    * - an access that is in progress when the core reset asserts
      - unknown, software rewrites the entry
 
-Register reads, including ``STATUS`` and the counters, are always answered, also during BIST. A
-``CTRL`` write is accepted whenever the core is out of reset and BIST is not active.
+Register reads, including ``STATUS`` and the counters, are answered whenever the core is out of
+reset, and also during BIST. A ``CTRL`` write is accepted whenever the core is out of reset and not
+held for BIST.
 
 The unmapped addresses are 0x000C, 0x002C to 0x003C, 0x0060 to 0x007C, 0x009C to 0x1FFC,
 0x2800 to 0x3FFC, 0x5000 to 0x5FFC, 0x7000 to 0x7FFC and 0x9000 to 0xFFFC.
@@ -523,8 +524,10 @@ block works normally, so stream words can still be taken in the cycles after ``r
 
 After the release the readies stay low until software sets ENABLE, and each side then discards
 words until the next start word. APB accesses succeed once the core's ready has crossed into the APB
-domain, about one ``clk`` and two ``pclk`` cycles after the release. An access that starts in the
-first cycle after the release ends with PSLVERR and changes nothing.
+domain, about three ``clk`` and two ``pclk`` cycles after the release. The core sets its ready only
+after it has seen the request low, and its request synchronizer needs two of those ``clk`` edges to
+get there from its reset value. An access that starts in the first cycle after the release ends
+with PSLVERR and changes nothing.
 
 APB reset alone
 ---------------
@@ -535,8 +538,8 @@ APB reset alone
 * The pipeline, the streams, the registers, the counters and the tables are not affected.
 * An access that was in progress is carried out by the core at most once, or not at all. No other
   register or entry changes.
-* The first access after the release waits, with ``pready`` low, until the core has dropped its
-  acknowledge of any earlier request, and then completes normally.
+* The first access after the release waits, with ``pready`` low, until the core has finished any
+  earlier request and dropped its acknowledge, and then completes normally.
 
 When both resets are asserted together, each domain behaves as described for it alone.
 
@@ -560,8 +563,8 @@ Where requests meet
    * - a table access or configuration write while the pipeline runs
      - refused with PSLVERR, so a module never sees its tables or thresholds change
    * - a ``CTRL`` write that clears ENABLE while modules are in the pipeline
-     - modules already in the comparator finish and their points are sent, no new module starts,
-       and the readies fall one cycle after ENABLE, so one more word per side can be taken
+     - modules whose stereo load has begun finish and their points are sent, no new module is
+       paired, and the readies fall one cycle after ENABLE, so one more word per side can be taken
    * - a write to one half of a bank word, then to the other
      - each changes only its own half
    * - buffer write (port A) and sequencer read (port B) of one buffer
@@ -574,9 +577,10 @@ Where requests meet
      - every selected port writes ``bist_din`` at ``bist_addr`` under ``bist_bm``
    * - ``bist_en`` rising while the streams run
      - as a core reset for the pipeline, the buffers, the FIFO, the registers and the counters
-   * - ``bist_en`` rising during an APB table access
-     - unknown outcome for that entry, so ``bist_en`` is raised only with no APB access in
-       progress
+   * - ``bist_en`` rising during an APB access
+     - a table access ends with PSLVERR and the outcome for its entry is unknown. A register
+       write that the core takes up to edge E + 1 ends without error, and the register then takes
+       its reset value. ``bist_en`` is therefore raised only with no APB access in progress
    * - an APB reset during an access
      - the access is done once or not at all, never twice
    * - a core reset during an access
@@ -641,9 +645,11 @@ samples ``bist_en`` low.
 * ``bist_en`` can be raised again at any time, since the block keeps the guard cycles itself.
 * BIST needs ``rst_n`` high. While the core reset is asserted the BIST port is in reset too.
 
-The BIST memory enables are forced low in the cycle on each side of every ``BIST_EN`` change, which
-is why the operations sampled at E + 1, E + 2, F, F + 1 and F + 2 are ignored. ``bist_dout`` is 0 after
-a core reset and holds the last word read until the next read arrives.
+An operation acts only when ``bist_en`` was sampled high at its own edge and at the three edges
+before it. This keeps the BIST memory enables low in the cycle on each side of every ``BIST_EN``
+change, as the datasheets require, and it is why the operations sampled at E to E + 2 and at F to
+F + 2 are ignored. ``bist_dout`` is 0 after a core reset and holds the last word read until the next
+read arrives.
 
 State after BIST
 ----------------
@@ -653,8 +659,10 @@ disabled, the registers hold their reset values, the counters are 0, the buffers
 are empty, and each side discards words until the next start word. The tables hold whatever BIST
 left in them, so software must reload ``OVERLAP`` and the three banks before it sets ENABLE.
 
-During BIST, ``STATUS`` reads 0x0000_000D (IDLE, BIST_ACTIVE and BUFFERS_EMPTY set), the counters
-read 0, and every APB write and table access ends with PSLVERR.
+During BIST, ``STATUS`` reads 0x0000_000D (IDLE, BIST_ACTIVE and BUFFERS_EMPTY set) and the
+counters read 0. Every APB write and table access ends with PSLVERR from E + 1 until F + 4, one
+cycle after the core leaves reset, which is two cycles longer than ``STATUS.BIST_ACTIVE`` stays
+high.
 
 Scan and test
 =============

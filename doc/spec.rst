@@ -9,9 +9,12 @@ a global (x, y, z) point for the trigger formatter. The chip carries four instan
 
 The block is one flat hard macro, ``gunnlod_spb``, in IHP SG13G2. The core clock ``clk`` runs at
 120.24 MHz (8.316 ns), three times the bunch-crossing clock, and the APB clock ``pclk`` at 50 MHz,
-asynchronous to it. The design holds about 32,000 standard cells and six SRAM macros, and it builds
-one space point per cycle. The number of comparator lanes is the parameter ``LANES``, planned at 16.
-Values from 8 to 16 are allowed, and the first synthesis sets it.
+asynchronous to it. The statement of work plans about 32,000 standard cells and six SRAM macros, and
+the block builds one space point per cycle. The number of comparator lanes is the parameter
+``LANES``, allowed from 8 to 16. The first synthesis set it to the value that comes nearest
+32,000 cells, which is 8. The design synthesized to 37,933 logic cells at ``LANES`` = 8 and to
+38,843 at ``LANES`` = 16, counted without buffers and tie cells, in yosys runs of the flow's
+synthesis script.
 
 What the neighbours see at the pins (ports, word formats, registers, tables and the rules where
 requests meet) is specified in the interface specification. This document explains how the block
@@ -23,8 +26,8 @@ Data flow
 Clusters enter on the west edge, one word per cycle on each stream, and are stored per module in
 two cluster buffers. The module sequencer pairs the two sides' modules by number. It loads the
 stereo clusters of a module into a lane bank and then reads the axial clusters one per cycle. For
-each axial cluster the overlap lookup gives a window of stereo positions, and every lane tests one
-stereo cluster against that window and against the charge ratio. The results of a module fill a
+each axial cluster the overlap lookup gives a window of stereo positions and an interval of stereo
+charges, and every lane tests one stereo cluster against both. The results of a module fill a
 16 x 16 candidate matrix, which the ghost pruner reduces to unique pairs. The pair issue sends one
 pair a cycle into the crossing and the rotation array, and the finished points leave through a
 16-entry FIFO on the east edge.
@@ -35,40 +38,43 @@ pair a cycle into the crossing and the rotation array, and the finished points l
 
    * - unit
      - contents
-     - estimated cells
+     - cells
    * - cluster buffers (one per side)
      - skid register, writer on port A of a two-port 512x32 SRAM, descriptor FIFO, overflow and
        protocol checks
-     - 2 x 1,300
+     - 2 x 1,300 (estimate)
    * - module sequencer
-     - head pairing, three lane banks of 16 entries, port B reads of both buffers, pruner credits
-     - 2,300
+     - head pairing, three lane banks of 16 entries, port B reads of both buffers, row pipeline,
+       pruner credits
+     - 2,300 (estimate)
    * - overlap lookup
-     - module type from seven bounds, single-port 512x32 table, window register
-     - 700
+     - module type from seven bounds, single-port 512x32 table, two dividers for the charge
+       interval, clipped window, copies for every four lanes
+     - 700 (estimate)
    * - comparator and charge-ratio lanes
-     - ``LANES`` lanes, window test and charge test, broadcast copies
-     - 16 x 260
+     - ``LANES`` lanes, each with two 12-bit and two 8-bit compares
+     - 8 x 134 (first synthesis)
    * - candidate matrix and ghost pruner
-     - 16 x 16 build buffer, four pass stages, centroids carried with the module
-     - 9,000
+     - 16 x 16 build buffer, four queue stages, one pass stage, dropped-pair count
+     - about 12,300 (first synthesis)
    * - pair issue and crossing
-     - one pair a cycle, point FIFO credits, stereo coordinate multiply
-     - 2,000
+     - holding and pair registers, point FIFO credits, stereo coordinate multiply
+     - 2,000 (estimate)
    * - rotation array
      - three single-port 512x64 coefficient banks, six 16 x 16 multipliers, adders, rounding
-     - 7,000
+     - 7,000 (estimate)
    * - point FIFO
      - 16 x 64 bits, registered outputs
-     - 2,300
+     - 2,300 (estimate)
    * - control
      - APB4 slave on ``pclk``, request and acknowledge crossing, registers, counters, table access
-     - 2,500
+     - 2,500 (estimate)
    * - BIST port
      - input registers, common buses to the eight SRAM ports, read-back multiplexer
-     - 1,100
+     - 1,100 (estimate)
 
-The cell counts are first estimates, and the first synthesis replaces them.
+The lane and pruner figures come from the first synthesis. The others are still the plan's
+estimates, and together they fall short of the 37,933 cells that the whole design synthesized to.
 
 Units
 =====
@@ -112,19 +118,29 @@ buffer into a lane bank. There are three banks of 16 entries, so the load can ru
 ahead of the comparator (see Pipeline and throughput for the reason). The axial clusters of the
 module in the comparator are read one per cycle from port B of the axial buffer. The sequencer starts
 a module in the comparator only while it holds a pruner credit. When the block is disabled, no new
-module starts and the modules already started finish.
+pair of heads is taken, and every module whose stereo load has begun still goes through the
+comparator and finishes.
 
 Overlap lookup
 --------------
 
 The module type is the number of bounds ``BOUND0`` to ``BOUND6`` that the module number reaches
 (0 to 7), so the bounds need not be sorted. The table index is ``{type[2:0], Ca[11:6]}``, where Ca
-is the axial centroid. The single-port 512x32 table gives two signed 13-bit offsets, LO and HI, and
-the window register holds LO_ABS = Ca + LO and HI_ABS = Ca + HI as 14-bit signed values, with Ca and
-the axial charge Qa beside them.
-
-The table address is a register at the macro's pin edge and the read data is registered beside the
+is the axial centroid. The single-port 512x32 table gives two signed 13-bit offsets, LO and HI. The
+table address is a register at the macro's pin edge and the read data is registered beside the
 macro, as for every SRAM in the block.
+
+The lookup turns each axial cluster into the operands that the lanes compare against. When the
+entry has arrived in its read data register, two cycles after the address, the window Ca + LO to
+Ca + HI is formed and clipped to the centroid range 0 to 4095. A window that lies wholly outside
+that range is flagged empty. During the same two cycles two dividers work out the interval of
+stereo charges that pass the charge test (see the next section). The clipped window (low end, high
+end and empty flag) and the charge interval are then registered once for every four lanes, so that
+no copy drives more than four lanes. At ``LANES`` = 8 there are two copies.
+
+The dividers read ``THRESHOLD`` and the table address reads the bounds directly, without a copy
+that travels with the row, so neither may change while a row is in flight. They cannot, because
+control accepts writes to them only while the block is disabled and idle (see Control).
 
 Comparator and charge-ratio lanes
 ---------------------------------
@@ -132,23 +148,50 @@ Comparator and charge-ratio lanes
 Lane j compares stereo cluster j (Cs, Qs) of the loaded bank with the current axial cluster. It
 reports a candidate when::
 
-    LO_ABS <= Cs <= HI_ABS and 8 |Qa - Qs| <= T (Qa + Qs)
+    Ca + LO <= Cs <= Ca + HI and 8 |Qa - Qs| <= T (Qa + Qs)
 
 where T is ``THRESHOLD[3:0]``. Lanes beyond the module's stereo count report 0. For example, with
 Qa = 100 and Qs = 80 the left side of the charge test is 160 and the right side is 180 T, so the pair
 passes for T = 1 and fails for T = 0. With the reset value T = 0 only equal charges pass.
 
+For a given Qa and T the charges that pass form an interval. Solving the test for Qs gives, for T
+below 8::
+
+    Qa - floor(2 T Qa / (8 + T)) <= Qs <= Qa + floor(2 T Qa / (8 - T))
+
+with the upper end clipped at 255. For T of 8 or more every charge passes. The overlap lookup
+computes the two ends once per axial cluster with two restoring dividers, which are pipelined over
+the two cycles of the table read with four quotient bits in each cycle. A lane then needs only two
+12-bit compares against the clipped window and two 8-bit compares against the charge interval. In
+the example above, Qa = 100 and T = 1 give the interval 78 to 128, which holds Qs = 80.
+
+We moved the charge arithmetic out of the lanes to save area. A lane that evaluated the test
+directly synthesized to 347 cells, and with the four compares alone it takes 134. The dividers are
+built once and not once per lane.
+
 With fewer than 16 lanes an axial cluster is compared with the stereo clusters in groups of
-``LANES``. The window, Qa and T are broadcast to every lane, so they are registered again once per
-four lanes to keep each copy's fan-out small.
+``LANES``.
 
 Candidate matrix and ghost pruner
 ---------------------------------
 
-Row i of the 16 x 16 build buffer receives the lane results of axial cluster i. A complete module
-moves into four pass stages, one pass each. A stage loads when it is empty or when its contents move
-on, so bubbles collapse. The axial and stereo centroids, the module number, the type and the
-OVERFLOW flag travel with the matrix.
+Row i of the 16 x 16 build buffer receives the lane results of axial cluster i, one group of
+``LANES`` columns per comparator cycle. A complete module moves through four queue stages into the
+pass stage, and its axial and stereo centroids, module number, type and OVERFLOW flag travel with
+the matrix. A stage loads when it is empty or when its contents move on, so bubbles collapse.
+
+The pass stage holds one pass circuit and applies it once a cycle. It takes the first pass as the
+module enters and then one more pass a cycle, as many passes in all as the module has rows with
+candidates and at most four. The build buffer counts those rows. The result is the same as after
+four passes. A pass that accepts no new pair leaves the matrix unchanged, so every later pass does
+too, and each pass that accepts a new pair settles at least one more row. A module therefore never
+needs more passes than it has rows with candidates. A module with A rows also spends at least A
+cycles in the comparator, so the pass stage keeps up with the comparator. A 1 x 1 module, for
+example, takes one pass, and case d below, with seven rows, takes four.
+
+The plan had four pipelined pass stages, one pass each. That pruner synthesized to about 22,000
+cells, and the whole design to 47,636 logic cells at ``LANES`` = 8 and 49,227 at ``LANES`` = 16.
+With the single pass stage the pruner takes about 12,300 cells and the design 37,933 and 38,843.
 
 The pass rule works in two steps.
 
@@ -156,15 +199,16 @@ The pass rule works in two steps.
    column j.
 2. An eligible candidate is *accepted* when no other eligible candidate lies in row i or column j.
 
-Accepted pairs are recorded, and their rows and columns are cleared. An eligible candidate that
-conflicts with another stays for the next pass. The candidates left after the fourth pass are dropped.
-Their number (0 to 256) is added to ``PAIR_DROPS``, and a nonzero number sets the PRUNED flag on
-every point of the module.
+Accepted pairs are recorded, and their rows and columns are cleared. An accepted pair stays in the
+matrix, alone in its row and column, so every later pass accepts it again and the last pass reports
+all accepted rows. An eligible candidate that conflicts with another stays for the next pass. The
+candidates left after the last pass are dropped. Their number (0 to 256, a 9-bit count per module)
+is added to ``PAIR_DROPS``, and a nonzero number sets the PRUNED flag on every point of the module.
 
 We do not resolve a conflict by index order. Two eligible candidates in one row or column mean that
 either pairing is possible, and picking one by position would send a ghost point as often as a real
-one. The following cases are used by the reference model and by the testbench's ghost run
-(``+test=ghosts``).
+one. The following cases are used by the reference model and by the testbench's pruner run
+(``+test=pruner``).
 
 .. list-table:: Worked cases of the pass rule
    :header-rows: 1
@@ -192,7 +236,8 @@ one. The following cases are used by the reference model and by the testbench's 
      - a0 {s0, s1}, a1 {s1, s2}, a2 {s2, s3}, a3 {s3, s4}, a4 {s4, s5}, a5 {s5, s6}, a6 {s5, s6}
      - Pass k accepts (a(k-1), s(k-1)) for k = 1 to 4, each clearing the way for the next. After
        pass 4 the candidates (a4, s4), (a4, s5) and the 2 x 2 block of a5, a6 with s5, s6 are left.
-       A fifth pass would have accepted (a4, s4), and the block can never be resolved.
+       A fifth pass would have accepted (a4, s4), and the block can never be resolved. The module
+       has seven rows with candidates, so it gets all four passes.
      - 6, PRUNED
    * - e
      - a0 {s0, s1}, nobody else on s0 or s1
@@ -207,8 +252,10 @@ Pair issue and crossing
 
 The pair issue sends at most one pair a cycle, and only while the point FIFO has a free entry for
 every pair in flight (see Point FIFO). When a module has left the pair issue, after its last pair or
-at once if it has none, a pruner credit returns to the sequencer. The credit count is five, one for
-each module slot from the first pass stage to the issue holding register.
+at once if it has none, a pruner credit returns to the sequencer. There are five credits. Behind
+the build buffer the four queue stages, the pass stage and the holding register of the pair issue
+give six module slots, so a complete module always finds the first queue stage free. The cost of
+the credit loop is described under Pipeline and throughput.
 
 The crossing forms the local coordinates from the pair's centroids:
 
@@ -254,9 +301,9 @@ parallel, six in all.
    * - 5
      - multiplier stage two, the two rows added
    * - 6
-     - sum of the translation and both products
+     - sum of the translation, both products and the rounding constant 2^14, cut to bits 39 to 15
    * - 7
-     - round, saturate and point register
+     - saturate and point register
 
 From the crossing register to the point register the array takes 7 cycles, against the limit of 9
 in the statement of work (section Targets). An assertion in the RTL holds the figure.
@@ -313,11 +360,15 @@ multiplexer near the pins selects one port for ``bist_dout``. A BIST read theref
 edges from the pins to ``bist_dout``. ``BIST_CLK`` of each macro is its own ``CLK`` net, so BIST runs
 at speed on ``clk``, and ``A_DLY`` and ``B_DLY`` are tied to 1 as the datasheets require.
 
-While the registered ``bist_en`` is high, the whole core except the BIST port is held in
-synchronous reset. The functional SRAM enables fall first, ``BIST_EN`` reaches the macros one cycle
-later, and the BIST memory enables are held low in the cycle on each side of every ``BIST_EN``
-change. The datasheets allow no read or write in those cycles. After BIST the block is disabled and
-the tables hold test patterns until software reloads them.
+While the registered ``bist_en`` is high, the whole core except the BIST port and the core side of
+the APB handshake is held in synchronous reset (see BIST hold). The functional SRAM enables fall
+first, ``BIST_EN`` reaches the macros one cycle later, and the BIST memory enables are held low in
+the cycle on each side of every ``BIST_EN`` change. The datasheets allow no read or write in those
+cycles. The port keeps them free by taking an operation only when ``bist_en`` was sampled high at the
+operation's own edge and at the three edges before it. With E the first edge that samples
+``bist_en`` high and F the first one after it that samples it low, the operations sampled from E + 3
+to F - 1 act, and the one at F is dropped with the rest. After BIST the block is disabled and the
+tables hold test patterns until software reloads them.
 
 Pipeline and throughput
 =======================
@@ -326,28 +377,71 @@ In the comparator a module takes::
 
     A x ceil(S / LANES) cycles
 
-for A axial and S stereo clusters (A, S >= 1). With ``LANES`` = 16 and at most 16 clusters a side,
-this is one cycle per axial cluster, and a module whose pairs all survive gives one point per
-cycle. With ``LANES`` = 8 a 16 x 16 module takes 32 cycles while its words arrive in 16, so the
-readies drop and the streams wait. The stereo load needs S cycles and the input streams deliver a
-module in max(A, S) cycles, so with 16 lanes the comparator keeps pace with the streams.
+for A axial and S stereo clusters (A, S >= 1), which is A x ceil(S / 8) at ``LANES`` = 8. A module
+with up to eight stereo clusters then takes one cycle per axial cluster, and a module whose pairs
+all survive gives one point per cycle. The sustained workload therefore uses 8 x 8 modules. A 16 x 16 module takes 32
+cycles while its words arrive in 16, so the readies drop and the streams wait. The stereo load needs
+S cycles and the input streams deliver a module in max(A, S) cycles, so the comparator keeps pace
+with the streams as long as S is at most 8.
 
-Every unit boundary has a registered valid and ready, so no ready path crosses more than one unit.
 Back-pressure from ``point_ready`` stops at the pair issue and, through the pruner credits, at the
-sequencer. Long enables (pass stages, lane banks) are clock gates, so their fan-out sits in the
-clock tree.
+sequencer. The front end and the back end, and the pair issue and the point FIFO, are joined by
+credits, so no ready crosses those boundaries. The ready of the pair issue's holding register is
+the longest ready path. It reaches back through the pass stage and the four queue stages of the
+pruner within one cycle. Long enables (queue and pass stages, lane banks) are clock gates, so their
+fan-out sits in the clock tree.
 
-A module holds one of the five pruner credits from its first comparator cycle until its last pair
-has left the pair issue. A run of modules that each take fewer comparator cycles than a fifth of
-that turn-around is therefore limited by the credits. The sustained workload run measures the rate
-(``bench_point_rate_pct``, goal 99 or more).
+Pruner credits
+--------------
+
+A module takes one of the five pruner credits in its first comparator cycle and returns it when it
+has left the holding register of the pair issue, so at most five modules can be between those two
+points. While five are there, the comparator waits. For a module with one row the credit is out for
+about 17 cycles:
+
+.. list-table:: Pruner credit loop of a 1 x 1 module
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles
+   * - axial read, overlap lookup and lanes, to the candidate row
+     - 7
+   * - build buffer
+     - 1
+   * - queue stages
+     - 4
+   * - pass stage, one pass
+     - 1
+   * - holding register of the pair issue
+     - 1
+   * - registered credit return
+     - 1
+   * - credit count and the start of the next module
+     - 2
+   * - total
+     - 17
+
+The module has left the pair issue after about 14 of these cycles. Short modules meet the limit
+first. This is a known limitation, and it is still open. A stream of 1 x 1 modules, which take one
+comparator cycle each, gets five modules through in about 17 cycles by this count, one module
+every 3.4 cycles instead of one a cycle. A unit simulation of the back end measured 100 one-point modules in
+193 cycles, about one module every two cycles. Its driver takes a credit when it sends a module's
+candidate rows, so its loop leaves out the seven cycles before the candidate row and is shorter
+than the block's. No bench run measures the rate of a stream of 1 x 1 modules yet.
+
+At ``LANES`` = 16 the bench measured 100% (``bench_point_rate_pct``) for the sustained workload of
+16 x 16 modules. At ``LANES`` = 8 the bench runs the sustained workload with 8 x 8 modules
+(``bench_point_rate_pct``, goal 99 or more) and a case of 8 x 8 modules alternating with 1 x 1
+modules (``alternating_rate_pct``, goal 98 or more), and its runs give the figures.
 
 Why three lane banks
 --------------------
 
 A bank is busy from the start of its load until the comparator has finished the module. Take
-modules alternating between 16 x 16 and 1 x 1 clusters. With two banks, the load of the third module
-cannot start until the first module has left the comparator, and the comparator then waits for it.
+modules alternating between 16 x 16 and 1 x 1 clusters, with 16 lanes as in the plan. With two
+banks, the load of the third module cannot start until the first module has left the comparator,
+and the comparator then waits for it.
 
 .. list-table:: Alternating 16 x 16 and 1 x 1 modules, cycle numbers
    :header-rows: 1
@@ -389,7 +483,7 @@ is busy 53% of the time. With three banks the load runs up to two modules ahead 
 is busy in every cycle.
 
 For clarity the table starts the comparator only when a load is complete. The sequencer starts it
-while the last few stereo reads are still in flight, which moves the cycle numbers but not the
+while the last four stereo reads are still in flight, which moves the cycle numbers but not the
 conclusion.
 
 Clocks and resets
@@ -417,8 +511,9 @@ Core reset
 
 ``rst_n`` enters the D input of a two-flop synchronizer whose flops have no asynchronous reset. A
 third flop gives the internal core reset, which drives the asynchronous reset pins of the core
-flops. Both the assertion and the release therefore happen just after a ``clk`` edge, and they are
-timed as recovery and removal checks.
+flops, and a twin of that flop gives the port reset (see BIST hold). Both the assertion and the
+release therefore happen just after a ``clk`` edge, and they are timed as recovery and removal
+checks.
 
 We made the assertion synchronous as well as the release because of the SRAMs and the output
 ports. An asynchronous assertion would clear the flops that drive the SRAM enables in the middle of
@@ -442,8 +537,16 @@ registers running.
 BIST hold
 ---------
 
-The registered ``bist_en`` holds the core in synchronous reset through the core reset block, as
-described under BIST port. It does not reset the BIST port itself.
+The core reset block gives two resets. The core reset also follows the registered ``bist_en``, so
+BIST holds the pipeline, the buffers, the registers and the counters in reset, as described under
+BIST port. A twin of its third flop, without the BIST hold, gives the port reset. The port reset
+clears the BIST port and the core side of the APB handshake (request synchronizer, acknowledge,
+busy and core ready), and in ``test_mode`` it follows ``rst_n`` like the core reset.
+
+The handshake therefore keeps running during BIST. Register reads are answered, so software can
+see ``STATUS.BIST_ACTIVE``, while writes and table accesses end with PSLVERR because the registers
+and the table paths behind the handshake are in reset. Both resets follow ``rst_n``, so a core reset
+clears the BIST port and the handshake too.
 
 Clock-domain crossing
 =====================
@@ -460,8 +563,8 @@ the two-flop wrapper.
      - scheme
    * - request
      - ``pclk`` to ``clk``
-     - two-flop synchronizer, and the core acts only on a request that rises after it has seen
-       the request low
+     - two-flop synchronizer, reset to 1 by the port reset, and the core acts only on a request
+       that rises after it has seen the request low
    * - address, write data, strobes, direction
      - ``pclk`` to ``clk``
      - held flops without reset, loaded only when a request is launched, qualified by the
@@ -477,7 +580,8 @@ the two-flop wrapper.
      - two-flop synchronizer, reset to 1 on the APB side, and a new request waits until it is low
    * - core ready
      - ``clk`` to ``pclk``
-     - two-flop synchronizer, low while the core is in reset
+     - two-flop synchronizer, reset to 1 on the APB side. The core side is 0 in the port reset
+       and is set once the core has seen the request low, so a BIST session does not clear it
    * - ``rst_n``
      - asynchronous to ``clk``
      - core reset synchronizer (see Core reset)
@@ -486,10 +590,14 @@ the two-flop wrapper.
      - asynchronous assertion, two-flop release
 
 Because the acknowledge and busy synchronizers reset to 1, an APB reset cannot launch a new request
-until the core has dropped its acknowledge, and because the core waits for the request to be seen
-low, a core reset cannot make it act twice on one request. The held data is stable for at least the
-two synchronizer edges before it is used. The constraints therefore bound every path between the two
-clocks with a data-path-only maximum delay of one core period (8.316 ns) instead of cutting them.
+until the core has finished the previous one and dropped its acknowledge, and because the core waits
+for the request to be seen low, a core reset cannot make it act twice on one request. The core ready
+synchronizer also resets to 1, so an access just after an APB reset waits behind the other two
+instead of being refused. Once the APB side sees the core not ready, an access that has not been
+launched ends with PSLVERR, and a launched one is abandoned with PSLVERR and an unknown outcome. The
+held data is stable for at least the two synchronizer edges before it is used. The constraints
+therefore bound every path between the two clocks with a data-path-only maximum delay of one core
+period (8.316 ns) instead of cutting them.
 
 Scan and test
 =============
@@ -612,7 +720,9 @@ with the width rounded to whole sites (0.48 um) and the height to whole rows (3.
      - 1,433
 
 The design review estimated the cells at 750,000 to 800,000 um2 (about 7,900 scan flops of
-63.5 um2). The outline is taken from the first synthesis and fixed at RTL freeze.
+63.5 um2). The outline is taken from the first synthesis and fixed at RTL freeze. The first
+synthesis gave 37,933 logic cells at ``LANES`` = 8, without buffers and tie cells, against the
+plan's 32,000.
 The first synthesis gives A_cells = (to be filled from the first synthesis) um2, so the core is
 (to be filled from the first synthesis) um wide and (to be filled from the first synthesis) um high.
 
@@ -780,8 +890,10 @@ centroid into the overlap table address, then has a full cycle.
 Multipliers
 -----------
 
-A 16 x 16 multiply nearly fills the period, so it is split into two stages. Stage one forms the
-partial products and reduces them to two rows in a carry-save tree, and stage two adds the rows.
+A 16 x 16 multiply nearly fills the period, so it is split into two stages. Stage one recodes the
+multiplier into eight radix-4 Booth digits, selects the digit multiples of the multiplicand and
+reduces them, with the sign-extension constant, to two rows in four levels of carry-save adders.
+Stage two adds the rows.
 
 .. list-table:: Rotation array stages, logic budget of about 6.9 ns each
    :header-rows: 1
@@ -791,22 +903,24 @@ partial products and reduces them to two rows in a carry-save tree, and stage tw
      - logic
      - estimate (ns)
    * - 3 to 4
-     - AND array and about six levels of 3:2 compression
+     - Booth recoding, multiple selection and four levels of 3:2 compression
      - 4.5
    * - 4 to 5
      - 32-bit carry-propagate adder
      - 3.0
    * - 5 to 6
-     - translation plus two products (one 3:2 level and a 40-bit adder)
+     - translation plus two products and the rounding constant (one 3:2 level and a 40-bit adder)
      - 4.0
    * - 6 to 7
-     - add 2^14, shift, saturate to 20 bits, flag
-     - 3.5
+     - saturate to 20 bits, flag
+     - under 3.5
 
-The 6.9 ns is the 8.066 ns less a flop's clock to output, its setup and the 5% derate. One stage
-for the whole multiply (about 7.5 ns of logic) would not fit, and splitting the adders differently
-would leave stage one as the longest. The coefficient registers beside banks X and Y feed strip 1,
-and those beside bank Z feed strip 2, so the wide coefficient buses never cross the block.
+The rounding constant 2^14 falls in the low bits of the shifted translation, which are zero, so it
+adds no logic. The 6.9 ns is the 8.066 ns less a flop's clock to output, its setup and the 5%
+derate. One stage for the whole multiply (about 7.5 ns of logic) would not fit, and splitting the
+adders differently would leave stage one as the longest. The coefficient registers beside banks X
+and Y feed strip 1, and those beside bank Z feed strip 2, so the wide coefficient buses never cross
+the block.
 
 BIST read-back
 --------------
@@ -845,7 +959,8 @@ its 64-bit output register, so it is buffered once into a small tree in strip 1.
 Broadcast and pass control
 --------------------------
 
-The window, Qa and T go to every lane and the pass control of the pruner reaches every matrix bit.
-The broadcast operands are registered once per four lanes, and the stage enables of the pruner and
-the lane banks are clock gates, so their fan-out is carried by the clock tree and not by a data
-path.
+The clipped window and the charge interval go to every lane, and the pass control of the pruner
+reaches every matrix bit. The lane operands are registered once per four lanes. The pass stage
+selects between a new module and its own last result for all 256 matrix bits, so that select is the
+widest data fan-out of the pruner. The stage enables of the pruner and the lane banks are clock
+gates, so their fan-out is carried by the clock tree and not by a data path.
