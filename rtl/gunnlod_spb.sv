@@ -565,6 +565,7 @@ module gunnlod_spb #(
     .module_pruned(module_pruned),
     .ev_pair_drops(ev_pair_drops),
     .pair_drops_count(pair_drops_count),
+    .prune_credit(prune_credit),
     .busy(pruner_busy)
   );
 
@@ -597,7 +598,6 @@ module gunnlod_spb #(
     .module_pruned(module_pruned),
     .kconst(kconst),
     .credit_return(credit_return),
-    .prune_credit(prune_credit),
     .read_valid(read_valid),
     .read_module(read_module),
     .crossing_valid(crossing_valid),

@@ -1,11 +1,13 @@
 // Pair issue and crossing. A pruned module waits in the holding register while its accepted pairs
-// move, lowest axial row first, into the pair register, which already holds the centroid difference.
-// A pair is issued into the crossing register only with a point FIFO credit, and the crossing forms
-// u and the saturated v. A pruner credit returns when a module has left the holding register.
+// move, lowest axial row first, into the pair register with their centroids Ca and Cs. A pair is
+// issued only with a point FIFO credit and then never stalls: the difference Cs - Ca, the product
+// with K[type] and the saturated v each take one register on the way to the crossing register.
 
 module spb_pair_issue (
   input  logic         clk,
+  // verilator lint_off SYNCASYNCNET
   input  logic         rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic         scan_en,
 
   input  logic         module_valid,
@@ -21,7 +23,6 @@ module spb_pair_issue (
 
   input  logic [63:0]  kconst,
   input  logic         credit_return,
-  output logic         prune_credit,
 
   output logic         read_valid,
   output logic [8:0]   read_module,
@@ -41,8 +42,11 @@ module spb_pair_issue (
   localparam logic [4:0] FIFO_ENTRIES = 5'd16;
 
   // Holding register
+  // The lowest row left is kept as a one-hot register beside the rows, so the priority pick stays
+  // out of the path through the centroid multiplexers.
   logic         holding_valid;
   logic [15:0]  holding_rows;
+  logic [15:0]  holding_first;
   logic [63:0]  holding_columns;
   logic [191:0] holding_axial;
   logic [191:0] holding_stereo;
@@ -55,27 +59,25 @@ module spb_pair_issue (
   logic         holding_clk;
   logic         rows_clk;
 
-  logic [15:0]  first_row;
   logic [15:0]  other_rows;
+  logic [15:0]  rows_next;
   logic         take;
   logic         pair_free;
 
-  assign first_row = holding_rows & (~holding_rows + 16'd1);
-  assign other_rows = holding_rows & ~first_row;
+  assign other_rows = holding_rows & ~holding_first;
   assign take = holding_valid & (|holding_rows) & pair_free;
   assign holding_done = holding_valid & (~(|holding_rows) | (take & ~(|other_rows)));
   assign module_ready = ~holding_valid | holding_done;
   assign holding_load = module_valid & module_ready;
+  assign rows_next = holding_load ? module_rows : other_rows;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       holding_valid <= 1'b0;
-      prune_credit <= 1'b0;
     end else begin
       if (module_ready) begin
         holding_valid <= module_valid;
       end
-      prune_credit <= holding_done;
     end
   end
 
@@ -104,31 +106,27 @@ module spb_pair_issue (
   );
 
   always_ff @(posedge rows_clk) begin
-    holding_rows <= holding_load ? module_rows : other_rows;
+    holding_rows <= rows_next;
+    holding_first <= rows_next & (~rows_next + 16'd1);
   end
 
   // Pair selection
   logic [11:0] next_axial;
   logic [3:0]  next_column;
-  logic [11:0] next_stereo;
-  logic [12:0] next_difference;
 
   always_comb begin
     next_axial = '0;
     next_column = '0;
     for (int i = 0; i < 16; i++) begin
-      next_axial = next_axial | (holding_axial[12*i +: 12] & {12{first_row[i]}});
-      next_column = next_column | (holding_columns[4*i +: 4] & {4{first_row[i]}});
+      next_axial = next_axial | (holding_axial[12*i +: 12] & {12{holding_first[i]}});
+      next_column = next_column | (holding_columns[4*i +: 4] & {4{holding_first[i]}});
     end
   end
-
-  assign next_stereo = holding_stereo[12*next_column +: 12];
-  assign next_difference = {1'b0, next_stereo} - {1'b0, next_axial};
 
   // Pair register
   logic        pair_valid;
   logic [11:0] pair_axial;
-  logic [12:0] pair_difference;
+  logic [11:0] pair_stereo;
   logic [7:0]  pair_constant;
   logic [8:0]  pair_module;
   logic        pair_last;
@@ -156,7 +154,7 @@ module spb_pair_issue (
 
   always_ff @(posedge pair_clk) begin
     pair_axial <= next_axial;
-    pair_difference <= next_difference;
+    pair_stereo <= holding_stereo[12*next_column +: 12];
     pair_constant <= holding_constant;
     pair_module <= holding_module;
     pair_last <= ~(|other_rows);
@@ -165,7 +163,8 @@ module spb_pair_issue (
   end
 
   // Point FIFO credits
-  // An entry is reserved when its pair is issued and comes back one cycle after the pop.
+  // An entry is reserved when its pair is issued and comes back one cycle after the pop. The loop
+  // from issue to returned credit is 13 cycles, so 16 entries keep one pair a cycle going.
   logic [4:0] credits;
 
   assign issue = pair_valid & (|credits);
@@ -178,52 +177,114 @@ module spb_pair_issue (
     end
   end
 
+  // Checks stay quiet until the first reset, because the core reset comes from a flop and can
+  // start high. The flop is only read by the checks, so synthesis removes it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    assert (credits <= FIFO_ENTRIES);
-    assert (!credit_return || (credits != FIFO_ENTRIES) || issue);
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (credits <= FIFO_ENTRIES);
+      assert (!credit_return || (credits != FIFO_ENTRIES) || issue);
+    end
+  end
+
+  // Difference register
+  logic        difference_valid;
+  logic [11:0] difference_axial;
+  logic [12:0] difference;
+  logic [7:0]  difference_constant;
+  logic [8:0]  difference_module;
+  logic [2:0]  difference_flags;
+  logic        difference_clk;
+
+  spb_clock_gate u_difference_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gated_clk(difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
+    difference_axial <= pair_axial;
+    difference <= {1'b0, pair_stereo} - {1'b0, pair_axial};
+    difference_constant <= pair_constant;
+    difference_module <= pair_module;
+    difference_flags <= {pair_pruned, pair_overflow, pair_last};
+  end
+
+  // Product register
+  logic               product_valid;
+  logic [11:0]        product_axial;
+  logic signed [21:0] product;
+  logic [8:0]         product_module;
+  logic [2:0]         product_flags;
+  logic               product_clk;
+
+  spb_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(difference_valid),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_axial <= difference_axial;
+    product <= $signed(difference) * $signed({1'b0, difference_constant});
+    product_module <= difference_module;
+    product_flags <= difference_flags;
   end
 
   // The bank addresses load at the same edge as the crossing register.
-  assign read_valid = issue;
-  assign read_module = pair_module;
+  assign read_valid = product_valid;
+  assign read_module = product_module;
 
   // Crossing
-  logic signed [21:0] product;
-  logic               clipped;
-  logic               crossing_clk;
+  logic clipped;
+  logic crossing_clk;
 
-  assign product = $signed(pair_difference) * $signed({1'b0, pair_constant});
   assign clipped = (product[21:15] != {7{product[15]}});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      difference_valid <= 1'b0;
+      product_valid <= 1'b0;
       crossing_valid <= 1'b0;
     end else begin
-      crossing_valid <= issue;
+      difference_valid <= issue;
+      product_valid <= difference_valid;
+      crossing_valid <= product_valid;
     end
   end
 
   spb_clock_gate u_crossing_gate (
     .clk(clk),
-    .enable(issue),
+    .enable(product_valid),
     .test_enable(scan_en),
     .gated_clk(crossing_clk)
   );
 
   // u = (Ca - 2048) x 8, where Ca - 2048 is Ca with its top bit inverted
   always_ff @(posedge crossing_clk) begin
-    crossing_u <= {~pair_axial[11], ~pair_axial[11], pair_axial[10:0], 3'b000};
+    crossing_u <= {~product_axial[11], ~product_axial[11], product_axial[10:0], 3'b000};
     if (clipped) begin
       crossing_v <= product[21] ? 16'h8000 : 16'h7fff;
     end else begin
       crossing_v <= product[15:0];
     end
-    crossing_last <= pair_last;
-    crossing_overflow <= pair_overflow;
-    crossing_pruned <= pair_pruned;
+    crossing_last <= product_flags[0];
+    crossing_overflow <= product_flags[1];
+    crossing_pruned <= product_flags[2];
     crossing_saturated <= clipped;
   end
 
-  assign busy = pruner_busy | holding_valid | pair_valid | crossing_valid;
+  assign busy = pruner_busy | holding_valid | pair_valid | difference_valid | product_valid | crossing_valid;
 
 endmodule

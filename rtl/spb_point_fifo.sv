@@ -5,7 +5,9 @@
 
 module spb_point_fifo (
   input  logic        clk,
+  // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic        scan_en,
 
   input  logic        write_valid,
@@ -59,9 +61,23 @@ module spb_point_fifo (
     end
   end
 
+  // Checks stay quiet until the first reset, because the core reset comes from a flop and can
+  // start high. The flop is only read by the checks, so synthesis removes it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Entries may only fill up because the pair issue reserves one for every pair in flight.
   always @(posedge clk) begin
-    assert (!storage_write || (stored != 4'(DEPTH)) || from_storage);
+    if (rst_n && reset_seen) begin
+      assert (!storage_write || (stored != 4'(DEPTH)) || from_storage);
+    end
   end
 
   // Buffer

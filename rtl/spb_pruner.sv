@@ -1,8 +1,9 @@
 // Candidate matrix and ghost pruner. The lane results of a module are collected row by row in a
 // build buffer. A complete module waits in four queue stages and then takes its passes in one
 // pass stage, one pass a cycle, as many passes as it has rows with candidates and at most four.
-// Each stage loads when it is empty or when its contents move on. The pass stage gives the
-// accepted pair of each row to the pair issue, and the candidates left over are counted.
+// The pruned module moves on into a result register, which keeps only the accepted pairs, the
+// centroids and the flags, so the pass stage is free for the next module while the pair issue
+// still works on the one before. Each stage loads when it is empty or when its contents move on.
 
 module spb_pruner #(
   parameter int LANES = 16
@@ -38,7 +39,8 @@ module spb_pruner #(
 
   output logic             ev_pair_drops,
   output logic [8:0]       pair_drops_count,
-  output logic             busy
+  output logic             busy,
+  output logic             prune_credit
 );
 
   localparam int GROUPS = (16 + LANES - 1) / LANES;
@@ -211,11 +213,26 @@ module spb_pruner #(
     assign stage_passes[k] = passes_q;
   end
 
-  // A complete module always finds the first stage free, because the sequencer starts a module
-  // only with a credit, and with a module held in the pass stage the queue still has one more
-  // slot than the credits left.
+  // Checks stay quiet until the first reset, because the core reset comes from a flop and can
+  // start high. The flop is only read by the check, so synthesis removes it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A complete module always finds the first stage free. The first stage only stalls while the
+  // four queue stages and the pass stage all hold a module, which with the one in the build buffer
+  // makes six, and the sequencer starts a module only with one of its five credits. A credit comes
+  // back when its module leaves the pass stage: the result register and the pair issue behind it
+  // are held by the pass stage's ready, so only the build buffer, the queue and the pass stage
+  // need credits. Returning it there keeps the alternating 8x8 / 1x1 stream at full rate.
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!build_full || stage_ready[1]);
     end
   end
@@ -241,9 +258,21 @@ module spb_pruner #(
   logic         pass_info_clk;
 
   assign pass_done = passes_left == 2'd0;
-  assign stage_ready[5] = ~pass_valid | (pass_done & module_ready);
+  logic         result_ready;
+  logic         pass_leaves;
+
+  assign stage_ready[5] = ~pass_valid | (pass_done & result_ready);
   assign pass_load = stage_valid[4] & stage_ready[5];
   assign pass_again = pass_valid & ~pass_done;
+  assign pass_leaves = pass_valid & pass_done & result_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prune_credit <= 1'b0;
+    end else begin
+      prune_credit <= pass_leaves;
+    end
+  end
   assign pass_input = pass_again ? final_matrix : stage_matrix[4];
 
   spb_prune_pass u_pass (
@@ -297,15 +326,17 @@ module spb_pruner #(
 
   // Accepted pairs
   // An accepted row holds only its pair, so the column number is the OR of the set positions.
+  logic [63:0]  pass_columns;
   logic [255:0] leftovers;
+  logic         pass_pruned;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       for (int b = 0; b < 4; b++) begin
-        module_columns[4*i+b] = 1'b0;
+        pass_columns[4*i+b] = 1'b0;
         for (int j = 0; j < 16; j++) begin
           if (j[b]) begin
-            module_columns[4*i+b] = module_columns[4*i+b] | final_matrix[16*i+j];
+            pass_columns[4*i+b] = pass_columns[4*i+b] | final_matrix[16*i+j];
           end
         end
       end
@@ -313,26 +344,50 @@ module spb_pruner #(
     end
   end
 
-  assign module_valid = pass_valid & pass_done;
-  assign module_rows = final_rows;
-  assign module_axial = final_axial;
-  assign module_stereo = final_stereo;
-  assign module_number = final_module;
-  assign module_type = final_type;
-  assign module_overflow = final_overflow;
-  assign module_pruned = |leftovers;
+  assign pass_pruned = |leftovers;
+
+  // Result register
+  logic result_valid;
+  logic result_clk;
+
+  assign result_ready = ~result_valid | module_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else if (result_ready) begin
+      result_valid <= pass_valid & pass_done;
+    end
+  end
+
+  spb_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(pass_leaves),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    module_rows <= final_rows;
+    module_columns <= pass_columns;
+    module_axial <= final_axial;
+    module_stereo <= final_stereo;
+    module_number <= final_module;
+    module_type <= final_type;
+    module_overflow <= final_overflow;
+    module_pruned <= pass_pruned;
+  end
+
+  assign module_valid = result_valid;
 
   // Dropped pairs
   // The count is taken in two steps, rows first, to keep a 256-input sum out of one cycle.
-  logic             module_leaves;
   logic             drops_pending;
   logic [15:0][4:0] row_drops;
   logic [15:0][4:0] row_drops_q;
   logic [8:0]       drops_total;
   logic             row_drops_clk;
   logic             drops_total_clk;
-
-  assign module_leaves = module_valid & module_ready;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -345,7 +400,7 @@ module spb_pruner #(
 
   spb_clock_gate u_row_drops_gate (
     .clk(clk),
-    .enable(module_leaves & module_pruned),
+    .enable(pass_leaves & pass_pruned),
     .test_enable(scan_en),
     .gated_clk(row_drops_clk)
   );
@@ -377,11 +432,11 @@ module spb_pruner #(
       drops_pending <= 1'b0;
       ev_pair_drops <= 1'b0;
     end else begin
-      drops_pending <= module_leaves & module_pruned;
+      drops_pending <= pass_leaves & pass_pruned;
       ev_pair_drops <= drops_pending;
     end
   end
 
-  assign busy = build_full | (|stage_valid[4:1]) | pass_valid | drops_pending | ev_pair_drops;
+  assign busy = build_full | (|stage_valid[4:1]) | pass_valid | result_valid | drops_pending | ev_pair_drops;
 
 endmodule

@@ -6,7 +6,9 @@
 
 module spb_rotation (
   input  logic        clk,
+  // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic        scan_en,
 
   input  logic        read_valid,
@@ -71,11 +73,11 @@ module spb_rotation (
   // Table requests arrive one at a time and only while no pair is in flight, so the three
   // address registers share one multiplexer. Write data and mask are only used by table writes,
   // and one register pair drives all three banks.
-  logic       table_request;
-  logic [8:0] address_next;
+  logic        table_request;
+  logic [8:0]  address_next;
   logic [63:0] write_data;
   logic [63:0] write_mask;
-  logic       write_clk;
+  logic        write_clk;
 
   assign table_request = |tbl_bank_req;
   assign address_next = table_request ? tbl_addr : read_module;
@@ -129,9 +131,23 @@ module spb_rotation (
   assign bank_y_bm = write_mask;
   assign bank_z_bm = write_mask;
 
+  // Checks stay quiet until the first reset, because the core reset comes from a flop and can
+  // start high. The flop is only read by the checks, so synthesis removes it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    assert (!(read_valid && table_request));
-    assert ((tbl_bank_req & (tbl_bank_req - 3'd1)) == 3'd0);
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(read_valid && table_request));
+      assert ((tbl_bank_req & (tbl_bank_req - 3'd1)) == 3'd0);
+    end
   end
 
   // Stage valids
@@ -302,9 +318,11 @@ module spb_rotation (
   end
 
   always @(posedge clk) begin
-    assert (LATENCY <= LATENCY_LIMIT);
-    assert (result_valid == crossing_history[LATENCY-1][3]);
-    assert (!result_valid || ({result_data[63], result_data[61:60]} == crossing_history[LATENCY-1][2:0]));
+    if (rst_n && reset_seen) begin
+      assert (LATENCY <= LATENCY_LIMIT);
+      assert (result_valid == crossing_history[LATENCY-1][3]);
+      assert (!result_valid || ({result_data[63], result_data[61:60]} == crossing_history[LATENCY-1][2:0]));
+    end
   end
 
 endmodule
