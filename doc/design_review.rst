@@ -6,9 +6,10 @@ The plan of Gunnlod-SPB was reviewed against the statement of work before design
 working concrete cases through it and recomputing its budgets. Rows R1 to R13 are the findings of
 that review. Rows C1 to C5 come from a second review of the decisions taken after it, on the lane
 banks, the resynchronization of the streams, the pruner, the core reset and the state after BIST.
-Rows A1 and A2 cover the RTL as built. A1 is the change of the pruner to a single pass stage, and A2
-is a throughput limit of the pruner credits, found by reasoning and by a unit simulation of the
-back end, which is still open. Every fix is now part of the specification and the interface
+Rows A1 and A2 cover the RTL as built. A1 is the change of the pruner to a single pass stage with a
+result register behind it, and A2 is a throughput limit of the pruner credits, found by reasoning
+and measured in a simulation of the whole block, which is still open for streams of one-cluster
+modules. Every fix is now part of the specification and the interface
 specification.
 
 The bench runs are named by their plusargs. Timing and layout items are covered by the placed-run
@@ -68,9 +69,11 @@ timing report or by the floorplan check in CI.
      - A 12-entry point FIFO against a credit loop of up to 13 cycles idles the pair issue one
        cycle in 13, so the rate falls to 0.92 points a cycle.
      - serious
-     - 16 entries, with the depth derived from the 11-cycle loop in the specification.
+     - 16 entries, with the depth derived from the loop in the specification. The loop is 13
+       cycles, because the pair takes a difference, a product and the crossing register after its
+       issue, so three entries are spare.
      - ``+test=workload`` (``bench_point_rate_pct``), ``+test=random`` and ``+test=ready``
-       (``point_ready`` toggling)
+       (``point_ready`` toggling). ``+test=workload`` measures 100 points per 100 cycles.
    * - R6
      - An APB bank read while the pipeline runs would take the single port of a coefficient bank
        from the rotation array, which cannot stall.
@@ -132,7 +135,9 @@ timing report or by the floorplan check in CI.
      - serious
      - Three lane banks, so the stereo load runs up to two modules ahead.
      - ``+test=workload`` (modules of ``LANES`` x ``LANES`` clusters), ``+test=pruner`` (modules of
-       ``LANES`` x ``LANES`` clusters alternating with 1 x 1 modules, ``alternating_rate_pct``)
+       ``LANES`` x ``LANES`` clusters alternating with 1 x 1 modules, ``alternating_rate_pct``).
+       The alternating case measures 100 points per 100 cycles, up from 74.94 before the result
+       register of the pruner and the earlier credit return (rows A1 and A2).
    * - C2
      - The modulo-512 comparison picks the right head only when the heads are less than 256 modules
        apart. If a sender leaves out modules without clusters, the heads after a loss can be far
@@ -182,19 +187,30 @@ timing report or by the floorplan check in CI.
        cycle, as many as it has rows with candidates and at most four. The results equal those of
        four passes, because a pass that accepts nothing leaves the matrix unchanged and each
        productive pass settles at least one row. A module with A rows occupies the comparator at
-       least A cycles, so the pass stage keeps up with it. The pruner is now about 12,300 cells,
-       and the design 37,933 logic cells at ``LANES`` = 8 and 38,843 at ``LANES`` = 16.
+       least A cycles, so the pass stage keeps up with it. A result register after the pass stage
+       holds the accepted pairs, the centroids and the flags, so the pass stage takes the next
+       module while the pair issue still sends the pairs of the one before. Without it the pass
+       stage waited for the holding register, and the alternating 8 x 8 and 1 x 1 case ran at
+       74.94 points per 100 cycles. The pruner came to about 12,300 cells, and the design to
+       37,933 logic cells at ``LANES`` = 8 and 38,843 at ``LANES`` = 16, before the result
+       register was added.
      - ``+test=pruner`` and ``+test=random`` (every point and ``PAIR_DROPS`` compared with the
        reference model)
    * - A2
-     - A module holds a pruner credit from its first comparator cycle until it has left the pair
-       issue, about 14 cycles for a module with one row, and the credit is back at the sequencer
-       about three cycles later. With five credits, a stream of 1 x 1 modules gets about five
-       modules through in 17 cycles instead of one a cycle. A unit simulation of the back end,
-       whose driver takes the credit at the candidate rows and so sees a shorter loop, measured
-       100 one-point modules in 193 cycles.
+     - A module holds a pruner credit from its first comparator cycle until one cycle after it
+       has left the pass stage, and the next module can start on it two cycles later. For a
+       module with one row that is 16 cycles (17 while the credit returned after the holding
+       register of the pair issue). With five credits, a stream of 1 x 1 modules gets five
+       modules through in 16 cycles instead of one a cycle.
      - serious
-     - No fix yet, and the item is open. The specification states the limit and its loop
-       (Pipeline and throughput).
-     - reasoning on the credit loop, unit simulation of the back end (100 one-point modules). No
-       bench run measures a stream of 1 x 1 modules yet.
+     - Partly fixed. The credit now returns when the module leaves the pass stage, because the
+       result register and the holding register behind it are held by the ready of the pass
+       stage and need no credit. With the result register of row A1 this brought the alternating
+       case to full rate. A stream of 1 x 1 modules still takes one module every 3.2 cycles, so
+       the item stays open. The specification states the limit and its loop (Pipeline and
+       throughput).
+     - ``+test=pruner`` (``alternating_rate_pct``, 100), RTL assertion that a complete module
+       finds the first queue stage free, reasoning on the credit loop, and a simulation of the
+       whole block with 100 one-cluster modules (five module starts every 16 cycles, 311 cycles
+       from the first point to the last, 330 with the 17-cycle loop). No bench run measures a
+       stream of 1 x 1 modules.

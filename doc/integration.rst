@@ -6,7 +6,8 @@ Gunnlod-SPB is a flat hard macro in IHP SG13G2, and the chip carries four instan
 of 512 double-sided modules. Each instance takes its clusters from the deserializer on the west
 edge, sends space points to the trigger formatter on the east edge, and has its APB, BIST and scan
 pins on the south edge. The block is a 3:2 rectangle whose size is fixed at RTL freeze from the
-first synthesis. Its outline is (to be filled from the first synthesis) um.
+first synthesis. At run 03 (the floorplan of the first synthesis at ``LANES`` = 8) the die is 2,316.48 x 1,546.02 um;
+the outline is not frozen yet.
 
 Hand-off views
 ==============

@@ -14,7 +14,9 @@ the block builds one space point per cycle. The number of comparator lanes is th
 ``LANES``, allowed from 8 to 16. The first synthesis set it to the value that comes nearest
 32,000 cells, which is 8. The design synthesized to 37,933 logic cells at ``LANES`` = 8 and to
 38,843 at ``LANES`` = 16, counted without buffers and tie cells, in yosys runs of the flow's
-synthesis script.
+synthesis script. Those runs came before the result register of the pruner and the difference and
+product registers of the pair issue were added, which by count in the RTL are about 590 more
+flops and have not been synthesized yet.
 
 What the neighbours see at the pins (ports, word formats, registers, tables and the rules where
 requests meet) is specified in the interface specification. This document explains how the block
@@ -55,10 +57,12 @@ pair a cycle into the crossing and the rotation array, and the finished points l
      - ``LANES`` lanes, each with two 12-bit and two 8-bit compares
      - 8 x 134 (first synthesis)
    * - candidate matrix and ghost pruner
-     - 16 x 16 build buffer, four queue stages, one pass stage, dropped-pair count
+     - 16 x 16 build buffer, four queue stages, one pass stage, result register, dropped-pair
+       count
      - about 12,300 (first synthesis)
    * - pair issue and crossing
-     - holding and pair registers, point FIFO credits, stereo coordinate multiply
+     - holding, pair, difference and product registers, point FIFO credits, stereo coordinate
+       multiply
      - 2,000 (estimate)
    * - rotation array
      - three single-port 512x64 coefficient banks, six 16 x 16 multipliers, adders, rounding
@@ -189,9 +193,16 @@ needs more passes than it has rows with candidates. A module with A rows also sp
 cycles in the comparator, so the pass stage keeps up with the comparator. A 1 x 1 module, for
 example, takes one pass, and case d below, with seven rows, takes four.
 
+When its last pass is done, the module moves into the result register, which keeps only what the
+pair issue needs: the accepted pairs (one column number per row and the rows that have one), the
+axial and stereo centroids, module number, type, OVERFLOW and PRUNED. The pass stage can then take
+the next module while the pair issue still sends the pairs of the one before. The dropped
+candidates are counted as the module leaves the pass stage.
+
 The plan had four pipelined pass stages, one pass each. That pruner synthesized to about 22,000
 cells, and the whole design to 47,636 logic cells at ``LANES`` = 8 and 49,227 at ``LANES`` = 16.
-With the single pass stage the pruner takes about 12,300 cells and the design 37,933 and 38,843.
+With the single pass stage the pruner took about 12,300 cells and the design 37,933 and 38,843,
+before the result register below was added.
 
 The pass rule works in two steps.
 
@@ -250,12 +261,31 @@ so this order is well defined.
 Pair issue and crossing
 -----------------------
 
-The pair issue sends at most one pair a cycle, and only while the point FIFO has a free entry for
-every pair in flight (see Point FIFO). When a module has left the pair issue, after its last pair or
-at once if it has none, a pruner credit returns to the sequencer. There are five credits. Behind
-the build buffer the four queue stages, the pass stage and the holding register of the pair issue
-give six module slots, so a complete module always finds the first queue stage free. The cost of
-the credit loop is described under Pipeline and throughput.
+A pruned module waits in the holding register of the pair issue while its accepted pairs move,
+lowest axial row first, into the pair register. The lowest row left is kept as a one-hot register
+beside the rows and is updated as each pair moves on, so the priority pick over the rows is done a
+cycle ahead and stays out of the path through the centroid multiplexers. The pair register holds
+the selected Ca and Cs, K[type], the module number and the flags.
+
+A pair leaves the pair register only while the point FIFO has a free entry for every pair in
+flight (see Point FIFO). From then on it never stalls and takes three registers to the crossing:
+
+.. list-table:: Pair issue stages
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - edge
+     - register
+     - contents
+   * - -2
+     - difference
+     - Cs - Ca (13-bit signed), Ca, K[type], module number, flags
+   * - -1
+     - product
+     - (Cs - Ca) x K[type] (22-bit signed), Ca, module number, flags
+   * - 0
+     - crossing
+     - u, v saturated to 16 bits, SATURATED and the flags
 
 The crossing forms the local coordinates from the pair's centroids:
 
@@ -263,8 +293,21 @@ The crossing forms the local coordinates from the pair's centroids:
 * v = sat16((Cs - Ca) x K[type]), where Cs - Ca is 13-bit signed and K is the unsigned 8-bit
   register ``KCONSTn`` of the module's type.
 
-A clipped v sets the point's SATURATED flag. The crossing register holds u, v, the module number
-(which is the bank address) and the flags.
+A clipped v sets the point's SATURATED flag. The bank read starts from the product register, so the
+three bank address registers load the module number at the same edge as the crossing register, and
+edge 0 of the rotation array is unchanged. In placement run 03 (``LANES`` = 8) a single cycle held
+the priority pick, the select of Ca and Cs and the subtraction, and it missed setup by 4 ps. That is
+why each step now has its own register.
+
+A pruner credit returns to the sequencer one cycle after a module leaves the pass stage. There are
+five credits. The build buffer, the four queue stages and the pass stage are six module slots. The
+first queue stage stalls only while all five stages behind the build buffer hold a module, and with
+the module in the build buffer that makes six, one more than the credits allow. A complete module
+therefore always finds the first queue stage free, and an RTL assertion checks it. The result
+register and the holding register need no credit, because they are behind the ready of the pass
+stage. The pass stage keeps its module until the result register is free, and the result register
+keeps its module until the holding register takes it. The cost of the credit loop is described
+under Pipeline and throughput.
 
 Rotation array
 --------------
@@ -321,8 +364,8 @@ is issued and comes back after the word has left the FIFO:
 
    * - step
      - cycles
-   * - issue to crossing register
-     - 1
+   * - issue to crossing register (difference, product, crossing)
+     - 3
    * - rotation array
      - 7
    * - FIFO write
@@ -332,13 +375,12 @@ is issued and comes back after the word has left the FIFO:
    * - registered credit return
      - 1
    * - total
-     - 11
+     - 13
 
-With ``point_ready`` high, at most 11 pairs are in flight, so the issue never waits for a credit
-when the FIFO has 11 or more entries. We chose 16 entries. The five spare entries cover a crossing
-that takes two stages (a 13-cycle loop), and they let the FIFO absorb a short drop of
-``point_ready`` without stopping the issue at once. The FIFO can never overflow, because an entry is
-reserved when its pair is issued.
+With ``point_ready`` high, at most 13 pairs are in flight, so the issue never waits for a credit
+when the FIFO has 13 or more entries. We chose 16 entries. The three spare entries let the FIFO
+absorb a short drop of ``point_ready`` without stopping the issue at once. The FIFO can never
+overflow, because an entry is reserved when its pair is issued.
 
 Control
 -------
@@ -386,18 +428,19 @@ with the streams as long as S is at most 8.
 
 Back-pressure from ``point_ready`` stops at the pair issue and, through the pruner credits, at the
 sequencer. The front end and the back end, and the pair issue and the point FIFO, are joined by
-credits, so no ready crosses those boundaries. The ready of the pair issue's holding register is
-the longest ready path. It reaches back through the pass stage and the four queue stages of the
-pruner within one cycle. Long enables (queue and pass stages, lane banks) are clock gates, so their
-fan-out sits in the clock tree.
+credits, so no ready crosses those boundaries. The ready of the pair issue's holding register is the
+longest ready path. It reaches back through the result register, the pass stage and the four queue
+stages of the pruner within one cycle. Long enables (queue and pass stages, lane banks) are clock
+gates, so their fan-out sits in the clock tree.
 
 Pruner credits
 --------------
 
-A module takes one of the five pruner credits in its first comparator cycle and returns it when it
-has left the holding register of the pair issue, so at most five modules can be between those two
-points. While five are there, the comparator waits. For a module with one row the credit is out for
-about 17 cycles:
+A module takes one of the five pruner credits in its first comparator cycle and returns it one
+cycle after it has left the pass stage, so at most five modules can be between those two points.
+While five are there, the comparator waits. For a module with one row the credit is out for
+16 cycles, counted from the edge at which the module starts in the comparator to the edge at which
+the next module can start on the same credit:
 
 .. list-table:: Pruner credit loop of a 1 x 1 module
    :header-rows: 1
@@ -413,27 +456,31 @@ about 17 cycles:
      - 4
    * - pass stage, one pass
      - 1
-   * - holding register of the pair issue
-     - 1
    * - registered credit return
      - 1
    * - credit count and the start of the next module
      - 2
    * - total
-     - 17
+     - 16
 
-The module has left the pair issue after about 14 of these cycles. Short modules meet the limit
-first. This is a known limitation, and it is still open. A stream of 1 x 1 modules, which take one
-comparator cycle each, gets five modules through in about 17 cycles by this count, one module
-every 3.4 cycles instead of one a cycle. A unit simulation of the back end measured 100 one-point modules in
-193 cycles, about one module every two cycles. Its driver takes a credit when it sends a module's
-candidate rows, so its loop leaves out the seven cycles before the candidate row and is shorter
-than the block's. No bench run measures the rate of a stream of 1 x 1 modules yet.
+The loop limits only a stream whose modules take fewer than 3.2 comparator cycles on average (16
+cycles over five credits). In the alternating 8 x 8 and 1 x 1 case they take 4.5, so a credit is
+back before it is needed. Short modules meet the limit first. A stream of 1 x 1 modules, which take
+one comparator cycle each, gets five modules through in 16 cycles, one module every 3.2 cycles
+instead of one a cycle. This is a known limitation, and it is still open. A simulation of the whole
+block outside the bench, which sends 100 one-cluster modules on each stream with ``point_ready``
+held high, saw the comparator start five modules in every 16 cycles and took 311 cycles from the
+first point to the last. The same simulation took 330 cycles before the credit was moved to the pass
+stage, when the loop also held the holding register of the pair issue and was 17 cycles. No bench
+run measures a stream of 1 x 1 modules.
 
 At ``LANES`` = 16 the bench measured 100% (``bench_point_rate_pct``) for the sustained workload of
 16 x 16 modules. At ``LANES`` = 8 the bench runs the sustained workload with 8 x 8 modules
-(``bench_point_rate_pct``, goal 99 or more) and a case of 8 x 8 modules alternating with 1 x 1
-modules (``alternating_rate_pct``, goal 98 or more), and its runs give the figures.
+(``+test=workload``, ``bench_point_rate_pct``, goal 99 or more) and a case of 8 x 8 modules
+alternating with 1 x 1 modules (``+test=pruner``, ``alternating_rate_pct``, goal 98 or more). On the
+current RTL both measure 100 points per 100 cycles. The alternating case measured 74.94 while the
+credit still returned after the holding register of the pair issue and the pass stage had to wait
+for the holding register to empty.
 
 Why three lane banks
 --------------------
@@ -723,8 +770,10 @@ The design review estimated the cells at 750,000 to 800,000 um2 (about 7,900 sca
 63.5 um2). The outline is taken from the first synthesis and fixed at RTL freeze. The first
 synthesis gave 37,933 logic cells at ``LANES`` = 8, without buffers and tie cells, against the
 plan's 32,000.
-The first synthesis gives A_cells = (to be filled from the first synthesis) um2, so the core is
-(to be filled from the first synthesis) um wide and (to be filled from the first synthesis) um high.
+After scan replacement the synthesized cells of run 03 take A_cells = 1,020,511 um2, so the core is
+2,296.32 um wide and 1,523.34 um high (52.9%, rounded to the site and row grid), in a die of
+2,316.48 x 1,546.02 um. The outline is fixed at RTL freeze; the later pruner and pair-issue
+registers are not in this figure.
 
 Margins and columns
 -------------------
