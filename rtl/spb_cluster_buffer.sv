@@ -230,7 +230,7 @@ module spb_cluster_buffer (
 
     spb_clock_gate u_gate (
         .clk        (clk),
-        .enable     (close && (write_pointer[4:0] == i)),
+        .enable     (close && (write_pointer[4:0] == 5'(i))),
         .test_enable(scan_en),
         .gated_clk  (entry_clk)
     );

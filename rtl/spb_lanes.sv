@@ -45,7 +45,7 @@ module spb_lanes #(
 
       spb_clock_gate u_gate (
           .clk        (clk),
-          .enable     (load_valid && (load_bank == b) && (load_index == j)),
+          .enable     (load_valid && (load_bank == 2'(b)) && (load_index == 4'(j))),
           .test_enable(scan_en),
           .gated_clk  (entry_clk)
       );

@@ -262,7 +262,7 @@ module spb_sequencer #(
   // because the last rows of the bank's previous module read it until that edge.
   for (genvar b = 0; b < 3; b++) begin : g_bank_info
     always_ff @(posedge clk) begin
-      if (load_valid[2] && (load_stage_index[2] == 4'd0) && (load_stage_bank[2] == b)) begin
+      if (load_valid[2] && (load_stage_index[2] == 4'd0) && (load_stage_bank[2] == 2'(b))) begin
         bank_module[b] <= load_stage_module[2];
         bank_count[b] <= load_stage_count[2];
         bank_overflow[b] <= load_stage_overflow[2];
