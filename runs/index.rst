@@ -50,3 +50,13 @@ file.
      - -
      - 2296.32 x 1523.34
      - 37,933
+   * - :doc:`04 <04_placement_split_issue>`
+     - commit 4ea939b, LANES 8, result register, split pair issue
+     - detailed placement
+     - -0.010
+     - -0.015
+     - -0.571
+     - -
+     - -
+     - 2322.72 x 1538.46
+     - 38,734

@@ -6,7 +6,7 @@ each module, removes ghost pairs, and turns each surviving pair into a global (x
 trigger formatter. It is one flat hard macro, `gunnlod_spb`, in IHP SG13G2, with a 120.24 MHz core
 clock, a 50 MHz APB4 control port, six SRAM macros and full scan.
 
-![Placement of run 03](runs/img/placement_run03.png)
+![Placement of run 04](runs/img/placement_run04.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the interface [doc/interface.rst](doc/interface.rst),
 the review table [doc/design_review.rst](doc/design_review.rst) and the integration notes
@@ -19,12 +19,14 @@ GDS and the whole sign-off run are still to come.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.316 ns; placed WNS no worse than about -0.42 ns | -0.004 ns placed, ideal clocks | run 03 (commit eb3b15e) |
-| hold at fast corner | met | -0.249 ns placed, before the clock tree | run 03, open |
-| APB clock | 20 ns | worst pclk setup slack 8.50 ns placed | run 03 |
-| size | about 32,000 cells | 37,933 logic cells, LANES = 8 | run 01 |
-| utilization and outline | 53%, 3:2 | 52.9%, core 2296.32 x 1523.34 um, die 2316.48 x 1546.02 um | run 03 |
-| throughput, sustained workload | 99 points per 100 cycles | 100 | bench run test=workload, commit f0c3a8b |
+| core clock, setup at slow corner | 8.316 ns; placed WNS no worse than about -0.42 ns | -0.010 ns placed, ideal clocks | run 04 (commit 4ea939b) |
+| hold at fast corner | met | -0.234 ns placed, before the clock tree | run 04, open |
+| APB clock | 20 ns | worst pclk setup slack 8.50 ns placed | run 04 |
+| size | about 32,000 cells | 38,734 logic cells, LANES = 8 (37,933 before the pair-issue split) | runs 01 and 04 |
+| utilization and outline | 53%, 3:2 | 53.0%, core 2322.72 x 1538.46 um, die 2342.88 x 1561.14 um | run 04 |
+| throughput, sustained workload | 99 points per 100 cycles | 100 | bench run test=workload, commit 4ea939b |
+| throughput, alternating 8 x 8 / 1 x 1 modules | one cycle per axial cluster | 100 points per 100 cycles | bench run test=pruner, commit 4ea939b |
+| bench and mutants | every run passes; 85% and 70% of mutants caught | 12 of 12 runs pass; 29 of 30 and 19 of 20 mutants caught | `make test`, commit 4ea939b |
 | rotation array latency | constant, at most 9 cycles | 7 | `make rotation-latency` |
 | clock insertion and skew | 2.7 ns, 0.6 ns | not run | open |
 | static IR drop | 3% per rail | not run | open |
@@ -37,11 +39,15 @@ constraints for the `func` and `shift` modes; the flow through detailed placemen
 replacement and stitching (16 chains on `clk`, one on `pclk`); the floorplan with the six macros, the
 pin edges and the power grid; placed setup timing within the stage's margin.
 
-Open (each is listed in `tb/pending` or `signoff/pending` where a check sees it):
-- The alternating 8 x 8 / 1 x 1 case of the bench runs at 74.94 points per 100 cycles against a bar
-  of 98, since the single pass stage of the ghost pruner waits for the pair issue's holding register.
-- A stream of one-cluster modules runs at about one module every two cycles, because five pruner
-  credits cover a loop of about 14 cycles.
+Open:
+- A stream of one-cluster modules runs at one module every 3.2 cycles, because five pruner credits
+  cover a loop of 16 cycles (a whole-block simulation measured 100 modules in 311 cycles; no bench run
+  measures it). Modules that average more than 3.2 comparator cycles are not limited.
+- Two mutants survive: the `difference_valid` term of the pair issue's busy flag stuck at 0 (it only
+  shortens STATUS.IDLE by a cycle), and the point FIFO's `credit_return` flop without its reset (any
+  reset of two or more cycles reloads it from a cleared source). Neither has a test yet.
+- Two pruner endpoints miss setup by 10 ps after placement (run 04); the pass counter's select sits
+  ahead of the pass.
 - Clock tree, hold repair, routing, antenna repair, fill, GDS, the hand-off views, IR drop, and the
   whole sign-off run in both modes.
 - The scan-shift simulation and the four-state reset check.
