@@ -14,6 +14,11 @@ export TMPDIR := /tmp
 
 YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads 8
+PYTHON_EXE ?= python3
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+	$(KIT)/sg13g2_sram/lef/$(sram).lef)
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -35,7 +40,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE test rotation-latency synth floorplan pdn global_place place ci-flow ci-early check-floorplan check-constraints clean-flow
+.PHONY: FORCE test rotation-latency synth floorplan pdn global_place place cts global_route route eco final clock-report \
+	signoff sources ci-flow ci-early check-floorplan check-constraints clean-flow
 
 # Tests: the bench on the RTL with its mutants, and the rotation array's latency
 test: rotation-latency
@@ -58,7 +64,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth
 	$(call run,1_synth,$(YOSYS) -c flow/1_synth.tcl)
 
 # Floorplan, with scan replacement
-$(STAMPS)/2_floorplan: $(BUILD)/1_synth.v flow/2_floorplan.tcl flow/load.tcl scripts/scan_replace.tcl \
+$(STAMPS)/2_floorplan: $(BUILD)/1_synth.v flow/2_floorplan.tcl flow/load.tcl flow/parasitics.tcl scripts/scan_replace.tcl \
 		flow/settings/design.tcl flow/settings/floorplan.tcl FORCE
 	$(call stamp)
 
@@ -66,7 +72,7 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
 	$(call run,2_floorplan,$(OPENROAD) flow/2_floorplan.tcl)
 
 # Power grid
-$(STAMPS)/3_pdn: $(BUILD)/2_floorplan.odb flow/3_pdn.tcl flow/load.tcl flow/settings/design.tcl \
+$(STAMPS)/3_pdn: $(BUILD)/2_floorplan.odb flow/3_pdn.tcl flow/load.tcl flow/parasitics.tcl flow/settings/design.tcl \
 		flow/settings/pdn.tcl FORCE
 	$(call stamp)
 
@@ -74,7 +80,7 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/3_pdn
 	$(call run,3_pdn,$(OPENROAD) flow/3_pdn.tcl)
 
 # Global placement, with scan stitching
-$(STAMPS)/4_1_global_place: $(BUILD)/3_pdn.odb flow/4_1_global_place.tcl flow/load.tcl \
+$(STAMPS)/4_1_global_place: $(BUILD)/3_pdn.odb flow/4_1_global_place.tcl flow/load.tcl flow/parasitics.tcl \
 		scripts/scan_stitch.tcl scripts/scan_trace.tcl constraints/func.sdc flow/settings/design.tcl \
 		flow/settings/floorplan.tcl flow/settings/place.tcl FORCE
 	$(call stamp)
@@ -83,12 +89,87 @@ $(BUILD)/4_1_global_place.odb: $(STAMPS)/4_1_global_place
 	$(call run,4_1_global_place,$(OPENROAD) flow/4_1_global_place.tcl)
 
 # Detailed placement and setup repair
-$(STAMPS)/4_place: $(BUILD)/4_1_global_place.odb flow/4_2_detail_place.tcl flow/load.tcl flow/layout_image.py \
+$(STAMPS)/4_place: $(BUILD)/4_1_global_place.odb flow/4_2_detail_place.tcl scripts/share_ties.tcl scripts/location_groups.tcl flow/load.tcl flow/parasitics.tcl flow/layout_image.py \
 		constraints/func.sdc flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/place.tcl FORCE
 	$(call stamp)
 
 $(BUILD)/4_place.odb: $(STAMPS)/4_place
 	$(call run,4_2_detail_place,$(OPENROAD) flow/4_2_detail_place.tcl)
+
+# Clock gate clones, clock tree, and repair with the tree built
+$(STAMPS)/5_cts: $(BUILD)/4_place.odb flow/5_cts.tcl flow/load.tcl flow/parasitics.tcl scripts/clone_clock_gates.tcl scripts/location_groups.tcl \
+		constraints/func.sdc flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+		flow/settings/cts.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/5_cts.odb: $(STAMPS)/5_cts
+	$(call run,5_cts,$(OPENROAD) flow/5_cts.tcl)
+
+# Global routing, repair, antennas and fillers
+$(STAMPS)/6_1_global_route: $(BUILD)/5_cts.odb flow/6_1_global_route.tcl flow/load.tcl flow/parasitics.tcl \
+		constraints/func.sdc flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+		flow/settings/route.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/6_1_global_route.odb: $(STAMPS)/6_1_global_route
+	$(call run,6_1_global_route,$(OPENROAD) flow/6_1_global_route.tcl)
+
+# Detailed routing
+$(STAMPS)/6_2_route: $(BUILD)/6_1_global_route.odb flow/6_2_detail_route.tcl flow/load.tcl flow/parasitics.tcl \
+		flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/route.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/6_2_route.odb: $(STAMPS)/6_2_route
+	$(call run,6_2_detail_route,$(OPENROAD) flow/6_2_detail_route.tcl)
+
+# Timing ECO on extracted parasitics
+$(STAMPS)/6_3_eco: $(BUILD)/6_2_route.odb flow/6_3_eco.tcl flow/extract.tcl flow/load.tcl flow/parasitics.tcl constraints/func.sdc \
+		flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/route.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/6_3_eco.odb: $(STAMPS)/6_3_eco
+	$(call run,6_3_extract,EXTRACT_DB=$(BUILD)/6_2_route.odb EXTRACT_NAME=6_2_route $(OPENROAD) flow/extract.tcl)
+	$(call run,6_3_eco,$(OPENROAD) flow/6_3_eco.tcl)
+
+# Final database, netlist, DEF, picture and GDS
+$(STAMPS)/6_final: $(BUILD)/6_3_eco.odb flow/6_4_finish.tcl flow/extract.tcl flow/stream_gds.py flow/layout_image.py flow/load.tcl flow/parasitics.tcl \
+		flow/settings/design.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/6_final.odb: $(STAMPS)/6_final
+	$(call run,6_4_finish,$(OPENROAD) flow/6_4_finish.tcl)
+	$(call run,6_4_extract,EXTRACT_DB=$(BUILD)/6_final.odb EXTRACT_NAME=6_final $(OPENROAD) flow/extract.tcl)
+	$(call run,6_4_stream_gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds gunnlod_spb \
+		$(KIT_LEFS))
+
+cts: $(BUILD)/5_cts.odb
+global_route: $(BUILD)/6_1_global_route.odb
+route: $(BUILD)/6_2_route.odb
+eco: $(BUILD)/6_3_eco.odb
+final: $(BUILD)/6_final.odb
+
+# Clock insertion delay and skew at each corner, on the final extraction
+clock-report: $(BUILD)/6_final.odb
+	$(call run,clock_report_slow,CLOCK_DB=$(BUILD)/6_final.odb CLOCK_CORNER=slow CLOCK_SPEF=$(BUILD)/6_final_slow.spef \
+		CLOCK_REPORT=$(BUILD)/reports/clock_slow.txt $(OPENROAD) scripts/clock_report.tcl)
+	$(call run,clock_report_fast,CLOCK_DB=$(BUILD)/6_final.odb CLOCK_CORNER=fast CLOCK_SPEF=$(BUILD)/6_final_fast.spef \
+		CLOCK_REPORT=$(BUILD)/reports/clock_fast.txt $(OPENROAD) scripts/clock_report.tcl)
+
+# IR-drop feed points, generated from the final database's straps
+sources: $(BUILD)/6_final.odb
+	SOURCES_DB=$(BUILD)/6_final.odb SOURCES_OUT=signoff/gunnlod_spb.sources.toml $(OPENROAD) scripts/power_sources.tcl
+
+# Whole sign-off: the command, then the project's own scripts. Every part runs,
+# and the target fails if any part failed.
+signoff: final
+	@mkdir -p $(LOGS); status=0; \
+	$(MAKE) clock-report || status=1; \
+	signoff run signoff/gunnlod_spb.toml -D flow=$(BUILD) || status=1; \
+	scripts/rotation_latency.sh || status=1; \
+	scripts/scan_shift.sh $(BUILD)/6_final.v || status=1; \
+	scripts/four_state.sh || status=1; \
+	scripts/four_state.sh --netlist $(BUILD)/6_final.v || status=1; \
+	exit $$status
 
 # Checks on the placed design
 check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/4_1_global_place.odb

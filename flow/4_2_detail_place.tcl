@@ -5,6 +5,13 @@ source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
 
 read_db $build/4_1_global_place.odb
+
+# Shared tie cells
+# The edits are made before the timer builds its graph, which they would leave stale.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source scripts/share_ties.tcl
+
 read_flow_sdc
 set_wire_parasitics
 set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer_min-$route_layer_max

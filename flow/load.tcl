@@ -30,8 +30,4 @@ proc read_flow_sdc {} {
   set_false_path -from [get_ports scan_en]
 }
 
-proc set_wire_parasitics {} {
-  global wire_resistance wire_capacitance clock_wire_resistance clock_wire_capacitance
-  set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance
-  set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
-}
+source flow/parasitics.tcl

@@ -60,3 +60,13 @@ file.
      - -
      - 2322.72 x 1538.46
      - 38,734
+   * - :doc:`05 <05_clock_tree_trials>`
+     - commit 4ea939b, placement of run 04
+     - clock tree only, seven trials
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2322.72 x 1538.46
+     - 38,734

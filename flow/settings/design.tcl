@@ -1,7 +1,7 @@
 # Design and kit
 
 set design gunnlod_spb
-set threads 8
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -40,3 +40,8 @@ set wire_resistance 2.07259e-3
 set wire_capacitance 1.73072e-4
 set clock_wire_resistance 2.48603e-3
 set clock_wire_capacitance 1.44812e-4
+
+# Per-layer values from the same correlation, for estimates from global routes
+set layer_resistance {Metal2 2.53519e-3 Metal3 1.54329e-3 Metal4 6.31424e-4 Metal5 6.84051e-4}
+set layer_capacitance {Metal2 1.69121e-4 Metal3 1.82832e-4 Metal4 1.66454e-4 Metal5 8.57431e-5}
+set via_resistance {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3}

@@ -12,3 +12,7 @@ set place_routability_driven 0
 # Setup repair
 set setup_margin 0.0
 set max_repair_buffer_percent 20
+
+# Tie cells, shared after global placement within the fanout limit
+set tie_max_loads 8
+set tie_max_span 40.0

@@ -1,0 +1,62 @@
+# Global routing, repair on routed parasitics, antenna repair and filler cells
+
+source flow/load.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
+source flow/settings/route.tcl
+
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer_min-$route_layer_max
+set_dont_use $dont_use_repair
+
+dict for {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global routes
+pin_access
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_wns -digits 3
+report_worst_slack -min -digits 3
+
+# Repair on routed parasitics
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# Antennas
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $build/reports/global_route_antennas.txt
+
+# Fillers go in before detailed routing, so the router sees every cell.
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
+write_db $build/6_1_global_route.odb
+write_guides $build/6_1_global_route.guide
+
+# Reports
+estimate_parasitics -global_routing
+set report [open $build/reports/global_route_timing.txt w]
+foreach corner $corners {
+  puts $report [format "%-5s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+close $report
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $build/reports/global_route_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $build/reports/global_route_hold_paths.txt
+puts [exec cat $build/reports/global_route_timing.txt]

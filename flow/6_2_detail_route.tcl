@@ -1,0 +1,27 @@
+# Detailed routing and antenna repair on the routed wires
+
+source flow/load.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/route.tcl
+
+read_db $build/6_1_global_route.odb
+read_guides $build/6_1_global_route.guide
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer_min-$route_layer_max
+
+set route_options [list -output_drc $build/reports/detail_route_drc.rpt -bottom_routing_layer $route_layer_min \
+  -top_routing_layer $route_layer_max -droute_end_iter $route_end_iteration -or_seed $route_seed -verbose 1]
+detailed_route {*}$route_options
+
+# Antennas left after routing get diodes and a second pass of the router.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $build/reports/detail_route_antennas.txt
+
+# Diodes and moved cells join the supplies.
+global_connect
+write_db $build/6_2_route.odb

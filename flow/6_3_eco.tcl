@@ -1,0 +1,73 @@
+# Timing ECO on the routed database with extracted parasitics
+# The parasitics are those of flow/extract.tcl on the routed database. Any
+# setup or hold miss left is repaired in place: new and resized cells are
+# legalized, every net on a cell that changed or moved loses its wires, and
+# the router redoes them. Without a miss the routed database passes unchanged.
+
+source flow/load.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/route.tcl
+
+read_db $build/6_2_route.odb
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer_min-$route_layer_max
+set_dont_use $dont_use_repair
+foreach corner $corners {
+  read_spef -corner $corner $build/6_2_route_$corner.spef
+}
+
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "eco: setup %.3f ns, hold %.3f ns on the routed database" $setup_slack $hold_slack]
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
+  file copy -force $build/6_2_route.odb $build/6_3_eco.odb
+  exit
+}
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+
+# Wires of every net on a new, resized or moved cell are redone.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+set route_options [list -output_drc $build/reports/eco_route_drc.rpt -bottom_routing_layer $route_layer_min \
+  -top_routing_layer $route_layer_max -droute_end_iter $route_end_iteration -or_seed $route_seed -verbose 1]
+detailed_route {*}$route_options
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_options
+}
+filler_placement $filler_cells
+global_connect
+write_db $build/6_3_eco.odb
