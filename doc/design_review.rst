@@ -9,11 +9,12 @@ banks, the resynchronization of the streams, the pruner, the core reset and the 
 Rows A1 and A2 cover the RTL as built. A1 is the change of the pruner to a single pass stage with a
 result register behind it, and A2 is a throughput limit of the pruner credits, found by reasoning
 and measured in a simulation of the whole block, which is still open for streams of one-cluster
-modules. Every fix is now part of the specification and the interface
+modules. Rows P1 and P2 cover the clock tree as built, which replaced the plan's hand-drawn trunk
+and added clones of the clock gates. Every fix is now part of the specification and the interface
 specification.
 
 The bench runs are named by their plusargs. Timing and layout items are covered by the placed-run
-timing report or by the floorplan check in CI.
+timing report or by the floorplan check in CI, and clock items by ``scripts/clock_report.tcl``.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -214,3 +215,26 @@ timing report or by the floorplan check in CI.
        whole block with 100 one-cluster modules (five module starts every 16 cycles, 311 cycles
        from the first point to the last, 330 with the 17-cycle loop). No bench run measures a
        stream of 1 x 1 modules.
+   * - P1
+     - Every clock gate is an ``sg13g2_slgcp_1`` of drive 1, and some clock registers all over the
+       die. Each pruner queue stage gate drives 655 registers spread over 1,200 x 1,430 um. In
+       run 05 the tree behind one such gate was seven levels deep, the gate's output slew reached
+       0.51 ns, and the first tree missed both clock budgets by far.
+     - serious
+     - Before the tree is built, each gate's registers are split by location into groups of at
+       most 32 within 150 um, and every group gets its own copy of the gate at its centre, on the
+       same clock, enable and test enable. On the placement of run 04, 188 gates gained 1,115
+       copies.
+     - ``scripts/clock_report.tcl`` at each corner on the routed design (``make clock-report``),
+       run 05 (trials on estimated wiring)
+   * - P2
+     - The plan's trunk, buffers placed by hand from the ``clk`` pin up the centre column, cannot
+       be used with the tree builder, which skips every net already driven by a buffer. In run 05
+       the trunk's tap net, with 1,087 sinks, got no tree. Naming the tap net and every gated
+       net to the builder built the trees but balanced no gated branch against the others, with
+       4.304 ns of insertion delay and 3.360 ns of skew at the slow corner.
+     - serious
+     - No hand trunk. The builder starts at the south-centre ``clk`` pin, and its root segment runs
+       north to the centre of the sinks in the trunk's place, so the whole tree is balanced as one.
+     - run 05 (2.578 ns of insertion delay and 0.551 ns of skew at the slow corner on estimated
+       wiring), ``scripts/clock_report.tcl`` on the routed design

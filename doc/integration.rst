@@ -6,13 +6,15 @@ Gunnlod-SPB is a flat hard macro in IHP SG13G2, and the chip carries four instan
 of 512 double-sided modules. Each instance takes its clusters from the deserializer on the west
 edge, sends space points to the trigger formatter on the east edge, and has its APB, BIST and scan
 pins on the south edge. The block is a 3:2 rectangle whose size is fixed at RTL freeze from the
-first synthesis. At run 03 (the floorplan of the first synthesis at ``LANES`` = 8) the die is 2,316.48 x 1,546.02 um;
-the outline is not frozen yet.
+synthesis. In run 04 the die is 2,342.88 x 1,561.14 um around a core of 2,322.72 x 1,538.46 um. The
+outline is not frozen yet.
 
 Hand-off views
 ==============
 
-The Makefile builds every view from the final routed database.
+Every view is written from the final routed database. ``make final`` writes the GDS to
+``build/flow/6_final.gds`` and the netlist to ``build/flow/6_final.v``, and ``make views`` writes the
+other views into a views folder of the build area.
 
 .. list-table:: Views
    :header-rows: 1
@@ -21,7 +23,9 @@ The Makefile builds every view from the final routed database.
    * - view
      - contents
    * - GDS
-     - complete layout with the kit's standard cells and SRAMs merged in, fill included
+     - complete layout with the kit's standard cells and SRAMs merged in, filler cells included
+   * - netlist
+     - Verilog after scan stitching and any ECO, with the scan ports connected
    * - abstract LEF
      - outline, signal pins, the TopMetal1 supply straps as ``VDD`` and ``VSS`` pins, and
        obstructions on Metal1 to TopMetal1 over the whole block
@@ -30,12 +34,19 @@ The Makefile builds every view from the final routed database.
    * - Liberty, fast
      - timing model at 1.32 V, with the cells at -40 C and the SRAMs at -55 C, the nearest corner
        for which the kit ships SRAM models
-   * - netlist
-     - Verilog after scan stitching and any ECO, with the scan ports connected
    * - SPEF
-     - parasitics extracted from the final layout, at maximum and minimum RC
+     - parasitics extracted from the final layout with the kit's rules, one file per corner, with
+       the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one
    * - SDC
-     - the constraints of the ``func`` and ``shift`` modes used for sign-off
+     - the constraints of the ``func`` and ``shift`` modes, one file per mode, as read on the
+       routed design
+
+Each Liberty model is written in a session that loads its own corner alone, because with both
+corners loaded every model gets the slow corner's clock-to-output. The inputs of the models carry
+no driving cell, since the chip times its own drivers. ``VDD`` and ``VSS`` are supply pins, and the
+area is that of the die. The committed constraints find their clock reference in the tool (see
+Clocks), so the SDC views are written with that reference pin filled in, which is what other tools
+read.
 
 The views are released after a sign-off run. The README says whether that run passed and lists
 what is still open.
@@ -44,16 +55,21 @@ Supply
 ======
 
 The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``, which run north to south
-across the whole block. Nothing of the block is drawn on TopMetal2. The chip feeds the block by
-crossing these straps with TopMetal2 straps running east to west:
+across the whole block. Their width and pitch are in the specification (Power grid), and the
+abstract LEF gives them as pins. Nothing of the block is drawn on TopMetal2. The chip feeds the
+block by crossing these straps with TopMetal2 straps running east to west:
 
 * every TopMetal2 strap is 10 um wide,
 * ``VDD`` and ``VSS`` straps alternate, 50 um apart, so each net has one strap every 100 um,
 * a TopVia2 array joins every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net.
 
-The block's own IR analysis feeds each net at these crossings. Its limit of 3% per rail covers the
-drop from the crossings to the cells. The chip's drop from its pads to the crossings adds to it, so
-the chip must keep that drop within its own share of the chip's budget.
+The block's own IR analysis assumes this pattern and feeds each net at these crossings, one feed
+point at every crossing of two straps of the same net. The block's place in the chip is not fixed,
+so the pattern is centred on the die, with a ``VDD`` strap first from the south. If the chip's
+straps fall elsewhere, the feed points move and the analysis must be repeated with them. The limit
+of 3% per rail covers the drop from the crossings to the cells. The chip's drop from its pads to
+the crossings adds to it, so the chip must keep that drop within its own share of the chip's
+budget.
 
 Chip signals may cross the block only on TopMetal2, between the supply straps.
 
@@ -64,8 +80,11 @@ Clocks
 formatter.
 The insertion delay from the ``clk`` pin to the block's sinks is at most 2.7 ns, with at most
 0.6 ns of skew, at every corner. The chip balances its clock to the neighbours against the block's
-pin plus this delay. The measured insertion delay at each corner comes from the clock tree run and
-is given with the hand-off views. The Liberty models include it, so chip-level timing sees it.
+pin plus this delay. ``scripts/clock_report.tcl`` measures the insertion delay and the skew over
+every ``clk`` sink, SRAM clock pins included, at the slow and the fast corner on the routed design
+with extracted parasitics, and the measured figures are given in the runs table. The Liberty models
+include the delay, so chip-level timing sees it. The block's own port budgets count from the mean
+arrival of ``clk`` at its registers (specification, Clock tree).
 
 ``pclk`` is asynchronous to ``clk`` and needs no balancing. In the ``shift`` mode both clocks run at
 25 MHz.
@@ -104,4 +123,4 @@ Test
 The chip connects the 17 scan chains (16 on ``clk``, one on ``pclk``) and the BIST port to its own
 test logic. A memory BIST controller must keep to the sequencing rules of the interface
 specification (SRAM BIST), and software reloads the tables after every BIST session. The chain
-lengths come from the scan stitching run and are given with the hand-off views.
+lengths and the time of one load are given in the specification (Scan and test).

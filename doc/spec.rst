@@ -15,8 +15,8 @@ the block builds one space point per cycle. The number of comparator lanes is th
 32,000 cells, which is 8. The design synthesized to 37,933 logic cells at ``LANES`` = 8 and to
 38,843 at ``LANES`` = 16, counted without buffers and tie cells, in yosys runs of the flow's
 synthesis script. Those runs came before the result register of the pruner and the difference and
-product registers of the pair issue were added, which by count in the RTL are about 590 more
-flops and have not been synthesized yet.
+product registers of the pair issue were added. With them, run 04 synthesized to 38,734 logic cells
+at ``LANES`` = 8.
 
 What the neighbours see at the pins (ports, word formats, registers, tables and the rules where
 requests meet) is specified in the interface specification. This document explains how the block
@@ -652,14 +652,47 @@ Scan and test
 Every flop is a scan flop. Sixteen chains run on ``clk`` (``scan_in[15:0]``, ``scan_out[15:0]``)
 and one on ``pclk`` (``scan_in[16]``, ``scan_out[16]``). They are stitched by location after
 placement, so each chain stays within a region of the floorplan. No chain ends on the first stage
-of a synchronizer, because that flop must drive only the short net to its second stage. At the
-estimate of about 7,900 flops a ``clk`` chain holds about 490 flops, and one load takes about
-20 us at the 25 MHz shift clock. The scan stitching report will give the actual chain lengths.
+of a synchronizer, because that flop must drive only the short net to its second stage. The
+placed database of run 04 holds 11,573 scan flops, traced by the scan shift script as follows.
+
+.. list-table:: Scan chains of run 04
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 15
+     - ``clk``
+     - 717 or 718
+   * - 16
+     - ``pclk``
+     - 94
+
+One load of the longest chain takes 718 cycles of 40 ns at the 25 MHz shift clock, about 29 us.
 
 The clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with their test enable on
 ``scan_en``, so every gated clock runs during shift. The SRAM wrappers hold all memory enables,
 functional and BIST, low while ``scan_en`` is high, so shifting cannot write a table. In
 ``test_mode`` the asynchronous resets come from the reset pins directly (see Core reset).
+
+Two short simulations of our own check the gate netlist, and ``make signoff`` runs both on the
+final netlist. The scan shift simulation (``scripts/scan_shift.sh``) first traces every chain from
+its ``scan_in`` pin through the scan inputs of the flops, and through buffers, inverters and lockup
+latches, to its ``scan_out`` pin. A chain fails when it breaks, loops, ends on another pin, mixes
+clocks or runs on the wrong clock, and the run fails when any flop is not a scan flop or not on a
+chain. Icarus then shifts a random pattern through all 17 chains with ``test_mode`` and ``scan_en``
+high and compares what leaves each ``scan_out`` with what went in, allowing for inversions on the
+way. The kit's flop models switch in zero time, so a flop behind a clock buffer would sample its
+neighbour's new value and the chain would lose a bit. The script therefore simulates a copy of the
+models in which every flop output has 100 ps of delay.
+
+The four-state check (``scripts/four_state.sh``) starts the block in Icarus from power-up with every
+input at its idle value and both resets low for at least eight ``clk`` cycles. It samples the
+outputs at every falling edge of their clock until 24 ``clk`` cycles after the release. The stream
+readies, ``point_valid``, ``bist_dout``, ``pready`` and ``pslverr`` must never be unknown once the
+core reset has taken effect. ``point_data``, ``prdata`` and ``scan_out`` have no defined value
+there and are only reported. The check runs on the RTL as well as on the final netlist.
 
 Floorplan
 =========
@@ -767,13 +800,10 @@ with the width rounded to whole sites (0.48 um) and the height to whole rows (3.
      - 1,433
 
 The design review estimated the cells at 750,000 to 800,000 um2 (about 7,900 scan flops of
-63.5 um2). The outline is taken from the first synthesis and fixed at RTL freeze. The first
-synthesis gave 37,933 logic cells at ``LANES`` = 8, without buffers and tie cells, against the
-plan's 32,000.
-After scan replacement the synthesized cells of run 03 take A_cells = 1,020,511 um2, so the core is
-2,296.32 um wide and 1,523.34 um high (52.9%, rounded to the site and row grid), in a die of
-2,316.48 x 1,546.02 um. The outline is fixed at RTL freeze; the later pruner and pair-issue
-registers are not in this figure.
+63.5 um2). The outline is taken from the synthesis and fixed at RTL freeze. Run 04 synthesized to
+38,734 logic cells at ``LANES`` = 8, without buffers and tie cells, against the plan's 32,000.
+After scan replacement its cells take A_cells = 1,063,320 um2, so at 53.0% the core is
+2,322.72 um wide and 1,538.46 um high, in a die of 2,342.88 x 1,561.14 um.
 
 Margins and columns
 -------------------
@@ -800,7 +830,12 @@ because strip 1 holds four of the six multipliers, the adders and the point FIFO
 
 The centre column holds about two thirds of the cells. At the low estimate that is about
 500,000 um2 of cells in 626 x 1,410 um, about 57% local density, and the strips take what does not
-fit. The placement run reports the achieved utilization.
+fit. Run 04 placed 56,949 cells at 54.8% utilization.
+
+Every flop without a reset holds its reset pin high through a tie cell, and the floorplan stage
+gives each constant input a tie of its own. After global placement the loads of each tie kind are
+therefore grouped by location, at most 8 within 40 um to respect the fanout limit, and each group
+gets one tie at its centre.
 
 Pins
 ----
@@ -833,12 +868,72 @@ the keep-outs, the pin sides and the macro orientations.
 Clock tree
 ==========
 
-``clk`` enters at the middle of the south edge. A trunk runs north up the centre column and branches
-east and west at the height of each strip, so that the SRAM clock pins and the flops of a strip hang
-on one branch. Each macro's ``CLK`` and ``BIST_CLK`` pins sit near the middle of its pin edge, which
-gives 16 SRAM clock pins. The budget is 2.7 ns of insertion delay and 0.6 ns of skew over every sink,
-SRAM clock pins included, at every corner (statement of work, section Targets). The project's own
-script measures both on the routed database.
+``clk`` enters at the middle of the south edge. Its sinks are the clock pins of every register on
+``clk`` and the 16 SRAM clock pins (``CLK`` and ``BIST_CLK`` of every port), which sit near the
+middle of each macro's pin edge. The budget is 2.7 ns of insertion delay and 0.6 ns of skew over
+every sink, SRAM clock pins included, at every corner (statement of work, section Targets).
+
+The tree is built on the placed design in two steps. First the clock gates whose registers are
+spread out are cloned by location, as described below. The tool's tree builder then starts at the
+``clk`` pin with an ``sg13g2_buf_16``, and its root segment runs north from the pin to the centre of
+the sinks. That segment is the trunk of the plan, drawn by the tool. The tree branches from its end
+with ``sg13g2_buf_8`` and ``sg13g2_buf_16`` at most 400 um apart. At the leaves the sinks are
+clustered, at most 8 within 100 um under one ``sg13g2_buf_8``, because IHP's fanout limit of 8 binds
+the clock nets too. The clock gates and their clones are nodes of the tree, not sinks, so the
+builder balances the gated branches against the ungated registers. Setup and hold are repaired once
+the tree is in, with the slow and fast corners loaded together.
+
+Clock gate clones
+-----------------
+
+Every clock gate is an ``sg13g2_slgcp_1``, a cell of drive 1, and some gates clock registers all
+over the die. Each pruner queue stage, for example, gates 655 registers spread over
+1,200 x 1,430 um. In run 05 the tree behind one such gate was seven levels deep, the gate's own
+output slew reached 0.51 ns, and the first tree missed both budgets by far.
+
+Before the tree is built, the registers of each gate are therefore split by recursive bisection
+into groups of at most 32 within 150 um. Every group gets its own copy of the gate, placed at the
+group's centre, with the same clock, enable and test enable (``scan_en``), so every gated clock
+still runs during shift. On the placement of run 04, 188 gates gained 1,115 copies (run 05).
+
+Why the trunk is not drawn by hand
+----------------------------------
+
+Run 05 first tried the plan's trunk as three ``sg13g2_buf_16`` placed by hand from the ``clk`` pin
+north up the centre column to the core's centre, with the tree builder behind it. The builder
+skips every net that a buffer already drives, so the trunk's tap net, with 1,087 sinks, got no tree
+at all. Naming the tap net and every gated net to the builder builds each tree, but then no gated
+branch is balanced against the others, and the slow corner gave 4.304 ns of insertion delay and
+3.360 ns of skew. The builder's own root segment takes the trunk's place and keeps the whole tree
+under one balancing.
+
+.. list-table:: Clock tree trials of run 05, wiring estimated from placement
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - trial
+     - slow insertion (ns)
+     - slow skew (ns)
+     - fast insertion (ns)
+     - fast skew (ns)
+   * - hand trunk, every net named to the builder
+     - 4.304
+     - 3.360
+     - 2.919
+     - 2.399
+   * - builder's trunk, gate clones, buffers 400 um apart (kept)
+     - 2.578
+     - 0.551
+     - 1.358
+     - 0.361
+
+The record of run 05 also gives the trials at 100 to 300 um between buffers. Its figures only rank
+the trials, because the wiring was estimated. About 1 ns of the slow insertion delay is a chain of
+delay buffers that the builder puts at the root of the ungated registers to match the gated
+branches, so the margin to 2.7 ns is thin.
+
+Insertion delay estimate
+------------------------
 
 The farthest sinks are the clock pins of the axial buffer and of bank X, about 1.9 mm (Manhattan)
 from the clock pin at the low-estimate outline, and the flops at the far ends of strips A and 1,
@@ -862,12 +957,24 @@ the wire rate of the design review (0.3 ns/mm).
    * - total
      - 2.0 to 2.25
 
-This leaves about 0.45 ns of the 2.7 ns budget for detours around the macros. The near sinks in
-the south of the centre column are delayed to match. Because the wire share of a branch changes
-between corners differently from its buffer share, every branch is built from the same buffer and
-wire mix, so that the skew stays within 0.6 ns at the fast corner too. The port registers are
-clocked near the mean insertion delay so that the port budgets hold as the neighbours see them. The
-clock tree run will give the measured insertion delay and skew.
+The kept trial of run 05 came out above this estimate.
+
+Once the tree is built, the port delays of the constraints are referred to the register clock pin
+whose arrival is nearest the mean arrival of ``clk``, so the port budgets count from the mean
+insertion delay.
+
+Measurement
+-----------
+
+``scripts/clock_report.tcl`` measures the tree at one corner per session, with only that corner's
+libraries loaded, and ``make clock-report`` runs it at the slow and the fast corner on the final
+database. The parasitics are those extracted in the ECO stage, with the capacitance scaled by 1.12
+at the slow corner and 0.88 at the fast one. The sinks are the clock pins on ``clk`` of every
+register and SRAM port, and the clock gates count as nodes of the tree. The insertion delay is the
+latest arrival of the rising edge at any sink, and the skew is the spread of those arrivals over
+the sinks, both with the 5% derates of the constraints. The script also reports the range of
+arrivals at the SRAM clock pins, and it fails when a budget is missed or when it finds no sink. The
+measured figures of the routed design are in the runs table.
 
 Power grid
 ==========
@@ -883,8 +990,14 @@ The grid has three parts:
 
 The rails reach the straps through via stacks at every crossing. ``VDD!`` and ``VDDARRAY!`` both
 connect to ``VDD``. Nothing is drawn on TopMetal2, which belongs to the chip. The chip crosses the
-TopMetal1 straps with its own TopMetal2 straps and feeds the block at those crossings, at the pitch
-stated in the integration notes.
+TopMetal1 straps with its own TopMetal2 straps and feeds the block at those crossings.
+
+For the IR analysis the chip's straps are assumed to follow the pattern given in the integration
+notes (section Supply). Where that pattern falls on the block depends on the block's place in the
+chip, which is not fixed, so we centre it on the die with a ``VDD`` strap first from the south. A
+feed point is placed at every crossing of a TopMetal1 strap with a chip strap of the same net.
+``make sources`` generates the feed points from the straps of the final database
+(``scripts/power_sources.tcl``) and writes them into the sign-off configuration.
 
 The static drop must stay within 3% of the supply on each rail (36 mV at 1.20 V), measured from the
 feed points. A hand estimate shows that the Metal1 rails are not the limit. A 0.44 um rail has
@@ -900,7 +1013,7 @@ Timing budget
 All figures below are for the slow corner (1.08 V, 125 C), with the 0.25 ns setup uncertainty,
 which leaves 8.066 ns of the 8.316 ns period. The flop figures are read from the kit's Liberty
 tables at moderate slew and load (clock to output about 0.5 ns, setup 0.3 to 0.5 ns). They are
-estimates, and the placed-run timing report replaces them.
+estimates, and the timing reports of the placed and routed runs replace them.
 
 SRAM read
 ---------
@@ -1012,4 +1125,5 @@ The clipped window and the charge interval go to every lane, and the pass contro
 reaches every matrix bit. The lane operands are registered once per four lanes. The pass stage
 selects between a new module and its own last result for all 256 matrix bits, so that select is the
 widest data fan-out of the pruner. The stage enables of the pruner and the lane banks are clock
-gates, so their fan-out is carried by the clock tree and not by a data path.
+gates, so their fan-out is carried by the clock tree. The enable itself reaches only the gate and
+its clones (see Clock tree).
