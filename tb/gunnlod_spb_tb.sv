@@ -44,6 +44,7 @@ module gunnlod_spb_tb;
   localparam int READY_TOGGLE = 2;
   localparam int READY_THREE_OF_FOUR = 3;
   localparam int READY_BURSTS = 4;
+  localparam int READY_NEVER = 5;
 
   // Clocks, resets and pins
   real period_ns = 8.316;
@@ -306,6 +307,9 @@ module gunnlod_spb_tb;
   logic [63:0] last_data = '0;
   int ready_mode = READY_ALWAYS;
   int ready_low_percent = 0;
+  int ready_pulses = 0;
+  longint pop_cycle = 0;
+  realtime pop_time = 0;
 
   int rate_first = -1;
   int rate_last = -1;
@@ -329,11 +333,16 @@ module gunnlod_spb_tb;
   endfunction
 
   function automatic logic next_ready();
+    if (ready_pulses > 0) begin
+      ready_pulses--;
+      return 1'b1;
+    end
     case (ready_mode)
       READY_RANDOM: return $urandom_range(99) >= ready_low_percent;
       READY_TOGGLE: return cycle[0];
       READY_THREE_OF_FOUR: return cycle[1:0] != 2'd0;
       READY_BURSTS: return (cycle % 60) >= 40;
+      READY_NEVER: return 1'b0;
       default: return 1'b1;
     endcase
   endfunction
@@ -363,6 +372,8 @@ module gunnlod_spb_tb;
         rate_last_time = $realtime;
       end
       point_seen++;
+      pop_cycle = cycle;
+      pop_time = $realtime;
     end
 
     if (use_on) begin
@@ -400,6 +411,8 @@ module gunnlod_spb_tb;
   bit feed_on [2] = '{default: 0};
   bit feed_pass_hold [2] = '{default: 0};
   bit feed_held [2] = '{default: 0};
+  // start words each side may still take, -1 for no limit
+  int feed_modules [2] = '{default: -1};
   int gap_percent = 0;
 
   assign axial_data = feed_data[0];
@@ -412,14 +425,17 @@ module gunnlod_spb_tb;
       logic ready;
       logic [63:0] word;
       ready = (side == 0) ? axial_ready : stereo_ready;
-      if (feed_valid[side] && ready === 1'b1)
+      if (feed_valid[side] && ready === 1'b1) begin
         feed_index[side]++;
+        if (feed_data[side][30] && feed_modules[side] > 0)
+          feed_modules[side]--;
+      end
       feed_held[side] = 0;
       if (!feed_on[side] || feed_index[side] >= feed_count[side]) begin
         feed_valid[side] <= 1'b0;
       end else if (!(feed_valid[side] && ready !== 1'b1)) begin
         word = image[feed_at[side] + feed_index[side]];
-        if (word[32] && !feed_pass_hold[side]) begin
+        if ((word[32] && !feed_pass_hold[side]) || (word[30] && feed_modules[side] == 0)) begin
           feed_valid[side] <= 1'b0;
           feed_held[side] = 1;
         end else if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
@@ -1135,6 +1151,48 @@ module gunnlod_spb_tb;
       if (table_id != 0)
         table_expect(table_id, first_index + 1, seen);
     end
+
+    // In test_mode rst_n reaches the flops directly. A pulse inside one cycle, just after an edge
+    // that took a point, must clear the block as a core reset does, the credit of that pop included.
+    // The case after it starts with point_ready low until the FIFO is full, so a credit that
+    // survived the pulse would let a seventeenth pair in and lose a point.
+    gap_percent = 10;
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 20;
+    configure(0);
+    start_case(0);
+    wait_points(points_count[0] / 3);
+    ready_mode = READY_ALWAYS;
+    hold_armed = 0;
+    do
+      @(negedge clk);
+    while (pop_cycle != cycle);
+    test_mode = 1'b1;
+    #(period_ns * 0.1);
+    rst_n = 1'b0;
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    #(period_ns * 0.1);
+    test_mode = 1'b0;
+    points_forbidden = 1;
+    quiet_check = 1;
+    $display("reset in test_mode after %0d of %0d points of the cut case", point_seen, points_count[0]);
+    repeat (20) @(posedge clk);
+    apb_wait_ready();
+    check_reset_values("after a reset in test_mode");
+    quiet_check = 0;
+    hold_armed = 1;
+    stop_feeds();
+    gap_percent = 0;
+    ready_mode = READY_NEVER;
+    configure(1);
+    start_case(1);
+    repeat (400) @(posedge clk);
+    if (point_valid !== 1'b1)
+      fail("no point waits after 400 cycles with point_ready low");
+    ready_mode = READY_BURSTS;
+    drain_case(1);
+    apb_write(CTRL, 32'h0);
   endtask
 
   // APB reset alone: in mid-traffic, and during writes to a disabled block
@@ -1399,6 +1457,96 @@ module gunnlod_spb_tb;
     run_case(1);
   endtask
 
+  // STATUS.IDLE while the last pair of the last module fed is on its way to the FIFO. Modules are fed
+  // one at a time with point_ready low, so the FIFO fills and exactly one pair waits for a credit
+  // behind it with the rest of the pipeline empty. One pop then lets that pair through, and a
+  // STATUS read is launched around the pop. The read must not see IDLE until the point can have
+  // been written: the pair is issued on the credit of the pop, the crossing register loads at
+  // least two edges after the pop and the array adds 7, so the write comes 10 or more edges after
+  // the pop. The answer crosses back through a two-flop synchronizer, so the core sampled STATUS at
+  // least two pclk periods before pready. The pop is swept over eight core cycles against the read,
+  // so in each sweep one read samples the cycle in which the pair is between the pair register and
+  // the crossing register.
+  task automatic run_idle_sweep(input int trials);
+    int module_end [$];
+    int fed;
+    int pending;
+    int seen;
+    int wait_cycles;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    realtime answer_time;
+    realtime popped_at;
+
+    for (int index = 0; index < expect_count; index++)
+      if (image[expect_at + index][60])
+        module_end.push_back(index + 1);
+    ready_mode = READY_NEVER;
+    fed = 0;
+    for (int trial = 0; trial < trials;) begin
+      if (fed >= module_end.size()) begin
+        fail("the case has too few modules for the IDLE sweep");
+        return;
+      end
+
+      // one more module on each side
+      feed_modules[0] = 1;
+      feed_modules[1] = 1;
+      @(posedge clk);
+      for (wait_cycles = 0; !(feed_modules[0] == 0 && feed_modules[1] == 0 && feed_held[0] && feed_held[1]);
+           wait_cycles++) begin
+        @(posedge clk);
+        if (wait_cycles > 2000) begin
+          fail("a module of the IDLE sweep is not taken");
+          return;
+        end
+      end
+      fed++;
+      pending = module_end[fed - 1] - point_seen;
+      if (pending < 17)
+        continue;
+
+      // sixteen points in the FIFO and one pair waiting for a credit
+      repeat (100) @(posedge clk);
+      @(negedge clk);
+      ready_pulses = pending - 17;
+      repeat (pending - 17 + 60) @(posedge clk);
+      if (point_seen != module_end[fed - 1] - 17)
+        fail($sformatf("%0d points taken before IDLE sweep trial %0d, expected %0d", point_seen, trial,
+                       module_end[fed - 1] - 17));
+      apb_expect(STATUS, ENABLE | BUFFERS_EMPTY, "while a pair waits for a FIFO entry");
+      repeat (10) @(posedge pclk);
+
+      // the pop, placed against the launch of the read
+      seen = point_seen;
+      fork
+        begin
+          apb_access(0, STATUS, '0, 4'h0, data, error, aborted);
+          answer_time = $realtime;
+        end
+        begin
+          repeat (trial % 8) @(negedge clk);
+          ready_pulses = 1;
+        end
+      join
+      repeat (4) @(posedge clk);
+      popped_at = pop_time;
+      if (point_seen != seen + 1)
+        fail($sformatf("IDLE sweep trial %0d took %0d points instead of one", trial, point_seen - seen));
+      if (aborted || error || (data & ~IDLE) != (ENABLE | BUFFERS_EMPTY))
+        fail($sformatf("STATUS read of IDLE sweep trial %0d: %08h, pslverr %0d", trial, data, error));
+      if (data[0] && answer_time - 40.0 < popped_at + 10.0 * period_ns)
+        fail($sformatf("STATUS.IDLE read as 1 %.1f ns after the pop that let the last pair go, before its point can be in the FIFO",
+                       answer_time - 40.0 - popped_at));
+      repeat (60) @(posedge clk);
+      apb_expect(STATUS, IDLE | ENABLE | BUFFERS_EMPTY, "with the last point of the sweep in the FIFO");
+      trial++;
+    end
+    feed_modules[0] = -1;
+    feed_modules[1] = -1;
+  endtask
+
   // point_ready toggling: while the FIFO holds points, every ready cycle must take one
   task automatic run_ready();
     int modes [3] = '{READY_TOGGLE, READY_THREE_OF_FOUR, READY_BURSTS};
@@ -1406,17 +1554,23 @@ module gunnlod_spb_tb;
     real worst;
     int first;
     int last;
+    int base;
+    int rest;
 
     read_cases("ready");
     gap_percent = 0;
-    ready_mode = READY_TOGGLE;
     configure(0);
+    feed_modules[0] = 0;
+    feed_modules[1] = 0;
     start_case(0);
+    run_idle_sweep(24);
+    base = point_seen;
+    rest = points_count[0] - base;
     worst = 100.0;
     for (int phase = 0; phase < 3; phase++) begin
       ready_mode = modes[phase];
-      first = phase * points_count[0] / 3 + 64;
-      last = (phase + 1) * points_count[0] / 3 - (phase == 2 ? 64 : 0);
+      first = base + phase * rest / 3 + 64;
+      last = base + (phase + 1) * rest / 3 - (phase == 2 ? 64 : 0);
       wait_points(first);
       use_ready_cycles = 0;
       use_points = 0;
