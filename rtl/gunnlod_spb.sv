@@ -725,21 +725,46 @@ module gunnlod_spb #(
     .bist_active(bist_active)
   );
 
+  // Checks stay quiet until the first reset, because the port reset comes from a flop and can
+  // start high. They follow the port reset rather than the core reset, which BIST holds low. The
+  // flop is only read by the checks, so synthesis removes it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!port_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // SRAM enable checks: the functional memory enables stay low while BIST_EN is high at the
-  // macros and in the cycle on each side of every BIST_EN change. The case equalities keep the
-  // checks quiet while the nets are still unknown before reset.
+  // macros and in the cycle on each side of every BIST_EN change.
   logic functional_men;
   logic bist_en_last;
   logic functional_men_last;
 
   assign functional_men = axial_wr_men | axial_rd_men | stereo_wr_men | stereo_rd_men | overlap_men | bank_x_men | bank_y_men | bank_z_men;
 
+  // The history flops take the port reset too. After a random start the port reset can pulse
+  // before the core reset does, and the first check after it would otherwise compare with a value
+  // from before the reset.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      bist_en_last <= 1'b0;
+      functional_men_last <= 1'b0;
+    end else begin
+      bist_en_last <= sram_bist_en;
+      functional_men_last <= functional_men;
+    end
+  end
+
   always @(posedge clk) begin
-    bist_en_last <= sram_bist_en;
-    functional_men_last <= functional_men;
-    assert (!(sram_bist_en === 1'b1 && functional_men === 1'b1));
-    if (sram_bist_en !== bist_en_last) begin
-      assert (functional_men !== 1'b1 && functional_men_last !== 1'b1);
+    if (port_rst_n && reset_seen) begin
+      assert (!(sram_bist_en && functional_men));
+      if (sram_bist_en != bist_en_last) begin
+        assert (!functional_men && !functional_men_last);
+      end
     end
   end
 

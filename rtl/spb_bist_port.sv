@@ -165,13 +165,27 @@ module spb_bist_port (
     end
   end
 
+  // Checks stay quiet until the first reset, because the port reset comes from a flop and can
+  // start high. The flop is only read by the check, so synthesis removes it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // enable checks
   logic macro_en_last;
 
   always @(posedge clk) begin
     macro_en_last <= macro_en_q;
-    if (stage_en_q != macro_en_q || macro_en_q != macro_en_last) begin
-      assert (sram_men == 8'd0);
+    if (rst_n && reset_seen) begin
+      if (stage_en_q != macro_en_q || macro_en_q != macro_en_last) begin
+        assert (sram_men == 8'd0);
+      end
     end
   end
 

@@ -280,11 +280,24 @@ module spb_cluster_buffer (
 
   assign empty = ~module_open & ~hold_valid & (write_pointer == free_pointer);
 
-  // Checks compare with 1 so that the unknown state before the first reset edge passes.
+  // Checks stay quiet until the first reset, because the core reset comes from a flop and can
+  // start high. The flop is only read by the checks, so synthesis removes it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    assert ((desc_pop && !desc_valid) !== 1'b1) else $error("descriptor popped while empty");
-    assert ((slot_release && (free_pointer == read_pointer)) !== 1'b1) else $error("slot released before its descriptor");
-    assert ((take && skid_valid && !consume) !== 1'b1) else $error("input word lost");
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(desc_pop && !desc_valid)) else $error("descriptor popped while empty");
+      assert (!(slot_release && (free_pointer == read_pointer))) else $error("slot released before its descriptor");
+      assert (!(take && skid_valid && !consume)) else $error("input word lost");
+    end
   end
 
 endmodule

@@ -524,11 +524,24 @@ module spb_sequencer #(
   // status
   assign idle = load_idle & ~queue_valid & ~compare_busy & (load_valid == 3'd0) & (row_valid == 7'd0) & ~cand_valid & ~stereo_release & ~axial_release;
 
-  // Checks compare with 1 so that the unknown state before the first reset edge passes.
+  // Checks stay quiet until the first reset, because the core reset comes from a flop and can
+  // start high. The flop is only read by the checks, so synthesis removes it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    assert ((prune_credit && (credits == 3'(CREDITS))) !== 1'b1) else $error("pruner credit beyond the limit");
-    assert ((queue_push && (queue_count == 3'(DEPTH))) !== 1'b1) else $error("module queue overflow");
-    assert ((bank_done && (banks_used == 2'd0)) !== 1'b1) else $error("lane bank freed twice");
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(prune_credit && (credits == 3'(CREDITS)))) else $error("pruner credit beyond the limit");
+      assert (!(queue_push && (queue_count == 3'(DEPTH)))) else $error("module queue overflow");
+      assert (!(bank_done && (banks_used == 2'd0))) else $error("lane bank freed twice");
+    end
   end
 
 endmodule
