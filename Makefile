@@ -41,11 +41,11 @@ define stamp
 endef
 
 .PHONY: FORCE test rotation-latency synth floorplan pdn global_place place cts global_route route eco final clock-report \
-	signoff sources ci-flow ci-early check-floorplan check-constraints clean-flow
+	views signoff sources ci-flow ci-early check-floorplan check-constraints clean-flow
 
-# Tests: the bench on the RTL with its mutants, and the rotation array's latency
+# Tests: the bench on the RTL with its mutants and coverage, and the rotation array's latency
 test: rotation-latency
-	signoff run signoff/gunnlod_spb.toml --only lock,design,bench,mutants --out build/signoff-test
+	signoff run signoff/gunnlod_spb.toml --only lock,design,bench,mutants,coverage --out build/signoff-test
 
 rotation-latency:
 	scripts/rotation_latency.sh
@@ -155,13 +155,47 @@ clock-report: $(BUILD)/6_final.odb
 	$(call run,clock_report_fast,CLOCK_DB=$(BUILD)/6_final.odb CLOCK_CORNER=fast CLOCK_SPEF=$(BUILD)/6_final_fast.spef \
 		CLOCK_REPORT=$(BUILD)/reports/clock_fast.txt $(OPENROAD) scripts/clock_report.tcl)
 
+# Hand-off views
+VIEWS ?= build/views
+export VIEWS
+
+views: $(addprefix $(VIEWS)/gunnlod_spb,.gds .lef .v _power.v _slow.lib _fast.lib _slow.spef _fast.spef \
+	_func.sdc _shift.sdc)
+
+$(STAMPS)/9_views: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef flow/9_views.tcl \
+		flow/settings/design.tcl constraints/func.sdc constraints/shift.sdc constraints/views.sdc FORCE
+	$(call stamp)
+
+# Abstract and netlists
+$(VIEWS)/gunnlod_spb.lef $(VIEWS)/gunnlod_spb.v $(VIEWS)/gunnlod_spb_power.v &: $(STAMPS)/9_views
+	$(call run,9_views,$(OPENROAD) flow/9_views.tcl)
+
+# Timing model, in a session for each corner
+$(VIEWS)/gunnlod_spb_%.lib: $(STAMPS)/9_views
+	$(call run,9_views_$*,VIEWS_CORNER=$* $(OPENROAD) flow/9_views.tcl)
+
+# Constraints of each mode, as read at the slow corner
+$(VIEWS)/gunnlod_spb_%.sdc: $(STAMPS)/9_views
+	$(call run,9_views_$*,VIEWS_MODE=$* $(OPENROAD) flow/9_views.tcl)
+
+# Layout and parasitics as the flow wrote them
+$(BUILD)/6_final.gds $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef: $(BUILD)/6_final.odb ;
+
+$(VIEWS)/gunnlod_spb.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/gunnlod_spb_%.spef: $(BUILD)/6_final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
 # IR-drop feed points, generated from the final database's straps
 sources: $(BUILD)/6_final.odb
 	SOURCES_DB=$(BUILD)/6_final.odb SOURCES_OUT=signoff/gunnlod_spb.sources.toml $(OPENROAD) scripts/power_sources.tcl
 
 # Whole sign-off: the command, then the project's own scripts. Every part runs,
 # and the target fails if any part failed.
-signoff: final
+signoff: final views
 	@mkdir -p $(LOGS); status=0; \
 	$(MAKE) clock-report || status=1; \
 	signoff run signoff/gunnlod_spb.toml -D flow=$(BUILD) || status=1; \

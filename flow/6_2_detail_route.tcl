@@ -5,14 +5,13 @@ source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
 
 read_db $build/6_1_global_route.odb
-read_guides $build/6_1_global_route.guide
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer_min-$route_layer_max
 
-set route_options [list -output_drc $build/reports/detail_route_drc.rpt -bottom_routing_layer $route_layer_min \
-  -top_routing_layer $route_layer_max -droute_end_iter $route_end_iteration -or_seed $route_seed -verbose 1]
+set route_options [list -output_drc $build/reports/detail_route_drc.rpt \
+  -droute_end_iter $route_end_iteration -or_seed $route_seed -verbose 1]
 detailed_route {*}$route_options
 
 # Antennas left after routing get diodes and a second pass of the router.

@@ -61,8 +61,8 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
-set route_options [list -output_drc $build/reports/eco_route_drc.rpt -bottom_routing_layer $route_layer_min \
-  -top_routing_layer $route_layer_max -droute_end_iter $route_end_iteration -or_seed $route_seed -verbose 1]
+set route_options [list -output_drc $build/reports/eco_route_drc.rpt \
+  -droute_end_iter $route_end_iteration -or_seed $route_seed -verbose 1]
 detailed_route {*}$route_options
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas

@@ -38,7 +38,7 @@ foreach {master_name pin_name} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     set x [expr {int([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group])}]
     set y [expr {int([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group])}]
     set tie [odb::dbInst_create $block $master "${master_name}_shared_$index"]
-    set net [odb::dbNet_create $block "${master_name}_shared_$index"]
+    set net [odb::dbNet_create $block "${master_name}_shared_net_$index"]
     [$tie findITerm $pin_name] connect $net
     foreach load $group {
       [lindex $load 0] connect $net

@@ -44,4 +44,3 @@ set clock_wire_capacitance 1.44812e-4
 # Per-layer values from the same correlation, for estimates from global routes
 set layer_resistance {Metal2 2.53519e-3 Metal3 1.54329e-3 Metal4 6.31424e-4 Metal5 6.84051e-4}
 set layer_capacitance {Metal2 1.69121e-4 Metal3 1.82832e-4 Metal4 1.66454e-4 Metal5 8.57431e-5}
-set via_resistance {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3}
