@@ -14,9 +14,14 @@ set route_options [list -output_drc $build/reports/detail_route_drc.rpt \
   -droute_end_iter $route_end_iteration -or_seed $route_seed -verbose 1]
 detailed_route {*}$route_options
 
+write_db $build/6_2_route_first.odb
+
 # Antennas left after routing get diodes and a second pass of the router.
+# The fillers come out first to make room for the diodes.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  remove_fillers
   repair_antennas
+  filler_placement $filler_cells
   detailed_route {*}$route_options
 }
 check_antennas -report_file $build/reports/detail_route_antennas.txt
