@@ -70,3 +70,13 @@ file.
      - -
      - 2322.72 x 1538.46
      - 38,734
+   * - :doc:`06 <06_first_route>`
+     - working copy near commit c99854e (assertion guards in progress)
+     - detailed route, lost at antenna repair
+     - -0.016 (global route)
+     - -0.043
+     - 0.031
+     - 0
+     - 0 (35 antenna nets)
+     - 2322.72 x 1538.46
+     - 38,791
