@@ -76,3 +76,11 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 8.316 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The synchronizers need no hold check across.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Resets
+# During a load rst_n and presetn stay high, and the tester changes them only
+# between loads, many shift cycles from any clock edge. Their wire is bounded
+# to one shift period instead of timed against an edge.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# A reset that changes only between loads needs no hold or removal check.
+set_false_path -hold -from [get_ports {rst_n presetn}]

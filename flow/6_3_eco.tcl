@@ -1,8 +1,9 @@
 # Timing ECO on the routed database with extracted parasitics
-# The parasitics are those of flow/extract.tcl on the routed database. Any
-# setup or hold miss left is repaired in place: new and resized cells are
-# legalized, every net on a cell that changed or moved loses its wires, and
-# the router redoes them. Without a miss the routed database passes unchanged.
+# The parasitics are those of flow/extract.tcl on the routed database. Slew,
+# capacitance, setup and hold misses left are repaired in place: new and
+# resized cells are legalized, every net on a cell that changed or moved loses
+# its wires, and the router redoes them. With nothing changed the routed
+# database passes unchanged.
 
 source flow/load.tcl
 source flow/settings/floorplan.tcl
@@ -19,13 +20,8 @@ foreach corner $corners {
   read_spef -corner $corner $build/6_2_route_$corner.spef
 }
 
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-puts [format "eco: setup %.3f ns, hold %.3f ns on the routed database" $setup_slack $hold_slack]
-if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
-  file copy -force $build/6_2_route.odb $build/6_3_eco.odb
-  exit
-}
+puts [format "eco: setup %.3f ns, hold %.3f ns on the routed database" [sta::worst_slack -max] [sta::worst_slack -min]]
+report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_electrical_before.txt
 
 set block [ord::get_db_block]
 set before {}
@@ -34,8 +30,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# repair_design warns that the routed wires stand in for its estimate (EST-0027),
+# which is what is wanted here.
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
@@ -59,6 +58,10 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets rerouted"
+if {[dict size $touched] == 0} {
+  file copy -force $build/6_2_route.odb $build/6_3_eco.odb
+  exit
+}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 set route_options [list -output_drc $build/reports/eco_route_drc.rpt \
