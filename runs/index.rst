@@ -80,3 +80,13 @@ file.
      - 0 (35 antenna nets)
      - 2322.72 x 1538.46
      - 38,791
+   * - :doc:`07 <07_frozen_rtl_route>`
+     - commit 9bce837, frozen RTL
+     - detailed route, whole sign-off run before antenna repair and ECO
+     - -4.021 (sign-off)
+     - -48.67
+     - -0.129
+     - 0
+     - 0 (38 antenna nets)
+     - 2323.20 x 1538.46
+     - 38,790

@@ -1,0 +1,78 @@
+Run 07: the frozen RTL through routing, and the whole sign-off run
+===================================================================
+
+``make final`` from commit 9bce837, the frozen RTL, in its own build folder. Synthesis gave 38,790
+logic cells, and the floorplan sized the die to 2343.36 x 1561.14 um (core 2323.20 x 1538.46 um,
+53.0%). Shared ties, 185 gate clones (1,093 copies) and the tree at 400 um followed runs 05 and 06.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slow setup WNS (ns)
+     - slow hold WNS (ns)
+     - fast hold WNS (ns)
+     - time (s)
+   * - placement (ideal clocks)
+     - 0.006
+     - -0.605
+     - -0.247
+     - 900
+   * - clock tree and repair
+     - -0.050
+     - 0.086
+     - 0.079
+     - 285
+   * - global route and repair
+     - -0.189
+     - 0.057
+     - -0.052
+     - 1,207
+
+The clock report on estimated wiring after the tree read 2.470 ns of insertion and 0.537 ns of skew
+at the slow corner, 1.293 ns and 0.379 ns at the fast one. Global routing had no overflow. Detailed
+routing reached zero markers in eight passes (19,053 down to 0), with 5,149,950 um of wire and
+451,073 vias, and the database was written before antenna repair as ``6_2_route_first.odb``.
+
+The whole sign-off run was made on that database (its GDS streamed by ``flow/stream_gds.py``), while
+the flow went on with antenna repair and the ECO. Placement, macros, grid, routing, LVS, power, IR
+drop, crossings, equiv, gate simulation, bench, mutants, coverage, sdc, constrained and exceptions
+passed. IR drop was 0.14% on VDD and 0.13% on VSS, fed at the 496 crossings of each net. The misses:
+
+.. code-block:: text
+
+   FAIL  structure    unread_input: paddr[0], paddr[1], pprot[0], pprot[1], pprot[2]
+   FAIL  antenna      38 nets break an antenna rule: _05508_ on Metal4 at _30998_/A (ratio 254.75, at most 200.00) ...
+   FAIL  electrical   slew/func/slow_1p08V_125C: 168 pins over; worst _29120_/A 4.743 ns (at most 2.507)
+                      capacitance/func/slow_1p08V_125C: 93 pins over; worst fanout34267/X 522.6 fF (at most 300)
+   FAIL  slack        setup/func/slow_1p08V_125C: -4.0214 ns, u_bist_port.select_index_q[1]_reg/Q to u_bist_port.bist_dout[44]_reg/D; 96 of 25889 endpoints miss
+                      hold/func/slow_1p08V_125C: -0.12889 ns, u_bist_port.sram_bm[53]_reg/Q to u_bank_z_sram.u_macro/A_BIST_BM[53]; 11 endpoints
+                      hold/shift/slow_1p08V_125C: -0.22449 ns, rst_n to u_core_reset.sample_q_reg/D
+                      removal/shift/fast_1p32V_m40C: -0.007277 ns, presetn to u_apb_reset.release_q_reg/RESET_B
+   FAIL  clocks       slew/func/typ_1p20V_25C: 308.11 ps (at most 150), u_bist_port.sram_men[3]_reg/CLK; 2 of 11573 pins over
+   FAIL  rtl          5513 of 11705 registers' next states differ from the RTL; 185 registers of the RTL have no partner
+
+The antenna nets are the ones that the stage repairs next (62 diodes). The slew and capacitance
+misses come from fanout buffers of drive 1 that repair_design placed in front of gate clones
+hundreds of micrometres apart: ``fanout34267`` drives four clones of a rotation stage gate, 500 um
+apart, through 512 fF of extracted wire, where the placement estimate saw a fraction of that. The
+BIST read-back setup miss sits behind those slews. Three changes followed: the ECO stage runs
+repair_design on extracted parasitics before setup and hold repair, the shift mode bounds
+``rst_n`` and ``presetn`` like the functional mode (they stay high through a load), and the unread
+APB inputs are listed with their reason.
+
+On the extracted parasitics of the sign-off run, ``scripts/clock_report.tcl`` read:
+
+.. code-block:: text
+
+   corner slow  insertion delay 2.485 ns  skew 0.727 ns (budget 0.6)  SRAM clock pins 1.951 to 2.185 ns
+   corner fast  insertion delay 1.125 ns  skew 0.371 ns  SRAM clock pins 0.846 to 0.941 ns
+
+Extraction widened the slow skew from 0.537 to 0.727 ns. The earliest sink is a pruner queue
+register and the latest a rotation bank enable, so the spread is between gated branches that the
+tree builder balanced on estimated wire. It is not fixed.
+
+The scan shift script passed all 17 chains on this database (11,573 flops, none unchained), and
+the four-state check passed on the RTL. The ``rtl`` failure is not understood yet; the equiv check
+against the synthesized netlist passed, and every bench run passed on both netlists in gate
+simulation.
