@@ -42,7 +42,7 @@ sign-off run was made on its first routed database, before antenna repair and th
 | bench, gate simulation, mutants, coverage | 90% lines and branches | 12 of 12 runs on RTL and both netlists, mutants 30 of 30 and 20 of 20, 99.8% lines, 99.7% branches | `make test`, run 07 sign-off |
 | equivalence | netlist against synthesis, and against the RTL | equiv passes; rtl fails on names (see below) | run 07 sign-off, open |
 | rotation array latency | constant, at most 9 cycles | 7 | `make rotation-latency` |
-| scan shift, four-state reset | every chain, no unknown control output | see below | run 07 |
+| scan shift, four-state reset | every chain, no unknown control output | 17 of 17 chains shift their pattern (11,573 flops); no required output unknown on the RTL or on the routed netlist | `scripts/scan_shift.sh` on run 07's first routed database, `scripts/four_state.sh` |
 
 ## What is closed and what is open
 
