@@ -72,6 +72,23 @@ Extraction widened the slow skew from 0.537 to 0.727 ns. The earliest sink is a 
 register and the latest a rotation bank enable, so the spread is between gated branches that the
 tree builder balanced on estimated wire. It is not fixed.
 
+The flow's own extraction of the routed database agreed with the sign-off run (setup -4.138 ns,
+hold -0.164 ns at slow; ``reports/6_2_route_timing.txt``). The ECO stage then found 87 slew, 87
+capacitance and 27 fanout misses, inserted 83 buffers in 196 nets, resized 66 cells and added 19
+hold buffers. On the extracted wires of the untouched nets and estimates for the new ones this left
+setup at -0.167 ns on one endpoint (``u_bist_port.bist_dout[44]_reg/D``) and hold at +0.021 ns:
+
+.. code-block:: text
+
+   eco: setup -4.138 ns, hold -0.164 ns on the routed database
+   [INFO RSZ-0038] Inserted 83 buffers in 196 nets.
+   [INFO RSZ-0032] Inserted 19 hold buffers.
+   eco: 688 nets rerouted
+
+The reroute of those 688 nets was still running (7,711 markers after its first pass) when this
+record was written, so the final database, its extraction, the clock report on it, the views and a
+sign-off run on it do not exist yet. Those figures are the next entry in the runs table.
+
 The scan shift script passed all 17 chains on this database (11,573 flops, none unchained), and
 the four-state check passed on the RTL. The ``rtl`` failure is not understood yet; the equiv check
 against the synthesized netlist passed, and every bench run passed on both netlists in gate

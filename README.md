@@ -53,8 +53,9 @@ routing, LVS, the crossings and the clock insertion delay.
 
 Open:
 - Timing and electrical rules at the first routed database. The ECO stage now repairs slew and
-  capacitance on extracted parasitics ahead of setup and hold; its result on run 07 is in the runs
-  table.
+  capacitance on extracted parasitics ahead of setup and hold. On run 07 it cleared every slew and
+  capacitance miss and left setup at -0.167 ns on one endpoint before rerouting; the reroute, the
+  final database, the hand-off views built from it and a sign-off run on it are not done yet.
 - Clock skew at the slow corner, 0.727 ns against 0.6 ns on extracted wiring (0.567 ns on estimated
   wiring at the clock stage).
 - The `rtl` equivalence check fails: 185 RTL registers have no partner in the netlist and 5,511
