@@ -44,7 +44,6 @@ check_placement -verbose
 global_connect
 
 write_db $build/6_1_global_route.odb
-write_guides $build/6_1_global_route.guide
 
 # Reports
 estimate_parasitics -global_routing
