@@ -115,7 +115,7 @@ $(BUILD)/6_1_global_route.odb: $(STAMPS)/6_1_global_route
 	$(call run,6_1_global_route,$(OPENROAD) flow/6_1_global_route.tcl)
 
 # Detailed routing
-$(STAMPS)/6_2_route: $(BUILD)/6_1_global_route.odb flow/6_2_detail_route.tcl flow/load.tcl flow/parasitics.tcl \
+$(STAMPS)/6_2_route: $(BUILD)/6_1_global_route.odb flow/6_2_detail_route.tcl flow/route.tcl flow/load.tcl flow/parasitics.tcl \
 		flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/route.tcl FORCE
 	$(call stamp)
 
@@ -123,7 +123,8 @@ $(BUILD)/6_2_route.odb: $(STAMPS)/6_2_route
 	$(call run,6_2_detail_route,$(OPENROAD) flow/6_2_detail_route.tcl)
 
 # Timing ECO on extracted parasitics
-$(STAMPS)/6_3_eco: $(BUILD)/6_2_route.odb flow/6_3_eco.tcl flow/extract.tcl flow/load.tcl flow/parasitics.tcl constraints/func.sdc \
+$(STAMPS)/6_3_eco: $(BUILD)/6_2_route.odb flow/6_3_eco.tcl flow/route.tcl scripts/balance_clock.tcl flow/extract.tcl flow/load.tcl \
+		flow/parasitics.tcl constraints/func.sdc \
 		flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/route.tcl FORCE
 	$(call stamp)
 

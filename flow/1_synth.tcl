@@ -28,6 +28,13 @@ hierarchy -check -top $design
 chformal -remove
 delete {t:$print}
 
+# Register arrays
+# Unpacked arrays of registers arrive as memories. Mapped later, their words
+# are merged into one wide register named after word 0, and the names no
+# longer match the RTL's, so they are mapped to flops here, word by word.
+yosys proc
+memory_map
+
 # Generic synthesis, flat
 synth -top $design -flatten -noabc
 select -assert-none {t:$_DLATCH*} {t:$_SR_*}

@@ -3,6 +3,7 @@
 source flow/load.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
+source flow/route.tcl
 
 read_db $build/6_1_global_route.odb
 set ::clock_tree_built 1
@@ -10,20 +11,12 @@ read_flow_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer_min-$route_layer_max
 
-set route_options [list -output_drc $build/reports/detail_route_drc.rpt \
-  -droute_end_iter $route_end_iteration -or_seed $route_seed -verbose 1]
+set route_options [detail_route_options $build/reports/detail_route_drc.rpt]
 detailed_route {*}$route_options
 
 write_db $build/6_2_route_first.odb
 
-# Antennas left after routing get diodes and a second pass of the router.
-# The fillers come out first to make room for the diodes.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  remove_fillers
-  repair_antennas
-  filler_placement $filler_cells
-  detailed_route {*}$route_options
-}
+repair_routed_antennas $route_options
 check_antennas -report_file $build/reports/detail_route_antennas.txt
 
 # Diodes and moved cells join the supplies.

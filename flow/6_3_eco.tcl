@@ -1,5 +1,6 @@
 # Timing ECO on the routed database with extracted parasitics
-# The parasitics are those of flow/extract.tcl on the routed database. Slew,
+# The parasitics are those of flow/extract.tcl on the routed database. Early
+# clock branches are delayed first (scripts/balance_clock.tcl). Slew,
 # capacitance, setup and hold misses left are repaired in place: new and
 # resized cells are legalized, every net on a cell that changed or moved loses
 # its wires, and the router redoes them. With nothing changed the routed
@@ -8,6 +9,7 @@
 source flow/load.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
+source flow/route.tcl
 
 read_db $build/6_2_route.odb
 set ::clock_tree_built 1
@@ -29,15 +31,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair
+# Clock balance, then repair
 # repair_design warns that the routed wires stand in for its estimate (EST-0027),
 # which is what is wanted here.
 remove_fillers
 global_route -start_incremental
+source scripts/balance_clock.tcl
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
+filler_placement $filler_cells
 
 # Wires of every net on a new, resized or moved cell are redone.
 set touched {}
@@ -64,13 +68,9 @@ if {[dict size $touched] == 0} {
 }
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
-set route_options [list -output_drc $build/reports/eco_route_drc.rpt \
-  -droute_end_iter $route_end_iteration -or_seed $route_seed -verbose 1]
+set route_options [detail_route_options $build/reports/eco_route_drc.rpt]
 detailed_route {*}$route_options
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_options
-}
-filler_placement $filler_cells
+repair_routed_antennas $route_options
+check_antennas -report_file $build/reports/eco_antennas.txt
 global_connect
 write_db $build/6_3_eco.odb
