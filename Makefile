@@ -149,12 +149,19 @@ route: $(BUILD)/6_2_route.odb
 eco: $(BUILD)/6_3_eco.odb
 final: $(BUILD)/6_final.odb
 
-# Clock insertion delay and skew at each corner, on the final extraction
-clock-report: $(BUILD)/6_final.odb
-	$(call run,clock_report_slow,CLOCK_DB=$(BUILD)/6_final.odb CLOCK_CORNER=slow CLOCK_SPEF=$(BUILD)/6_final_slow.spef \
-		CLOCK_REPORT=$(BUILD)/reports/clock_slow.txt $(OPENROAD) scripts/clock_report.tcl)
-	$(call run,clock_report_fast,CLOCK_DB=$(BUILD)/6_final.odb CLOCK_CORNER=fast CLOCK_SPEF=$(BUILD)/6_final_fast.spef \
-		CLOCK_REPORT=$(BUILD)/reports/clock_fast.txt $(OPENROAD) scripts/clock_report.tcl)
+# Clock insertion delay and skew at each corner, on the final extraction.
+# Each corner runs even when another misses its budgets.
+clock_spef_slow := 6_final_slow.spef
+clock_spef_typ := 6_final.spef
+clock_spef_fast := 6_final_fast.spef
+
+clock-report:
+	@status=0; for corner in slow typ fast; do $(MAKE) --no-print-directory clock-report-$$corner || status=1; done; \
+	exit $$status
+
+clock-report-%: $(BUILD)/6_final.odb
+	$(call run,clock_report_$*,CLOCK_DB=$(BUILD)/6_final.odb CLOCK_CORNER=$* CLOCK_SPEF=$(BUILD)/$(clock_spef_$*) \
+		CLOCK_REPORT=$(BUILD)/reports/clock_$*.txt $(OPENROAD) scripts/clock_report.tcl)
 
 # Hand-off views
 VIEWS ?= build/views

@@ -1,5 +1,5 @@
 # Clock insertion delay and skew over every clk sink, one corner a session
-# Usage: CLOCK_DB=... CLOCK_CORNER=slow|fast [CLOCK_SPEF=...] CLOCK_REPORT=... openroad -exit scripts/clock_report.tcl
+# Usage: CLOCK_DB=... CLOCK_CORNER=slow|typ|fast [CLOCK_SPEF=...] CLOCK_REPORT=... openroad -exit scripts/clock_report.tcl
 # Sinks are the clock pins of every register and SRAM port that clk reaches.
 # Clock gates are nodes of the tree, not sinks. Insertion is the latest arrival of the rising edge at a sink,
 # and skew the spread of the latest arrivals, both with the SDC's derates.
@@ -7,6 +7,10 @@
 
 source flow/settings/design.tcl
 set corner $::env(CLOCK_CORNER)
+
+# The flow itself times slow and fast only.
+set stdcell_lib(typ) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set sram_libs(typ) [lmap master $sram_masters { string cat $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib }]
 set insertion_budget 2.7
 set skew_budget 0.6
 
