@@ -6,8 +6,8 @@ Gunnlod-SPB is a flat hard macro in IHP SG13G2, and the chip carries four instan
 of 512 double-sided modules. Each instance takes its clusters from the deserializer on the west
 edge, sends space points to the trigger formatter on the east edge, and has its APB, BIST and scan
 pins on the south edge. The block is a 3:2 rectangle whose size is fixed at RTL freeze from the
-synthesis. In run 04 the die is 2,342.88 x 1,561.14 um around a core of 2,322.72 x 1,538.46 um. The
-outline is not frozen yet.
+synthesis. The outline was fixed at RTL freeze (run 07): the die is 2,343.36 x 1,561.14 um around a
+core of 2,323.20 x 1,538.46 um.
 
 Hand-off views
 ==============
@@ -48,6 +48,12 @@ area is that of the die. The committed constraints find their clock reference in
 Clocks), so the SDC views are written with that reference pin filled in, which is what other tools
 read.
 
+The models have one arc for each output, taken from its latest path, and they carry the 5% early
+and late derates of the block's constraints. A hold check at the chip against the fast model is
+therefore optimistic by the spread between the earliest and latest paths to an output, so the chip
+should keep that much extra hold margin on the block's outputs, or time them flat with the block's
+netlist and SPEF.
+
 The views are released after a sign-off run. The README says whether that run passed and lists
 what is still open.
 
@@ -81,7 +87,7 @@ formatter.
 The insertion delay from the ``clk`` pin to the block's sinks is at most 2.7 ns, with at most
 0.6 ns of skew, at every corner. The chip balances its clock to the neighbours against the block's
 pin plus this delay. ``scripts/clock_report.tcl`` measures the insertion delay and the skew over
-every ``clk`` sink, SRAM clock pins included, at the slow and the fast corner on the routed design
+every ``clk`` sink, SRAM clock pins included, at the slow, typical and fast corners on the routed design
 with extracted parasitics, and the measured figures are given in the runs table. The Liberty models
 include the delay, so chip-level timing sees it. The block's own port budgets count from the mean
 arrival of ``clk`` at its registers (specification, Clock tree).
