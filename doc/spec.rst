@@ -932,6 +932,25 @@ the trials, because the wiring was estimated. About 1 ns of the slow insertion d
 delay buffers that the builder puts at the root of the ungated registers to match the gated
 branches, so the margin to 2.7 ns is thin.
 
+Balance on extracted wiring
+---------------------------
+
+The builder balances on estimated wire, and extraction moves the branches apart. On run 07's
+routed design the sinks at the slow corner spread from 1.758 ns (pruner queue registers behind gate
+clones) to 2.485 ns (ungated registers beside the rotation's bank enables), 0.727 ns in all, where
+the estimate at the clock stage had given 0.537 ns. The per-sink difference between estimate and
+extraction had a standard deviation of 74 ps, so the tree cannot be tuned on the estimate alone.
+
+The ECO stage therefore balances the tree on the extracted parasitics before it repairs anything
+(``scripts/balance_clock.tcl``). A clock pin with more than 0.2 ns of slew at the slow corner first
+gets a buffer of its own beside it. Then, from the root down, a branch whose earliest sink arrives
+more than 0.45 ns before the latest sink of the whole tree gets an ``sg13g2_buf_2`` at its clock
+input, one at a time and at most four, as long as its own latest sink does not pass the overall
+latest. A branch that cannot take the delay passes the question to its children. Only early
+branches are delayed, so the insertion delay barely moves. The 0.15 ns left to the budget covers
+the repairs and the rerouting that follow. On run 07's routed database this placed 14 buffers on
+8 branches and brought the spread to 0.489 ns, before repair.
+
 Insertion delay estimate
 ------------------------
 

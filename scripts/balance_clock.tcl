@@ -60,6 +60,17 @@ proc balance_insert {pin name} {
     -buffer_name $name -net_name ${name}_net
 }
 
+proc balance_range {pins} {
+  set low 1e9
+  set high -1e9
+  foreach pin $pins {
+    set arrival [balance_arrival $pin]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  return [list $low $high]
+}
+
 set sinks [balance_sinks]
 if {[llength $sinks] == 0} {
   error "balance_clock: no clk sinks found"
@@ -77,10 +88,7 @@ foreach pin $sinks {
 puts "balance_clock: $count clock pins over [format %.3f $balance_slew_limit] ns of slew buffered"
 
 # Tree above each sink
-set latest -1e9
-foreach pin $sinks {
-  set latest [expr {max($latest, [balance_arrival $pin])}]
-}
+set latest [lindex [balance_range $sinks] 1]
 set floor [expr {$latest - $balance_skew_target}]
 set children {}
 set subtree {}
@@ -109,20 +117,9 @@ foreach pin $sinks {
   }
 }
 
-proc balance_range {pins} {
-  set low 1e9
-  set high -1e9
-  foreach pin $pins {
-    set arrival [balance_arrival $pin]
-    set low [expr {min($low, $arrival)}]
-    set high [expr {max($high, $arrival)}]
-  }
-  return [list $low $high]
-}
-
 # Early branches
 # From the root down, a branch whose earliest sink is ahead of the floor is
-# delayed at its clock input, as long as its latest sink stays behind the
+# delayed at its clock input, as long as its latest sink does not pass the
 # latest of the whole tree. Otherwise its children are tried.
 set stages 0
 set branches 0
@@ -153,12 +150,6 @@ while {[llength $queue] > 0} {
   }
 }
 
-set low 1e9
-set high -1e9
-foreach pin $sinks {
-  set arrival [balance_arrival $pin]
-  set low [expr {min($low, $arrival)}]
-  set high [expr {max($high, $arrival)}]
-}
+lassign [balance_range $sinks] low high
 puts [format "balance_clock: %d buffers on %d branches; sinks from %.3f to %.3f ns, skew %.3f ns" \
   $stages $branches $low $high [expr {$high - $low}]]
