@@ -39,6 +39,41 @@ global_route -start_incremental
 source scripts/balance_clock.tcl
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+
+# New buffers sized for their wire
+# The repairs see no wire on the nets that they create, because the extracted
+# parasitics cover only the old nets, so they pick the smallest buffer. A
+# buffer of drive 1 was then seen driving 266 fF of new wire. Each new buffer
+# is now sized up by the span of the pins that it drives.
+set buffer_by_span {60 1 150 2 300 4 1e9 8}
+set resized 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> drive]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} continue
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  foreach {limit size} $buffer_by_span {
+    if {$span <= $limit} break
+  }
+  if {$size > $drive} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+    incr resized
+  }
+}
+puts "eco: $resized new buffers sized up for their wire"
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 filler_placement $filler_cells
