@@ -36,7 +36,17 @@ yosys proc
 memory_map
 
 # Generic synthesis, flat
-synth -top $design -flatten -noabc
+# The fine step is spelled out to run its last opt with -keepdc. Without it,
+# the top sum bit of each u multiplier (constant after the first operand) is
+# replaced by its constant, and the netlist no longer matches the RTL from an
+# arbitrary start state.
+synth -top $design -flatten -noabc -run begin:fine
+opt -fast -full
+memory_map
+opt -full
+techmap
+opt -fast -keepdc
+synth -top $design -flatten -noabc -run check:
 select -assert-none {t:$_DLATCH*} {t:$_SR_*}
 
 # Register names

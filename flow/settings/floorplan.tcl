@@ -1,12 +1,13 @@
 # Floorplan
 
 # Core outline
-# Until the outline is fixed, the core is sized from the netlist at the
-# floorplan (scan flops included) and the six SRAMs.
+# Fixed at RTL freeze from run 07, where the netlist at the floorplan (scan
+# flops included) and the six SRAMs filled 53% of it. With the width and
+# height empty, the core is sized again from utilization and aspect.
 set core_utilization 0.53
 set core_aspect 1.5
-set core_width ""
-set core_height ""
+set core_width 2323.20
+set core_height 1538.46
 set core_margin 10.08
 
 # Tracks on Metal1 to Metal5, on the cells' own grid
