@@ -8,6 +8,7 @@ set balance_buffer sg13g2_buf_2
 set balance_max_stages 4
 set balance_skew_target 0.45
 set balance_slew_limit 0.2
+set balance_step 0.12
 
 proc balance_sinks {} {
   set sinks {}
@@ -121,6 +122,9 @@ foreach pin $sinks {
 # From the root down, a branch whose earliest sink is ahead of the floor is
 # delayed at its clock input, as long as its latest sink does not pass the
 # latest of the whole tree. Otherwise its children are tried.
+# A buffer is added only if the branch's latest sink stays behind the latest
+# of the tree by the delay that the last buffer added.
+set step $balance_step
 set stages 0
 set branches 0
 set queue $roots
@@ -133,11 +137,13 @@ while {[llength $queue] > 0} {
   set input [balance_clock_input [dict get $cells $node]]
   if {$input ne "" && $high + ($floor - $low) <= $latest} {
     set added 0
-    while {$low < $floor && $added < $balance_max_stages && $high < $latest} {
+    while {$low < $floor && $added < $balance_max_stages && $high + $step <= $latest} {
+      set earlier $low
       balance_insert $input clock_balance_buffer_${branches}_$added
       set input [balance_clock_input [balance_driver $input]]
       incr added
       lassign [balance_range [dict get $subtree $node]] low high
+      set step [expr {$low - $earlier}]
     }
     incr stages $added
     incr branches
