@@ -946,10 +946,12 @@ The ECO stage therefore balances the tree on the extracted parasitics before it 
 gets a buffer of its own beside it. Then, from the root down, a branch whose earliest sink arrives
 more than 0.45 ns before the latest sink of the whole tree gets an ``sg13g2_buf_2`` at its clock
 input, one at a time and at most four, as long as its own latest sink does not pass the overall
-latest. A branch that cannot take the delay passes the question to its children. Only early
-branches are delayed, so the insertion delay barely moves. The 0.15 ns left to the budget covers
-the repairs and the rerouting that follow. On run 07's routed database this placed 14 buffers on
-8 branches and brought the spread to 0.489 ns, before repair.
+latest, and only while the branch's latest sink stays behind the tree's latest by the delay that
+the last buffer added. A branch that cannot take the delay passes the question to its children.
+Only early branches are delayed, so the insertion delay barely moves. The 0.15 ns left to the
+budget covers the repairs and the rerouting that follow. In run 09 this placed 11 buffers on 8
+branches and brought the spread from 0.723 to 0.492 ns before repair; after the ECO's repairs and
+rerouting the clock report read 0.541 ns at slow, 0.389 ns at typical and 0.301 ns at fast.
 
 Insertion delay estimate
 ------------------------

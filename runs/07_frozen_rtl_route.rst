@@ -85,9 +85,34 @@ setup at -0.167 ns on one endpoint (``u_bist_port.bist_dout[44]_reg/D``) and hol
    [INFO RSZ-0032] Inserted 19 hold buffers.
    eco: 688 nets rerouted
 
-The reroute of those 688 nets was still running (7,711 markers after its first pass) when this
-record was written, so the final database, its extraction, the clock report on it, the views and a
-sign-off run on it do not exist yet. Those figures are the next entry in the runs table.
+The reroute of those 688 nets was stopped with the session that ran it. It was run again by hand in
+the same build folder with that commit's ECO script, and the finishing stage, the final extraction,
+the views, the clock reports and a whole sign-off run followed, each with the stage's own command
+(the Makefile's stamps would have redone global routing, whose script had lost a line that wrote
+unread guides). The reroute took 5,191 s: zero markers after four passes, then 29, 3 and 0 antenna
+nets over three rounds of repair.
+
+On the final extraction the ECO had made things better at the BIST read-back and worse elsewhere:
+
+.. code-block:: text
+
+   slow  setup wns -1.623 tns -70.525 hold wns 0.110 tns 0.000
+   fast  setup wns 2.966 tns 0.000 hold wns 0.024 tns 0.000
+
+The worst paths now end at the pruner's pass-gate clones, through ``fanout37233``, a buffer of
+drive 1 that the ECO's repair_design had added and that drove 266 fF of new wire with 1.68 ns of
+slew. The repairs time a new net without wire, because the extracted parasitics cover only the old
+nets, and they pick the smallest buffer that the empty net allows. The ECO now sizes every buffer
+that it adds by the span of its loads before a second setup repair (commit 9a479e6), and a second
+round of the ECO on this database is run 09.
+
+The clock reports on the final extraction:
+
+.. code-block:: text
+
+   corner slow  insertion delay 2.489 ns  skew 0.723 ns (budget 0.6)  SRAM clock pins 1.956 to 2.192 ns
+   corner typ   insertion delay 1.617 ns  skew 0.490 ns               SRAM clock pins 1.245 to 1.387 ns
+   corner fast  insertion delay 1.131 ns  skew 0.370 ns               SRAM clock pins 0.851 to 0.947 ns
 
 The scan shift script passed all 17 chains on this database (11,573 flops, none unchained), and
 the four-state check passed on the RTL. The ``rtl`` failure is not understood yet; the equiv check

@@ -82,11 +82,41 @@ file.
      - 38,791
    * - :doc:`07 <07_frozen_rtl_route>`
      - commit 9bce837, frozen RTL
-     - detailed route, whole sign-off run before antenna repair and ECO
-     - -4.021 (sign-off)
-     - -48.67
-     - -0.129
+     - final database after one ECO round, whole sign-off runs before antenna repair and on the final
+     - -1.444 (sign-off, final)
+     - -55.75
+     - 0.024 (final extraction, fast)
      - 0
-     - 0 (38 antenna nets)
+     - 0 router markers, antennas 0
      - 2323.20 x 1538.46
      - 38,790
+   * - :doc:`08 <08_register_names>`
+     - commit 83b841b, register arrays mapped by word
+     - first detailed route, stopped in antenna repair
+     - -0.064 (global route)
+     - -0.165
+     - -0.079
+     - 0
+     - 0 (43 antenna nets)
+     - 2323.68 x 1538.46
+     - 39,023
+   * - :doc:`09 <09_second_eco>`
+     - run 07's final database, ECO of commit b6d14ae
+     - second ECO round, final, views, sign-off run without drc
+     - -0.020 (sign-off)
+     - -0.025
+     - 0.025
+     - 0
+     - 0 router markers, antennas 0
+     - 2323.20 x 1538.46
+     - 38,790
+   * - 10
+     - commit 9385d3e, both synthesis fixes, fixed outline
+     - detailed route, in progress
+     - -0.367 (global route)
+     - -1.184
+     - 0.035
+     - 0
+     - -
+     - 2323.20 x 1538.46
+     - 38,932
