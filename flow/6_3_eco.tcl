@@ -5,13 +5,18 @@
 # resized cells are legalized, every net on a cell that changed or moved loses
 # its wires, and the router redoes them. With nothing changed the routed
 # database passes unchanged.
+# ECO_IN names the routed database that a round starts from and ECO_OUT the
+# one that it writes; the Makefile runs two rounds, since the repairs of the
+# first time new nets without wire and the second sees them extracted.
 
 source flow/load.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
 source flow/route.tcl
 
-read_db $build/6_2_route.odb
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+read_db $build/$eco_in.odb
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
@@ -19,11 +24,11 @@ set_wire_parasitics
 set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer_min-$route_layer_max
 set_dont_use $dont_use_repair
 foreach corner $corners {
-  read_spef -corner $corner $build/6_2_route_$corner.spef
+  read_spef -corner $corner $build/${eco_in}_$corner.spef
 }
 
-puts [format "eco: setup %.3f ns, hold %.3f ns on the routed database" [sta::worst_slack -max] [sta::worst_slack -min]]
-report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_electrical_before.txt
+puts [format "eco: setup %.3f ns, hold %.3f ns on $eco_in" [sta::worst_slack -max] [sta::worst_slack -min]]
+report_check_types -max_slew -max_capacitance -violators > $build/reports/${eco_out}_electrical_before.txt
 
 set block [ord::get_db_block]
 set before {}
@@ -98,14 +103,14 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets rerouted"
 if {[dict size $touched] == 0} {
-  file copy -force $build/6_2_route.odb $build/6_3_eco.odb
+  file copy -force $build/$eco_in.odb $build/$eco_out.odb
   exit
 }
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${eco_out}_congestion.rpt
 
-set route_options [detail_route_options $build/reports/eco_route_drc.rpt]
+set route_options [detail_route_options $build/reports/${eco_out}_route_drc.rpt]
 detailed_route {*}$route_options
 repair_routed_antennas $route_options
-check_antennas -report_file $build/reports/eco_antennas.txt
+check_antennas -report_file $build/reports/${eco_out}_antennas.txt
 global_connect
-write_db $build/6_3_eco.odb
+write_db $build/$eco_out.odb
