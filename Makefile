@@ -122,18 +122,35 @@ $(STAMPS)/6_2_route: $(BUILD)/6_1_global_route.odb flow/6_2_detail_route.tcl flo
 $(BUILD)/6_2_route.odb: $(STAMPS)/6_2_route
 	$(call run,6_2_detail_route,$(OPENROAD) flow/6_2_detail_route.tcl)
 
-# Timing ECO on extracted parasitics
-$(STAMPS)/6_3_eco: $(BUILD)/6_2_route.odb flow/6_3_eco.tcl flow/route.tcl scripts/balance_clock.tcl flow/extract.tcl flow/load.tcl \
-		flow/parasitics.tcl constraints/func.sdc \
-		flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/route.tcl FORCE
+# Timing ECO on extracted parasitics, in rounds: the second sees the first
+# round's new nets extracted
+eco_inputs := flow/6_3_eco.tcl flow/route.tcl scripts/balance_clock.tcl flow/extract.tcl flow/load.tcl \
+	flow/parasitics.tcl constraints/func.sdc flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/route.tcl
+
+$(STAMPS)/6_3_eco_1: $(BUILD)/6_2_route.odb $(eco_inputs) FORCE
+	$(call stamp)
+
+$(BUILD)/6_3_eco_1.odb: $(STAMPS)/6_3_eco_1
+	$(call run,6_3_extract_1,EXTRACT_DB=$(BUILD)/6_2_route.odb EXTRACT_NAME=6_2_route $(OPENROAD) flow/extract.tcl)
+	$(call run,6_3_eco_1,ECO_IN=6_2_route ECO_OUT=6_3_eco_1 $(OPENROAD) flow/6_3_eco.tcl)
+
+$(STAMPS)/6_3_eco: $(BUILD)/6_3_eco_1.odb $(eco_inputs) FORCE
 	$(call stamp)
 
 $(BUILD)/6_3_eco.odb: $(STAMPS)/6_3_eco
-	$(call run,6_3_extract,EXTRACT_DB=$(BUILD)/6_2_route.odb EXTRACT_NAME=6_2_route $(OPENROAD) flow/extract.tcl)
-	$(call run,6_3_eco,$(OPENROAD) flow/6_3_eco.tcl)
+	$(call run,6_3_extract_2,EXTRACT_DB=$(BUILD)/6_3_eco_1.odb EXTRACT_NAME=6_3_eco_1 $(OPENROAD) flow/extract.tcl)
+	$(call run,6_3_eco_2,ECO_IN=6_3_eco_1 ECO_OUT=6_3_eco $(OPENROAD) flow/6_3_eco.tcl)
+
+# Third round: nets still over slew or capacitance on extracted wire are buffered by length
+$(STAMPS)/6_3_eco_wires: $(BUILD)/6_3_eco.odb flow/6_3_eco_wires.tcl $(eco_inputs) FORCE
+	$(call stamp)
+
+$(BUILD)/6_3_eco_wires.odb: $(STAMPS)/6_3_eco_wires
+	$(call run,6_3_extract_3,EXTRACT_DB=$(BUILD)/6_3_eco.odb EXTRACT_NAME=6_3_eco $(OPENROAD) flow/extract.tcl)
+	$(call run,6_3_eco_3,ECO_IN=6_3_eco ECO_OUT=6_3_eco_wires $(OPENROAD) flow/6_3_eco_wires.tcl)
 
 # Final database, netlist, DEF, picture and GDS
-$(STAMPS)/6_final: $(BUILD)/6_3_eco.odb flow/6_4_finish.tcl flow/extract.tcl flow/stream_gds.py flow/layout_image.py flow/load.tcl flow/parasitics.tcl \
+$(STAMPS)/6_final: $(BUILD)/6_3_eco_wires.odb flow/6_4_finish.tcl flow/extract.tcl flow/stream_gds.py flow/layout_image.py flow/load.tcl flow/parasitics.tcl \
 		flow/settings/design.tcl FORCE
 	$(call stamp)
 
@@ -143,11 +160,18 @@ $(BUILD)/6_final.odb: $(STAMPS)/6_final
 	$(call run,6_4_stream_gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds gunnlod_spb \
 		$(KIT_LEFS))
 
+# The kit's fill, in the top cell of the streamed layout
+$(STAMPS)/6_fill: $(BUILD)/6_final.gds flow/fill_gds.py FORCE
+	$(call stamp)
+
+$(BUILD)/6_filled.gds: $(STAMPS)/6_fill
+	$(call run,6_5_fill,PDK=ihp-sg13g2 klayout -zz -r flow/fill_gds.py -rd output=$@ $(BUILD)/6_final.gds)
+
 cts: $(BUILD)/5_cts.odb
 global_route: $(BUILD)/6_1_global_route.odb
 route: $(BUILD)/6_2_route.odb
-eco: $(BUILD)/6_3_eco.odb
-final: $(BUILD)/6_final.odb
+eco: $(BUILD)/6_3_eco_wires.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_filled.gds
 
 # Clock insertion delay and skew at each corner, on the final extraction.
 # Each corner runs even when another misses its budgets.
@@ -189,7 +213,7 @@ $(VIEWS)/gunnlod_spb_%.sdc: $(STAMPS)/9_views
 # Layout and parasitics as the flow wrote them
 $(BUILD)/6_final.gds $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef: $(BUILD)/6_final.odb ;
 
-$(VIEWS)/gunnlod_spb.gds: $(BUILD)/6_final.gds
+$(VIEWS)/gunnlod_spb.gds: $(BUILD)/6_filled.gds
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -997,6 +997,24 @@ the sinks, both with the 5% derates of the constraints. The script also reports 
 arrivals at the SRAM clock pins, and it fails when a budget is missed or when it finds no sink. The
 measured figures of the routed design are in the runs table.
 
+Repair on the routed design
+===========================
+
+The router lengthens some nets well beyond the placement estimate. On run 10 the register read
+multiplexer of the control unit has a ``sg13g2_nand3_1`` (``_32115_``) whose one load is 590 um
+away, and its routed net carries 303 fF with 4.1 ns of slew, where global routing had timed the
+path at -0.37 ns. The ECO stage therefore repairs on extracted parasitics, in three rounds with
+an extraction before each. The first two run ``flow/6_3_eco.tcl``: clock balance, repair of slew,
+capacitance and fanout, setup and hold repair, and a reroute of every net on a changed cell. The
+repairs time the nets that they create without wire, so the second round sees the first round's
+buffers extracted.
+
+``repair_design`` buffers a net by its own estimate of the wire, and on that estimate a long or
+detoured routed net can look fine, so it leaves such a net alone although STA finds it over the
+limit on the extracted wire. The third round (``flow/6_3_eco_wires.tcl``) therefore buffers the
+nets that STA still finds over a slew or capacitance limit, with a buffer at least every 200 um,
+while every other net is held untouched, and then runs the same ECO script.
+
 Power grid
 ==========
 
