@@ -13,8 +13,9 @@ Hand-off views
 ==============
 
 Every view is written from the final routed database. ``make final`` writes the GDS to
-``build/flow/6_final.gds`` and the netlist to ``build/flow/6_final.v``, and ``make views`` writes the
-other views into a views folder of the build area.
+``build/flow/6_final.gds``, the same layout with the kit's fill to ``build/flow/6_filled.gds``, and
+the netlist to ``build/flow/6_final.v``, and ``make views`` writes the other views into a views
+folder of the build area. The GDS view is the filled one.
 
 .. list-table:: Views
    :header-rows: 1
@@ -23,7 +24,9 @@ other views into a views folder of the build area.
    * - view
      - contents
    * - GDS
-     - complete layout with the kit's standard cells and SRAMs merged in, filler cells included
+     - complete layout with the kit's standard cells and SRAMs merged in, filler cells included,
+       and the kit's fill shapes in the top cell (Activ and GatPoly clear of every cell, Metal1 to
+       Metal4 clear of the SRAMs, Metal5 and TopMetal1 over the whole block, none on TopMetal2)
    * - netlist
      - Verilog after scan stitching and any ECO, with the scan ports connected
    * - abstract LEF

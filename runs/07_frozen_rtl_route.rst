@@ -118,3 +118,21 @@ The scan shift script passed all 17 chains on this database (11,573 flops, none 
 the four-state check passed on the RTL. The ``rtl`` failure is not understood yet; the equiv check
 against the synthesized netlist passed, and every bench run passed on both netlists in gate
 simulation.
+
+The whole sign-off run on this final layout ended after the landing that recorded it. Its drc
+check passed with the main and the extra rules, 0 markers in every part; the two extra-rule parts
+that had been running for three hours finished in 11,691 s and 12,743 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 13653 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   extra0.log: Number of DRC errors for maximum rule set: 0
+   extra0.log: KLayout DRC run for maximum ruleSet completed in 11690.62 seconds
+   extra4.log: KLayout DRC run for maximum ruleSet completed in 12742.84 seconds
+
+The same run failed two checks that are not about the layout: antenna, because its pending list
+still held an antenna row for a miss that this layout no longer had (a pending row with nothing
+failing fails), and record, because runs/signoff.csv had not been written yet.
+
