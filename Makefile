@@ -226,11 +226,11 @@ sources: $(BUILD)/6_final.odb
 	SOURCES_DB=$(BUILD)/6_final.odb SOURCES_OUT=signoff/gunnlod_spb.sources.toml $(OPENROAD) scripts/power_sources.tcl
 
 # Whole sign-off: the command, then the project's own scripts. Every part runs,
-# and the target fails if any part failed.
+# and the target fails if any part failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: final views
 	@mkdir -p $(LOGS); status=0; \
 	$(MAKE) clock-report || status=1; \
-	signoff run signoff/gunnlod_spb.toml -D flow=$(BUILD) || status=1; \
+	signoff run signoff/gunnlod_spb.toml -D flow=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/rotation_latency.sh || status=1; \
 	scripts/scan_shift.sh $(BUILD)/6_final.v || status=1; \
 	scripts/four_state.sh || status=1; \
