@@ -110,13 +110,13 @@ file.
      - 0 router markers, antennas 0
      - 2323.20 x 1538.46
      - 38,790
-   * - 10
+   * - :doc:`10 <10_three_round_eco>`
      - commit 9385d3e, both synthesis fixes, fixed outline
-     - detailed route, in progress
-     - -0.367 (global route)
-     - -1.184
-     - 0.035
+     - three ECO rounds, final, fill, views, whole sign-off run
+     - -2.887 (final extraction)
+     - -4.296
+     - 0.018
      - 0
-     - -
+     - 0 router markers, antennas 0
      - 2323.20 x 1538.46
      - 38,932
