@@ -62,12 +62,12 @@ layout.delete_cell(scratch.cell_index())
 # Metals
 # Metal fill stays off the SRAMs up to Metal4, the layers that their abstracts block. TopMetal2
 # belongs to the chip and stays empty.
-helpers = [marker(top, (39, 0), ring), marker(top, (134, 23), pya.Region(die))]
+marker_layers = [marker(top, (39, 0), ring), marker(top, (134, 23), pya.Region(die))]
 for number in (8, 10, 30, 50):
-    helpers.append(marker(top, (number, 23), macros))
+    marker_layers.append(marker(top, (number, 23), macros))
 kit_fill("Metal")
 kit_fill("TopMetal")
-for index in helpers:
+for index in marker_layers:
     top.shapes(index).clear()
 
 layout.write(output)
