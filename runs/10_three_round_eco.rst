@@ -18,7 +18,10 @@ corner, on the control unit's register read multiplexer:
 
      1    0.326    4.375    3.608   10.117 v _32115_/Y (sg13g2_nand3_1)
 
-``_32115_`` drives one load 590 um away, and the routed net carries 303 to 326 fF. The first ECO
+``_32115_`` drives one load 590 um away, and the routed net carries 303 to 326 fF. Global routing
+had already timed the same path worst, with 209 fF and 2.823 ns of slew on ``_32115_/Y``, over
+that pin's 2.507 ns limit, so the repair after global routing had left this net over its limit
+on its own estimate too. The first ECO
 round (90 buffers in 246 nets, 85 of them sized up, 87 hold buffers, 1,745 nets rerouted, 5,194 s)
 left -0.560 ns. The second (14 buffers, 32 hold buffers, 445 nets, 5,035 s) left -0.573 ns on the
 same net:
