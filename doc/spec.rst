@@ -1012,8 +1012,12 @@ buffers extracted.
 ``repair_design`` buffers a net by its own estimate of the wire, and on that estimate a long or
 detoured routed net can look fine, so it leaves such a net alone although STA finds it over the
 limit on the extracted wire. The third round (``flow/6_3_eco_wires.tcl``) therefore buffers the
-nets that STA still finds over a slew or capacitance limit, with a buffer at least every 200 um,
-while every other net is held untouched, and then runs the same ECO script.
+nets that STA still finds over a slew or capacitance limit, with a buffer at least every 200 um and
+20% margin on both limits, while every other net is held untouched. It then repairs setup and hold,
+and it does no clock balance. Every placed cell that the round neither adds nor resizes is locked
+while the new cells are legalized, so only the nets on new or resized cells are rerouted. On run 10
+the round was run without the lock, and legalization moved the drivers of other long nets of the
+same multiplexer by 4 to 15 um, whose rerouted wires then broke their limits.
 
 Power grid
 ==========
