@@ -149,8 +149,17 @@ $(BUILD)/6_3_eco_wires.odb: $(STAMPS)/6_3_eco_wires
 	$(call run,6_3_extract_3,EXTRACT_DB=$(BUILD)/6_3_eco.odb EXTRACT_NAME=6_3_eco $(OPENROAD) flow/extract.tcl)
 	$(call run,6_3_eco_3,ECO_IN=6_3_eco ECO_OUT=6_3_eco_wires $(OPENROAD) flow/6_3_eco_wires.tcl)
 
+# Fourth round: the third round's script again, since its hold and slew repairs timed their new
+# nets without wire and only this round sees them extracted
+$(STAMPS)/6_3_eco_wires_2: $(BUILD)/6_3_eco_wires.odb flow/6_3_eco_wires.tcl $(eco_inputs) FORCE
+	$(call stamp)
+
+$(BUILD)/6_3_eco_wires_2.odb: $(STAMPS)/6_3_eco_wires_2
+	$(call run,6_3_extract_4,EXTRACT_DB=$(BUILD)/6_3_eco_wires.odb EXTRACT_NAME=6_3_eco_wires $(OPENROAD) flow/extract.tcl)
+	$(call run,6_3_eco_4,ECO_IN=6_3_eco_wires ECO_OUT=6_3_eco_wires_2 $(OPENROAD) flow/6_3_eco_wires.tcl)
+
 # Final database, netlist, DEF, picture and GDS
-$(STAMPS)/6_final: $(BUILD)/6_3_eco_wires.odb flow/6_4_finish.tcl flow/extract.tcl flow/stream_gds.py flow/layout_image.py flow/load.tcl flow/parasitics.tcl \
+$(STAMPS)/6_final: $(BUILD)/6_3_eco_wires_2.odb flow/6_4_finish.tcl flow/extract.tcl flow/stream_gds.py flow/layout_image.py flow/load.tcl flow/parasitics.tcl \
 		flow/settings/design.tcl FORCE
 	$(call stamp)
 
@@ -170,7 +179,7 @@ $(BUILD)/6_filled.gds: $(STAMPS)/6_fill
 cts: $(BUILD)/5_cts.odb
 global_route: $(BUILD)/6_1_global_route.odb
 route: $(BUILD)/6_2_route.odb
-eco: $(BUILD)/6_3_eco_wires.odb
+eco: $(BUILD)/6_3_eco_wires_2.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_filled.gds
 
 # Clock insertion delay and skew at each corner, on the final extraction.
