@@ -32,6 +32,156 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 detailed_placement
+estimate_parasitics -placement
+
+# Delay chains cut back at the slow corner
+# The builder sizes its delay chains on fast-corner arrivals. There a buffer
+# is a small share of the differences it makes up, which come mostly from
+# wire, so at slow each chain overshoots (run 10: 0.11 ns a buffer against
+# 0.035 ns of difference, and 2.72 ns insertion where the sinks behind no
+# chain arrived by 2.15 ns). Each chain loses buffers from its end until the
+# middle of the arrivals beneath it is nearest the target. Outer chains go
+# first, since the inner ones follow them.
+proc net_loads {net} {
+  lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc is_delay_buffer {inst} {
+  string match delaybuf_* [$inst getName]
+}
+
+proc clock_input {inst} {
+  set iterm [$inst findITerm A]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm CLK]
+  }
+  return $iterm
+}
+
+proc subtree_arrivals {net} {
+  global clock_sinks
+  set arrivals {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [net_loads $current] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $clock_sinks $inst]} {
+        lappend arrivals [get_property [dict get $clock_sinks $inst] arrival_max_rise]
+      } elseif {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+
+set clock_sinks {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} continue
+  if {![get_property $pin is_register_clock] && \
+      [lsearch -exact {A_CLK B_CLK A_BIST_CLK B_BIST_CLK CLK} [get_property $pin lib_pin_name]] < 0} continue
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0 || [get_full_name [lindex $clocks 0]] ne "clk"} continue
+  dict set clock_sinks [[sta::sta_to_db_pin $pin] getInst] $pin
+}
+
+set chains {}
+foreach inst [$block getInsts] {
+  if {![is_delay_buffer $inst]} continue
+  set driver [driver_inst [[$inst findITerm A] getNet]]
+  if {$driver ne "NULL" && [is_delay_buffer $driver]} continue
+  set chain [list $inst]
+  while 1 {
+    set loads [net_loads [output_net [lindex $chain end]]]
+    if {[llength $loads] != 1 || ![is_delay_buffer [[lindex $loads 0] getInst]]} break
+    lappend chain [[lindex $loads 0] getInst]
+  }
+  set depth 0
+  set net [[$inst findITerm A] getNet]
+  while {[set driver [driver_inst $net]] ne "NULL" && [set input [clock_input $driver]] ne "NULL"} {
+    incr depth
+    set net [$input getNet]
+  }
+  lappend chains [list $depth $chain]
+}
+
+set unpadded {}
+dict for {inst pin} $clock_sinks {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set padded 0
+  while {[set driver [driver_inst $net]] ne "NULL"} {
+    if {[is_delay_buffer $driver]} {
+      set padded 1
+      break
+    }
+    set input [clock_input $driver]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  if {!$padded} {
+    lappend unpadded [get_property $pin arrival_max_rise]
+  }
+}
+set unpadded [lsort -real $unpadded]
+set delay_target [lindex $unpadded [expr {int([llength $unpadded] * $delay_trim_quantile)}]]
+
+set removed 0
+foreach depth [lsort -unique -integer [lmap item $chains {lindex $item 0}]] {
+  set cuts {}
+  foreach item $chains {
+    lassign $item chain_depth chain
+    if {$chain_depth != $depth} continue
+    set last [lindex $chain end]
+    set arrivals [subtree_arrivals [output_net $last]]
+    if {[llength $arrivals] == 0} continue
+    set middle [expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$arrivals]) / 2.0}]
+    set stage [expr {([get_property [get_pins [$last getName]/X] arrival_max_rise] - \
+      [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]) / [llength $chain]}]
+    set count [expr {min([llength $chain], max(0, int(floor(($middle - $delay_target) / $stage + 0.5))))}]
+    if {$count > 0} {
+      lappend cuts [lrange $chain end-[expr {$count - 1}] end]
+    }
+  }
+  foreach cut $cuts {
+    foreach buffer [lreverse $cut] {
+      set input_net [[$buffer findITerm A] getNet]
+      set output [output_net $buffer]
+      foreach iterm [net_loads $output] {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  estimate_parasitics -placement
+}
+puts [format "delay chains: %d, %d buffers removed, target %.3f ns from %d sinks behind none" \
+  [llength $chains] $removed $delay_target [llength $unpadded]]
 
 # Constraints again with the tree built
 # Port budgets count from the clock's mean arrival, which only the built tree gives.
@@ -42,7 +192,7 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 3
 
 # Setup, then hold with both corners loaded
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_repair_buffer_percent -repair_tns 100
+repair_timing -setup -setup_margin $cts_setup_margin -max_buffer_percent $max_repair_buffer_percent -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_buffer_percent
 detailed_placement
 check_placement -verbose
