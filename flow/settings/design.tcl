@@ -42,5 +42,8 @@ set clock_wire_resistance 2.48603e-3
 set clock_wire_capacitance 1.44812e-4
 
 # Per-layer values from the same correlation, for estimates from global routes
+# Metal5 capacitance is our own fit instead. Extracted capacitance against routed length on run
+# 10's nets over 150 um gave 1.975e-4 pF/um on Metal5, where the correlation's 8.57e-5 had made
+# nets mostly on Metal5 read half their extracted load at global route.
 set layer_resistance {Metal2 2.53519e-3 Metal3 1.54329e-3 Metal4 6.31424e-4 Metal5 6.84051e-4}
-set layer_capacitance {Metal2 1.69121e-4 Metal3 1.82832e-4 Metal4 1.66454e-4 Metal5 8.57431e-5}
+set layer_capacitance {Metal2 1.69121e-4 Metal3 1.82832e-4 Metal4 1.66454e-4 Metal5 1.975e-4}
