@@ -1017,7 +1017,7 @@ nets that STA still finds over a slew or capacitance limit, with a buffer at lea
 and it does no clock balance. Every placed cell that the round neither adds nor resizes is locked
 while the new cells are legalized, so only the nets on new or resized cells are rerouted. On run 10
 the round was run without the lock, and legalization moved the drivers of other long nets of the
-same multiplexer by 4 to 15 um, whose rerouted wires then broke their limits.
+same multiplexer by 4 to 16 um, whose rerouted wires then broke their limits.
 
 Power grid
 ==========

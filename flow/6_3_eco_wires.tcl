@@ -6,7 +6,7 @@
 # net held untouched, and then repairs setup and hold as the other rounds do.
 #
 # Only new and resized cells may move. On run 10 this round legalized without that, moved the
-# drivers of _32035_ and _30156_ by 4 to 15 um, and their rerouted nets came out over their
+# drivers of _32035_ and _30156_ by 4 to 16 um, and their rerouted nets came out over their
 # limits (3.9 ns of slew against 2.5). Every other placed cell is now locked while the new
 # ones are legalized, so that only the nets on new or resized cells lose their wires.
 # There is no clock balance in this round: the first two did it, and it only adds delay.
