@@ -23,9 +23,9 @@ global_placement {*}$placement_options
 # Scan chains
 source scripts/scan_stitch.tcl
 
-# Electrical repair, long wires buffered
+# Electrical repair
 estimate_parasitics -placement
-repair_design -verbose -max_wire_length $max_wire_length
+repair_design -verbose
 
 # Legal placement
 detailed_placement
