@@ -120,3 +120,23 @@ file.
      - 0 router markers, antennas 0
      - 2323.20 x 1538.46
      - 38,932
+   * - :doc:`11 <11_locked_eco>`
+     - commit be0a297's third ECO round on run 10's second round
+     - third ECO round with other cells locked, final, fill, views, whole sign-off run
+     - -0.224 (sign-off)
+     - -0.431
+     - -0.067
+     - 0
+     - 0 router markers, antennas 0
+     - 2323.20 x 1538.46
+     - 38,932
+   * - :doc:`13 <13_register_groups>`
+     - commit 98542cc's clock tree stage on run 10's placement
+     - global route
+     - -0.186 (global route)
+     - -1.708
+     - 0.050
+     - 0
+     - -
+     - 2323.20 x 1538.46
+     - 38,932
