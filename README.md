@@ -6,7 +6,7 @@ each module, removes ghost pairs, and turns each surviving pair into a global (x
 trigger formatter. It is one flat hard macro, `gunnlod_spb`, in IHP SG13G2, with a 120.24 MHz core
 clock, a 50 MHz APB4 control port, six SRAM macros and full scan.
 
-![Routed layout of run 10](runs/img/layout_run10.png)
+![Routed layout of run 11](runs/img/layout_run11.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the interface [doc/interface.rst](doc/interface.rst),
 the review table [doc/design_review.rst](doc/design_review.rst) and the integration notes
@@ -21,7 +21,11 @@ in the floorplan settings from commit 9385d3e on.
 
 ## Targets and results
 
-The design is not signed off. Run 10 is the current flow from a clean build: commit 9385d3e's
+The design is not signed off. Run 11 (commit be0a297's third ECO round on run 10's second round)
+gives the setup, hold, electrical and clock figures below, from a whole sign-off run (SIGNOFF OPEN,
+27 checks passed, open: slack and electrical). The flow at HEAD differs from run 11 in a fourth ECO
+round, a new clock tree stage and the Metal5 estimate, which have not been routed to sign-off.
+Run 10 is the previous flow from a clean build: commit 9385d3e's
 synthesis with both fixes, the fixed outline, three ECO rounds, the kit's fill, the views, and a
 whole sign-off run by `make signoff SIGNOFF_FLAGS=--record` (SIGNOFF OPEN, 27 checks passed, open:
 slack and electrical). Run 09, run 07's older synthesis after two ECO rounds, came closer on setup
@@ -30,11 +34,11 @@ in `signoff/pending`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.316 ns | WNS -2.768 ns, 2 of 26,078 endpoints (BIST read-back and the control unit's read multiplexer); typical +1.869 ns, fast +3.051 ns. Run 09: -0.020 ns | run 10 sign-off |
-| hold, every corner and mode | met | met, worst +0.047 ns (func, fast); shift mode +0.050 ns | run 10 sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | 38 pins over slew and 84 over capacitance at slow (7 and 45 at typical, 7 and 14 at fast) | run 10 sign-off |
-| clock insertion delay | at most 2.7 ns | 2.954 ns slow (missed), 1.986 ns typical, 1.430 ns fast. Run 09: 2.565 ns slow | `make clock-report`, run 10 |
-| clock skew | at most 0.6 ns | 0.754 ns slow (missed), 0.577 ns typical, 0.453 ns fast. Run 09: 0.541 ns slow | `make clock-report`, run 10 |
+| core clock, setup at slow corner | 8.316 ns | WNS -0.224 ns, 4 of 26,078 endpoints (bank Y read, its SRAM clock 0.6 ns late). Run 10: -2.768 ns | run 11 sign-off |
+| hold, every corner and mode | met | missed: -0.067 ns at fast on 3 endpoints (func), -0.019 ns in shift mode. Run 10 met them | run 11 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | 22 pins over slew and 21 over capacitance at slow. Run 10: 38 and 84 | run 11 sign-off |
+| clock insertion delay | at most 2.7 ns | 2.953 ns slow (missed), 1.884 ns typical, 1.350 ns fast. Commit 98542cc's tree: 2.198 ns slow at global route (run 13) | `make clock-report`, run 11 |
+| clock skew | at most 0.6 ns | 0.783 ns slow (missed), 0.496 ns typical, 0.389 ns fast. Commit 98542cc's tree: 0.326 ns slow at global route (run 13) | `make clock-report`, run 11 |
 | clock-pin slew | at most 150 ps at typical | 105 ps worst, clocks check passes | run 10 sign-off |
 | static IR drop | 3% per rail | 0.19% VDD (2.31 mV), 0.15% VSS, fed at the TopMetal2 crossings | run 10 sign-off |
 | routing, antennas, LVS | clean | 0 router markers, no antenna violation, LVS 12 of 12 on the filled GDS | run 10 sign-off |
@@ -59,8 +63,11 @@ the power grid and its IR drop; routing, antennas, LVS and DRC's main rules; the
 `rtl` check, passing since the synthesis fixes.
 
 Open:
-- Setup at the slow corner misses by 2.77 ns on two endpoints on run 10, and 38 slew and 84
-  capacitance pins break their limits. The control unit's register read multiplexer and the BIST
+- Run 11: setup misses by 0.224 ns on 4 endpoints, hold by 0.067 ns at fast on 3 (the third
+  ECO round's new nets were timed without wire), 22 slew and 21 capacitance pins at slow, mostly
+  nets that cross a back-to-back SRAM pair. Run 10 below for the history:
+  setup at the slow corner missed by 2.77 ns on two endpoints, and 38 slew and 84
+  capacitance pins broke their limits. The control unit's register read multiplexer and the BIST
   read-back have single-drive gates hundreds of um from their loads. Each ECO round buffers the
   nets that the last extraction showed, and its reroute detours other such nets through the crowded
   Metal5 band (run 10 record). The next step is buffering by length before detailed routing.
@@ -105,7 +112,7 @@ when the content of its inputs changes:
 | `make place` | global placement with scan stitching, shared ties, setup repair |
 | `make cts` | clock gate clones, clock tree, setup and hold repair |
 | `make global_route`, `make route` | global routing with repair and antennas, fillers, detailed routing |
-| `make eco` | three ECO rounds on extracted parasitics: clock balance, repair, reroute; the third buffers nets still over slew or capacitance by length |
+| `make eco` | four ECO rounds on extracted parasitics: two with clock balance, repair and reroute, then two that buffer nets still over slew or capacitance by length with every other cell locked |
 | `make final` | final database, netlists, DEF, GDS, layout picture, final extraction, the kit's fill in `6_filled.gds` |
 | `make views` | abstract LEF, Liberty at slow and fast, netlists, SPEF, SDC and GDS in `build/views/` |
 | `make clock-report` | insertion delay and skew at the slow, typical and fast corners (`scripts/clock_report.tcl`) |
