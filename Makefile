@@ -81,7 +81,7 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/3_pdn
 
 # Global placement, with scan stitching
 $(STAMPS)/4_1_global_place: $(BUILD)/3_pdn.odb flow/4_1_global_place.tcl flow/load.tcl flow/parasitics.tcl \
-		scripts/scan_stitch.tcl scripts/scan_trace.tcl constraints/func.sdc flow/settings/design.tcl \
+		scripts/scan_stitch.tcl scripts/scan_trace.tcl scripts/sram_pin_buffers.tcl constraints/func.sdc flow/settings/design.tcl \
 		flow/settings/floorplan.tcl flow/settings/place.tcl FORCE
 	$(call stamp)
 

@@ -23,9 +23,12 @@ global_placement {*}$placement_options
 # Scan chains
 source scripts/scan_stitch.tcl
 
-# Electrical repair
+# A buffer for each SRAM on nets that reach several
+source scripts/sram_pin_buffers.tcl
+
+# Electrical repair, long wires buffered
 estimate_parasitics -placement
-repair_design -verbose
+repair_design -verbose -max_wire_length $max_wire_length
 
 # Legal placement
 detailed_placement

@@ -9,6 +9,17 @@ set place_density 0.6
 set place_timing_driven 1
 set place_routability_driven 0
 
+# Buffers at the SRAM pin edges, on nets that reach several SRAMs
+# Placed this far beyond the pin-edge keep-out, in the band where the pins escape.
+set sram_pin_buffer sg13g2_buf_2
+set sram_pin_buffer_offset 3.0
+
+# Longest wire after the electrical repair
+# Single-drive gates reached loads 590 um away on run 10, and their routed wire broke the slew
+# limit where the estimate had seen none. Buffering by length on run 10's clock tree database
+# added 2,713 buffers in 2,022 nets and halved the slew and capacitance misses at global route.
+set max_wire_length 400
+
 # Setup repair
 set setup_margin 0.0
 set max_repair_buffer_percent 20
