@@ -13,7 +13,13 @@ export BUILD RTL_FILES LANES
 export TMPDIR := /tmp
 
 YOSYS := yosys
-OPENROAD := openroad -exit -no_init -threads 8
+# Threads: results differ with the thread count, so each stage keeps its own.
+# Detailed routing, which every ECO round repeats, runs on all but one core of the machine.
+THREADS ?= 8
+ROUTE_THREADS ?= 14
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+OPENROAD_ROUTE := THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS)
+export THREADS
 PYTHON_EXE ?= python3
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -29,7 +35,8 @@ define run
 	@start=$$(date +%s); \
 	( $(2) ) > $(LOGS)/$(1).log 2>&1; status=$$?; \
 	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/times.txt; \
-	if [ $$status -ne 0 ]; then tail -30 $(LOGS)/$(1).log; exit $$status; fi
+	if [ $$status -ne 0 ]; then tail -30 $(LOGS)/$(1).log; exit $$status; fi; \
+	if [ ! -s $@ ]; then echo "$(1): $@ was not written"; tail -30 $(LOGS)/$(1).log; exit 1; fi
 endef
 
 # Stamps: each holds a hash of its stage's inputs and is rewritten only when
@@ -120,43 +127,31 @@ $(STAMPS)/6_2_route: $(BUILD)/6_1_global_route.odb flow/6_2_detail_route.tcl flo
 	$(call stamp)
 
 $(BUILD)/6_2_route.odb: $(STAMPS)/6_2_route
-	$(call run,6_2_detail_route,$(OPENROAD) flow/6_2_detail_route.tcl)
+	$(call run,6_2_detail_route,$(OPENROAD_ROUTE) flow/6_2_detail_route.tcl)
 
-# Timing ECO on extracted parasitics, in rounds: the second sees the first
-# round's new nets extracted
-eco_inputs := flow/6_3_eco.tcl flow/route.tcl scripts/balance_clock.tcl flow/extract.tcl flow/load.tcl \
+# Timing ECO on extracted parasitics, in four rounds, each on the last one's
+# extraction. Rounds 1 and 2 (flow/6_3_eco.tcl) balance the clock and repair;
+# the second sees the first round's new nets extracted. Rounds 3 and 4
+# (flow/6_3_eco_wires.tcl) buffer by length the nets still over slew or
+# capacitance on extracted wire; the fourth sees the third's repairs extracted.
+# A round with nothing to change passes its input on.
+eco_inputs := flow/route.tcl scripts/eco_steps.tcl scripts/balance_clock.tcl flow/extract.tcl flow/load.tcl \
 	flow/parasitics.tcl constraints/func.sdc flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/route.tcl
 
-$(STAMPS)/6_3_eco_1: $(BUILD)/6_2_route.odb $(eco_inputs) FORCE
-	$(call stamp)
+# eco_round: round number, input database, output database, script
+define eco_round
+$$(STAMPS)/$(3): $$(BUILD)/$(2).odb $(4) $$(eco_inputs) FORCE
+	$$(call stamp)
 
-$(BUILD)/6_3_eco_1.odb: $(STAMPS)/6_3_eco_1
-	$(call run,6_3_extract_1,EXTRACT_DB=$(BUILD)/6_2_route.odb EXTRACT_NAME=6_2_route $(OPENROAD) flow/extract.tcl)
-	$(call run,6_3_eco_1,ECO_IN=6_2_route ECO_OUT=6_3_eco_1 $(OPENROAD) flow/6_3_eco.tcl)
+$$(BUILD)/$(3).odb: $$(STAMPS)/$(3)
+	$$(call run,6_3_extract_$(1),EXTRACT_DB=$$(BUILD)/$(2).odb EXTRACT_NAME=$(2) $$(OPENROAD) flow/extract.tcl)
+	$$(call run,6_3_eco_$(1),ECO_IN=$(2) ECO_OUT=$(3) $$(OPENROAD_ROUTE) $(4))
+endef
 
-$(STAMPS)/6_3_eco: $(BUILD)/6_3_eco_1.odb $(eco_inputs) FORCE
-	$(call stamp)
-
-$(BUILD)/6_3_eco.odb: $(STAMPS)/6_3_eco
-	$(call run,6_3_extract_2,EXTRACT_DB=$(BUILD)/6_3_eco_1.odb EXTRACT_NAME=6_3_eco_1 $(OPENROAD) flow/extract.tcl)
-	$(call run,6_3_eco_2,ECO_IN=6_3_eco_1 ECO_OUT=6_3_eco $(OPENROAD) flow/6_3_eco.tcl)
-
-# Third round: nets still over slew or capacitance on extracted wire are buffered by length
-$(STAMPS)/6_3_eco_wires: $(BUILD)/6_3_eco.odb flow/6_3_eco_wires.tcl $(eco_inputs) FORCE
-	$(call stamp)
-
-$(BUILD)/6_3_eco_wires.odb: $(STAMPS)/6_3_eco_wires
-	$(call run,6_3_extract_3,EXTRACT_DB=$(BUILD)/6_3_eco.odb EXTRACT_NAME=6_3_eco $(OPENROAD) flow/extract.tcl)
-	$(call run,6_3_eco_3,ECO_IN=6_3_eco ECO_OUT=6_3_eco_wires $(OPENROAD) flow/6_3_eco_wires.tcl)
-
-# Fourth round: the third round's script again, since its hold and slew repairs timed their new
-# nets without wire and only this round sees them extracted
-$(STAMPS)/6_3_eco_wires_2: $(BUILD)/6_3_eco_wires.odb flow/6_3_eco_wires.tcl $(eco_inputs) FORCE
-	$(call stamp)
-
-$(BUILD)/6_3_eco_wires_2.odb: $(STAMPS)/6_3_eco_wires_2
-	$(call run,6_3_extract_4,EXTRACT_DB=$(BUILD)/6_3_eco_wires.odb EXTRACT_NAME=6_3_eco_wires $(OPENROAD) flow/extract.tcl)
-	$(call run,6_3_eco_4,ECO_IN=6_3_eco_wires ECO_OUT=6_3_eco_wires_2 $(OPENROAD) flow/6_3_eco_wires.tcl)
+$(eval $(call eco_round,1,6_2_route,6_3_eco_1,flow/6_3_eco.tcl))
+$(eval $(call eco_round,2,6_3_eco_1,6_3_eco,flow/6_3_eco.tcl))
+$(eval $(call eco_round,3,6_3_eco,6_3_eco_wires,flow/6_3_eco_wires.tcl))
+$(eval $(call eco_round,4,6_3_eco_wires,6_3_eco_wires_2,flow/6_3_eco_wires.tcl))
 
 # Final database, netlist, DEF, picture and GDS
 $(STAMPS)/6_final: $(BUILD)/6_3_eco_wires_2.odb flow/6_4_finish.tcl flow/extract.tcl flow/stream_gds.py flow/layout_image.py flow/load.tcl flow/parasitics.tcl \
