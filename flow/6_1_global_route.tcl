@@ -25,13 +25,24 @@ estimate_parasitics -global_routing
 report_wns -digits 3
 report_worst_slack -min -digits 3
 
-# Repair on routed parasitics
-repair_design
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+# Repair on routed parasitics, twice
+# A net that a repair creates is timed on the placement estimate until it is
+# routed. On a first trial a nand3_1 of the register read multiplexer then
+# drove a new wire buffer 400 um away: 80 fF estimated, 0.316 pF once routed
+# round the SRAM column, and the setup repaired to +0.004 ns read -1.625 ns.
+# The second pass sees the first one's nets routed.
+for {set pass 1} {$pass <= $route_repair_passes} {incr pass} {
+  if {$pass > 1} {
+    estimate_parasitics -global_routing
+    puts [format "route repair pass %d: setup %.3f ns, hold %.3f ns" $pass [sta::worst_slack -max] [sta::worst_slack -min]]
+  }
+  repair_design
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $route_hold_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_$pass.rpt
+}
 
 # Antennas
 repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin

@@ -12,6 +12,7 @@ set antenna_margin 15
 # Timing repair on global routes
 set route_setup_margin 0.0
 set route_hold_margin 0.05
+set route_repair_passes 2
 
 # Detailed routing
 set route_end_iteration 64
