@@ -13,7 +13,7 @@ export BUILD RTL_FILES LANES
 export TMPDIR := /tmp
 
 YOSYS := yosys
-# Threads: results differ with the thread count, so each stage keeps its own.
+# Threads, pinned: a run is expected to repeat exactly only at the same counts.
 # Detailed routing, which every ECO round repeats, runs on all but one core of the machine.
 THREADS ?= 8
 ROUTE_THREADS ?= 14
@@ -29,14 +29,15 @@ KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
-# Stage runner: log, run time and the log's tail on failure
+# Stage runner: log, run time and the log's tail on failure; a third argument names a file
+# that the command must write, since a tool given bad arguments may exit 0 having done nothing
 define run
 	@mkdir -p $(LOGS)
 	@start=$$(date +%s); \
 	( $(2) ) > $(LOGS)/$(1).log 2>&1; status=$$?; \
 	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/times.txt; \
 	if [ $$status -ne 0 ]; then tail -30 $(LOGS)/$(1).log; exit $$status; fi; \
-	if [ ! -s $@ ]; then echo "$(1): $@ was not written"; tail -30 $(LOGS)/$(1).log; exit 1; fi
+	if [ -n "$(3)" ] && [ ! -s "$(3)" ]; then echo "$(1): $(3) was not written"; tail -30 $(LOGS)/$(1).log; exit 1; fi
 endef
 
 # Stamps: each holds a hash of its stage's inputs and is rewritten only when
@@ -68,7 +69,7 @@ $(STAMPS)/1_synth: $(RTL_FILES) flow/1_synth.tcl flow/settings/design.tcl flow/s
 	$(call stamp,LANES=$(LANES))
 
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth
-	$(call run,1_synth,$(YOSYS) -c flow/1_synth.tcl)
+	$(call run,1_synth,$(YOSYS) -c flow/1_synth.tcl,$@)
 
 # Floorplan, with scan replacement
 $(STAMPS)/2_floorplan: $(BUILD)/1_synth.v flow/2_floorplan.tcl flow/load.tcl flow/parasitics.tcl scripts/scan_replace.tcl \
@@ -76,7 +77,7 @@ $(STAMPS)/2_floorplan: $(BUILD)/1_synth.v flow/2_floorplan.tcl flow/load.tcl flo
 	$(call stamp)
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
-	$(call run,2_floorplan,$(OPENROAD) flow/2_floorplan.tcl)
+	$(call run,2_floorplan,$(OPENROAD) flow/2_floorplan.tcl,$@)
 
 # Power grid
 $(STAMPS)/3_pdn: $(BUILD)/2_floorplan.odb flow/3_pdn.tcl flow/load.tcl flow/parasitics.tcl flow/settings/design.tcl \
@@ -84,7 +85,7 @@ $(STAMPS)/3_pdn: $(BUILD)/2_floorplan.odb flow/3_pdn.tcl flow/load.tcl flow/para
 	$(call stamp)
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/3_pdn
-	$(call run,3_pdn,$(OPENROAD) flow/3_pdn.tcl)
+	$(call run,3_pdn,$(OPENROAD) flow/3_pdn.tcl,$@)
 
 # Global placement, with scan stitching
 $(STAMPS)/4_1_global_place: $(BUILD)/3_pdn.odb flow/4_1_global_place.tcl flow/load.tcl flow/parasitics.tcl \
@@ -93,7 +94,7 @@ $(STAMPS)/4_1_global_place: $(BUILD)/3_pdn.odb flow/4_1_global_place.tcl flow/lo
 	$(call stamp)
 
 $(BUILD)/4_1_global_place.odb: $(STAMPS)/4_1_global_place
-	$(call run,4_1_global_place,$(OPENROAD) flow/4_1_global_place.tcl)
+	$(call run,4_1_global_place,$(OPENROAD) flow/4_1_global_place.tcl,$@)
 
 # Detailed placement and setup repair
 $(STAMPS)/4_place: $(BUILD)/4_1_global_place.odb flow/4_2_detail_place.tcl scripts/share_ties.tcl scripts/location_groups.tcl flow/load.tcl flow/parasitics.tcl flow/layout_image.py \
@@ -101,7 +102,7 @@ $(STAMPS)/4_place: $(BUILD)/4_1_global_place.odb flow/4_2_detail_place.tcl scrip
 	$(call stamp)
 
 $(BUILD)/4_place.odb: $(STAMPS)/4_place
-	$(call run,4_2_detail_place,$(OPENROAD) flow/4_2_detail_place.tcl)
+	$(call run,4_2_detail_place,$(OPENROAD) flow/4_2_detail_place.tcl,$@)
 
 # Clock gate clones, clock tree, and repair with the tree built
 $(STAMPS)/5_cts: $(BUILD)/4_place.odb flow/5_cts.tcl flow/load.tcl flow/parasitics.tcl scripts/clone_clock_gates.tcl scripts/location_groups.tcl \
@@ -110,7 +111,7 @@ $(STAMPS)/5_cts: $(BUILD)/4_place.odb flow/5_cts.tcl flow/load.tcl flow/parasiti
 	$(call stamp)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/5_cts
-	$(call run,5_cts,$(OPENROAD) flow/5_cts.tcl)
+	$(call run,5_cts,$(OPENROAD) flow/5_cts.tcl,$@)
 
 # Global routing, repair, antennas and fillers
 $(STAMPS)/6_1_global_route: $(BUILD)/5_cts.odb flow/6_1_global_route.tcl flow/load.tcl flow/parasitics.tcl \
@@ -119,7 +120,7 @@ $(STAMPS)/6_1_global_route: $(BUILD)/5_cts.odb flow/6_1_global_route.tcl flow/lo
 	$(call stamp)
 
 $(BUILD)/6_1_global_route.odb: $(STAMPS)/6_1_global_route
-	$(call run,6_1_global_route,$(OPENROAD) flow/6_1_global_route.tcl)
+	$(call run,6_1_global_route,$(OPENROAD) flow/6_1_global_route.tcl,$@)
 
 # Detailed routing
 $(STAMPS)/6_2_route: $(BUILD)/6_1_global_route.odb flow/6_2_detail_route.tcl flow/route.tcl flow/load.tcl flow/parasitics.tcl \
@@ -127,7 +128,7 @@ $(STAMPS)/6_2_route: $(BUILD)/6_1_global_route.odb flow/6_2_detail_route.tcl flo
 	$(call stamp)
 
 $(BUILD)/6_2_route.odb: $(STAMPS)/6_2_route
-	$(call run,6_2_detail_route,$(OPENROAD_ROUTE) flow/6_2_detail_route.tcl)
+	$(call run,6_2_detail_route,$(OPENROAD_ROUTE) flow/6_2_detail_route.tcl,$@)
 
 # Timing ECO on extracted parasitics, in four rounds, each on the last one's
 # extraction. Rounds 1 and 2 (flow/6_3_eco.tcl) balance the clock and repair;
@@ -144,8 +145,8 @@ $$(STAMPS)/$(3): $$(BUILD)/$(2).odb $(4) $$(eco_inputs) FORCE
 	$$(call stamp)
 
 $$(BUILD)/$(3).odb: $$(STAMPS)/$(3)
-	$$(call run,6_3_extract_$(1),EXTRACT_DB=$$(BUILD)/$(2).odb EXTRACT_NAME=$(2) $$(OPENROAD) flow/extract.tcl)
-	$$(call run,6_3_eco_$(1),ECO_IN=$(2) ECO_OUT=$(3) $$(OPENROAD_ROUTE) $(4))
+	$$(call run,6_3_extract_$(1),EXTRACT_DB=$$(BUILD)/$(2).odb EXTRACT_NAME=$(2) $$(OPENROAD) flow/extract.tcl,$$(BUILD)/$(2)_slow.spef)
+	$$(call run,6_3_eco_$(1),ECO_IN=$(2) ECO_OUT=$(3) $$(OPENROAD_ROUTE) $(4),$$@)
 endef
 
 $(eval $(call eco_round,1,6_2_route,6_3_eco_1,flow/6_3_eco.tcl))
@@ -159,7 +160,7 @@ $(STAMPS)/6_final: $(BUILD)/6_3_eco_wires_2.odb flow/6_4_finish.tcl flow/extract
 	$(call stamp)
 
 $(BUILD)/6_final.odb: $(STAMPS)/6_final
-	$(call run,6_4_finish,$(OPENROAD) flow/6_4_finish.tcl)
+	$(call run,6_4_finish,$(OPENROAD) flow/6_4_finish.tcl,$@)
 	$(call run,6_4_extract,EXTRACT_DB=$(BUILD)/6_final.odb EXTRACT_NAME=6_final $(OPENROAD) flow/extract.tcl)
 	$(call run,6_4_stream_gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds gunnlod_spb \
 		$(KIT_LEFS))
