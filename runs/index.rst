@@ -140,3 +140,23 @@ file.
      - -
      - 2323.20 x 1538.46
      - 38,932
+   * - :doc:`14 <14_placement_trials>`
+     - commit a347604's synthesis; trials A, B, B2 and B3 (commits 5fb0a25 and fbc4cff)
+     - global route
+     - -0.027 (B3, global route)
+     - -0.173
+     - 0.050
+     - 0
+     - -
+     - 2323.20 x 1538.46
+     - 38,932
+   * - :doc:`15 <15_full_run>`
+     - commit a347604's synthesis, flow of commit cd0c183
+     - four ECO rounds, final, fill, views, whole sign-off run
+     - 0.058 (sign-off)
+     - 0.000
+     - 0.045
+     - 0
+     - 0 router markers, antennas 0
+     - 2323.20 x 1538.46
+     - 38,932

@@ -6,7 +6,7 @@ each module, removes ghost pairs, and turns each surviving pair into a global (x
 trigger formatter. It is one flat hard macro, `gunnlod_spb`, in IHP SG13G2, with a 120.24 MHz core
 clock, a 50 MHz APB4 control port, six SRAM macros and full scan.
 
-![Routed layout of run 11](runs/img/layout_run11.png)
+![Routed layout of run 15](runs/img/layout_run15.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the interface [doc/interface.rst](doc/interface.rst),
 the review table [doc/design_review.rst](doc/design_review.rst) and the integration notes
@@ -21,38 +21,35 @@ in the floorplan settings from commit 9385d3e on.
 
 ## Targets and results
 
-The design is not signed off. Run 11 (commit be0a297's third ECO round on run 10's second round)
-gives the setup, hold, electrical and clock figures below, from a whole sign-off run (SIGNOFF OPEN,
-27 checks passed, open: slack and electrical). The flow at HEAD differs from run 11 in a fourth ECO
-round, a new clock tree stage and the Metal5 estimate, which have not been routed to sign-off.
-Run 10 is the previous flow from a clean build: commit 9385d3e's
-synthesis with both fixes, the fixed outline, three ECO rounds, the kit's fill, the views, and a
-whole sign-off run by `make signoff SIGNOFF_FLAGS=--record` (SIGNOFF OPEN, 27 checks passed, open:
-slack and electrical). Run 09, run 07's older synthesis after two ECO rounds, came closer on setup
-and on the clock budgets, and its figures are given beside run 10's where it did. Every miss stands
-in `signoff/pending`.
+The design is not signed off. Run 15 is the flow of commit cd0c183 from a clean build: commit
+a347604's synthesis, SRAM pin buffers and buffering by length at placement, two repair passes at
+global route, detailed routing, four ECO rounds, the kit's fill, the views and a whole sign-off run
+by `make signoff SIGNOFF_FLAGS=--record` (SIGNOFF FAIL, 27 checks passed, open: electrical; slack failed only because its pending row had nothing left to cover, and that row is now removed). Setup, hold and the clock budgets are met;
+the electrical check stays open on two SRAM output pins and on the ports, which have no buffer.
+Every miss stands in `signoff/pending`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.316 ns | WNS -0.224 ns, 4 of 26,078 endpoints (bank Y read, its SRAM clock 0.6 ns late). Run 10: -2.768 ns | run 11 sign-off |
-| hold, every corner and mode | met | missed: -0.067 ns at fast on 3 endpoints (func), -0.019 ns in shift mode. Run 10 met them | run 11 sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | 22 pins over slew and 21 over capacitance at slow. Run 10: 38 and 84 | run 11 sign-off |
-| clock insertion delay | at most 2.7 ns | 2.953 ns slow (missed), 1.884 ns typical, 1.350 ns fast. Commit 98542cc's tree: 2.198 ns slow at global route (run 13) | `make clock-report`, run 11 |
-| clock skew | at most 0.6 ns | 0.783 ns slow (missed), 0.496 ns typical, 0.389 ns fast. Commit 98542cc's tree: 0.326 ns slow at global route (run 13) | `make clock-report`, run 11 |
-| clock-pin slew | at most 150 ps at typical | 105 ps worst, clocks check passes | run 10 sign-off |
-| static IR drop | 3% per rail | 0.19% VDD (2.31 mV), 0.15% VSS, fed at the TopMetal2 crossings | run 10 sign-off |
-| routing, antennas, LVS | clean | 0 router markers, no antenna violation, LVS 12 of 12 on the filled GDS | run 10 sign-off |
-| DRC, main rules | clean | 0 markers in the front-end, back-end and well rules on the filled GDS; extra rules not run (below) | run 10 sign-off |
+| core clock, setup at slow corner | 8.316 ns | met, WNS +0.058 ns (overlap table read into its output register). Run 11: -0.224 ns | run 15 sign-off |
+| hold, every corner and mode | met | met, worst +0.045 ns at fast (func) | run 15 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | no slew or fanout miss; 2 pins over capacitance at slow (bank Z `A_DOUT[5]` 72.48 fF and `A_DOUT[2]` 65.53 fF, at most 64), 1 at typical. Run 11: 22 slew and 21 capacitance | run 15 sign-off |
+| a buffer or pad at every digital port | sign-off's electrical check | missed: 185 ports meet logic directly (`scan_out[0]` and 180 more); the flow has no port buffering step | run 15 sign-off |
+| clock insertion delay | at most 2.7 ns | 2.227 ns slow, 1.422 ns typical, 0.966 ns fast. Run 11: 2.953 ns slow | `make clock-report`, run 15 |
+| clock skew | at most 0.6 ns | 0.437 ns slow, 0.277 ns typical, 0.195 ns fast. Run 11: 0.783 ns slow | `make clock-report`, run 15 |
+| clock-pin slew | at most 150 ps at typical | clocks check passes (16 of 16 items) | run 15 sign-off |
+| static IR drop | 3% per rail | 0.12% VDD (1.48 mV worst), 0.15% VSS, fed at the TopMetal2 crossings | run 15 sign-off |
+| routing, antennas, LVS | clean | 0 router markers, no antenna violation, LVS 12 of 12 on the filled GDS | run 15 sign-off |
+| DRC, main rules | clean | 0 markers in the front-end, back-end and well rules on the filled GDS; extra rules and density not run (below) | run 15 sign-off |
 | DRC, extra rules | clean | 0 markers in all six parts, 13,653 s, on run 07's unfilled final layout | run 07 whole sign-off run |
-| size | about 32,000 cells | 38,932 logic cells, LANES = 8 | run 10 synthesis |
-| utilization and outline | 53%, 3:2 | 53.4% at placement, die 2343.36 x 1561.14 um | run 10 |
-| throughput, sustained workload | 99 points per 100 cycles | 100 | run 10 sign-off, bench run test=workload |
-| throughput, alternating 8 x 8 / 1 x 1 modules | one cycle per axial cluster | 100 points per 100 cycles | run 10 sign-off, bench run test=pruner |
-| bench, gate simulation, mutants, coverage | 90% lines and branches | bench 16 of 16 items, gate simulation 24 of 24, mutants 2 of 2 items, coverage 3 of 3 items | run 10 sign-off |
-| equivalence | netlist against synthesis, and against the RTL | equiv 6 of 6 and rtl 6 of 6 pass | run 10 sign-off |
-| power | from the workload's activity | 131.8 mW over the workload's point window | run 10 sign-off |
-| rotation array latency | constant, at most 9 cycles | 7 | `make signoff`, run 10 |
-| scan shift, four-state reset | every chain, no unknown control output | 17 of 17 chains shift their pattern (11,698 scan flops); no required output unknown on the RTL or on run 10's netlist | `make signoff`, run 10 |
+| size | about 32,000 cells | 38,932 logic cells at synthesis, LANES = 8; 62,026 cells in the final database without fillers | run 15 |
+| utilization and outline | 53%, 3:2 | 54.4% at placement (53.4% without the pin buffers and length buffering), die 2343.36 x 1561.14 um | run 15 |
+| throughput, sustained workload | 99 points per 100 cycles | 100 | run 15 sign-off, bench run test=workload |
+| throughput, alternating 8 x 8 / 1 x 1 modules | one cycle per axial cluster | 100 points per 100 cycles | run 15 sign-off, bench run test=pruner |
+| bench, gate simulation, mutants, coverage | 90% lines and branches | bench 16 of 16 items, gate simulation 24 of 24, mutants 2 of 2 items, coverage 3 of 3 items | run 15 sign-off |
+| equivalence | netlist against synthesis, and against the RTL | equiv 6 of 6 and rtl 6 of 6 pass | run 15 sign-off |
+| power | from the workload's activity | 133.2 mW over the workload's point window | run 15 sign-off |
+| rotation array latency | constant, at most 9 cycles | 7 | `make signoff`, run 15 |
+| scan shift, four-state reset | every chain, no unknown control output | 17 of 17 chains shift their pattern (11,698 scan flops); no required output unknown on the RTL or on run 15's netlist | `make signoff`, run 15 |
 
 ## What is closed and what is open
 
@@ -60,19 +57,17 @@ Closed: the full RTL at its real size, frozen; the reference model and the self-
 mutants and coverage in CI; constraints for the `func` and `shift` modes; the whole flow to a filled
 GDS and the hand-off views from a clean build by `make signoff`; the floorplan and fixed outline,
 the power grid and its IR drop; routing, antennas, LVS and DRC's main rules; the crossings; the
-`rtl` check, passing since the synthesis fixes.
+`rtl` check, passing since the synthesis fixes; setup and hold in both modes at every corner, and
+the clock budgets at every corner (run 15).
 
 Open:
-- Run 11: setup misses by 0.224 ns on 4 endpoints, hold by 0.067 ns at fast on 3 (the third
-  ECO round's new nets were timed without wire), 22 slew and 21 capacitance pins at slow, mostly
-  nets that cross a back-to-back SRAM pair. Run 10 below for the history:
-  setup at the slow corner missed by 2.77 ns on two endpoints, and 38 slew and 84
-  capacitance pins broke their limits. The control unit's register read multiplexer and the BIST
-  read-back have single-drive gates hundreds of um from their loads. Each ECO round buffers the
-  nets that the last extraction showed, and its reroute detours other such nets through the crowded
-  Metal5 band (run 10 record). The next step is buffering by length before detailed routing.
-- The clock budgets are missed at slow on run 10 (2.954 ns insertion, 0.754 ns skew); run 07's
-  synthesis on the same flow met them (run 09). The latest sinks are in the stereo buffer.
+- Electrical, run 15: bank Z's `A_DOUT[5]` drives its output register unbuffered from 193 um away,
+  under the 200 um length limit of the ECO's buffering, and its routed net carries 72.48 fF
+  against 64; `A_DOUT[2]` is 1.5 fF over. The output registers of the SRAMs are placed freely and
+  can land that far from the pins.
+- Ports: 185 digital ports meet logic with no buffer or pad. The flow has never inserted port
+  buffers, and this is the first sign-off run that reports it; whether run 11's sign-off had the
+  same check was not looked up.
 - The extra DRC rules are left out of the configuration, as a release of over 10,000 cells leaves
   them out, because they take 3.5 hours on this die. They ran clean on run 07's unfilled layout only.
 - The density rules were not run in the configuration. On a trial of the fill on run 09's layout the
@@ -83,6 +78,8 @@ Open:
 - A stream of one-cluster modules runs at one module every 3.2 cycles, because five pruner credits
   cover a loop of 16 cycles (a whole-block simulation measured 100 modules in 311 cycles; no bench run
   measures it). Modules that average more than 3.2 comparator cycles are not limited.
+- Each ECO round reruns the router's first passes and an antenna pass over the whole die, so a
+  round of 4 nets took 2,267 s (run 15).
 - The planned hand-drawn clock trunk is replaced by the tree builder's root segment from the
   south-centre pin (review rows P1 and P2, run 05).
 
@@ -109,14 +106,18 @@ when the content of its inputs changes:
 |---|---|
 | `make synth` | Yosys synthesis |
 | `make floorplan`, `make pdn` | macros, pins, scan replacement, power grid |
-| `make place` | global placement with scan stitching, shared ties, setup repair |
+| `make place` | global placement with scan stitching, a buffer per SRAM at its pin edge on nets shared by several SRAMs, buffering of wires over 400 um, shared ties, setup repair |
 | `make cts` | clock gate clones, clock tree, setup and hold repair |
-| `make global_route`, `make route` | global routing with repair and antennas, fillers, detailed routing |
-| `make eco` | four ECO rounds on extracted parasitics: two with clock balance, repair and reroute, then two that buffer nets still over slew or capacitance by length with every other cell locked |
+| `make global_route`, `make route` | global routing with two passes of repair and antennas, fillers, detailed routing |
+| `make eco` | four ECO rounds on extracted parasitics: two with clock balance and repair, then two that buffer nets still over slew or capacitance by length; every round legalizes with unchanged cells locked, reroutes the nets that changed, and passes its input on when nothing changed |
 | `make final` | final database, netlists, DEF, GDS, layout picture, final extraction, the kit's fill in `6_filled.gds` |
 | `make views` | abstract LEF, Liberty at slow and fast, netlists, SPEF, SDC and GDS in `build/views/` |
 | `make clock-report` | insertion delay and skew at the slow, typical and fast corners (`scripts/clock_report.tcl`) |
 | `make signoff` | all of the above, `signoff run` on the whole design, and the project's own scripts (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+
+OpenROAD stages run at `THREADS` (8) threads, and detailed routing and the ECO rounds at
+`ROUTE_THREADS` (14). Both are pinned, since a run is expected to repeat exactly only at the same
+counts; whether results change with them was not tried.
 
 The project's own scripts cover what the sign-off command does not measure: the clock budgets
 (`scripts/clock_report.tcl`), the scan shift through all 17 chains (`scripts/scan_shift.sh`), the
