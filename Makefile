@@ -161,16 +161,16 @@ $(STAMPS)/6_final: $(BUILD)/6_3_eco_wires_2.odb flow/6_4_finish.tcl flow/extract
 
 $(BUILD)/6_final.odb: $(STAMPS)/6_final
 	$(call run,6_4_finish,$(OPENROAD) flow/6_4_finish.tcl,$@)
-	$(call run,6_4_extract,EXTRACT_DB=$(BUILD)/6_final.odb EXTRACT_NAME=6_final $(OPENROAD) flow/extract.tcl)
+	$(call run,6_4_extract,EXTRACT_DB=$(BUILD)/6_final.odb EXTRACT_NAME=6_final $(OPENROAD) flow/extract.tcl,$(BUILD)/6_final_slow.spef)
 	$(call run,6_4_stream_gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds gunnlod_spb \
-		$(KIT_LEFS))
+		$(KIT_LEFS),$(BUILD)/6_final.gds)
 
 # The kit's fill, in the top cell of the streamed layout
 $(STAMPS)/6_fill: $(BUILD)/6_final.gds flow/fill_gds.py FORCE
 	$(call stamp)
 
 $(BUILD)/6_filled.gds: $(STAMPS)/6_fill
-	$(call run,6_5_fill,PDK=ihp-sg13g2 klayout -zz -r flow/fill_gds.py -rd output=$@ $(BUILD)/6_final.gds)
+	$(call run,6_5_fill,PDK=ihp-sg13g2 klayout -zz -r flow/fill_gds.py -rd output=$@ $(BUILD)/6_final.gds,$@)
 
 cts: $(BUILD)/5_cts.odb
 global_route: $(BUILD)/6_1_global_route.odb
