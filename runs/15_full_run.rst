@@ -118,6 +118,8 @@ Sign-off
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ended as below; its last check, ir, reported at 3,184 s.
+The lines are the command's, with the old pending text after each fail left out and the same
+capacitance misses at typical and in shift mode not repeated.
 
 .. code-block:: text
 

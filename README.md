@@ -24,8 +24,10 @@ in the floorplan settings from commit 9385d3e on.
 The design is not signed off. Run 15 is the flow of commit cd0c183 from a clean build: commit
 a347604's synthesis, SRAM pin buffers and buffering by length at placement, two repair passes at
 global route, detailed routing, four ECO rounds, the kit's fill, the views and a whole sign-off run
-by `make signoff SIGNOFF_FLAGS=--record` (SIGNOFF FAIL, 27 checks passed, open: electrical; slack failed only because its pending row had nothing left to cover, and that row is now removed). Setup, hold and the clock budgets are met;
-the electrical check stays open on two SRAM output pins and on the ports, which have no buffer.
+by `make signoff SIGNOFF_FLAGS=--record` (SIGNOFF FAIL, 27 checks passed, open: electrical; slack
+failed only because its pending row had nothing left to cover, and that row is now removed).
+Setup, hold and the clock budgets are met; the electrical check stays open on two SRAM output pins
+and on the ports, which have no buffer.
 Every miss stands in `signoff/pending`.
 
 | target | specification | measured | source |
