@@ -160,3 +160,13 @@ file.
      - 0 router markers, antennas 0
      - 2323.20 x 1538.46
      - 38,932
+   * - :doc:`16 <16_port_buffers>`
+     - commit a347604's synthesis, run 15's routing, ECO rounds 5 and 6 of commit 5aec1c9
+     - two more ECO rounds, final, fill, views, whole sign-off run
+     - 0.056 (sign-off)
+     - 0.000
+     - 0.045
+     - 0
+     - 0 router markers, antennas 0
+     - 2323.20 x 1538.46
+     - 38,932
