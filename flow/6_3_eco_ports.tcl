@@ -107,9 +107,8 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} continue
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
     set pin [get_pins $pin_name]
-    set limit $sram_output_limit
     set total [net_capacitance $pin slow]
-    if {$total <= $sram_output_load_share * $limit} continue
+    if {$total <= $sram_output_load_share * $sram_output_limit} continue
     set loads {}
     foreach load [$net getITerms] {
       if {[$load isOutputSignal]} continue
@@ -127,7 +126,7 @@ foreach inst [$block getInsts] {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name sram_out_buf_$n -net_name sram_out_net_$n
     puts $report [format "%s %.2f fF (limit %.2f), %d loads" $pin_name [expr {$total * 1e3}] \
-      [expr {$limit * 1e3}] [llength $loads]]
+      [expr {$sram_output_limit * 1e3}] [llength $loads]]
     incr n
   }
 }
