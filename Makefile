@@ -139,7 +139,9 @@ $(BUILD)/6_2_route.odb: $(STAMPS)/6_2_route
 eco_inputs := flow/route.tcl scripts/eco_steps.tcl scripts/balance_clock.tcl flow/extract.tcl flow/load.tcl \
 	flow/parasitics.tcl constraints/func.sdc flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/route.tcl
 
-# eco_round: round number, input database, output database, script
+# eco_round: round number, input database, output database, script. A round with nothing
+# to change copies its input, date and all (Tcl's file copy), so the copy is touched: on run
+# 17 it stood older than its stamp, and make ran the seventh round again at each call.
 define eco_round
 $$(STAMPS)/$(3): $$(BUILD)/$(2).odb $(4) $$(eco_inputs) FORCE
 	$$(call stamp)
@@ -147,6 +149,7 @@ $$(STAMPS)/$(3): $$(BUILD)/$(2).odb $(4) $$(eco_inputs) FORCE
 $$(BUILD)/$(3).odb: $$(STAMPS)/$(3)
 	$$(call run,6_3_extract_$(1),EXTRACT_DB=$$(BUILD)/$(2).odb EXTRACT_NAME=$(2) $$(OPENROAD) flow/extract.tcl,$$(BUILD)/$(2)_slow.spef)
 	$$(call run,6_3_eco_$(1),ECO_IN=$(2) ECO_OUT=$(3) $$(OPENROAD_ROUTE) $(4),$$@)
+	@touch $$@
 endef
 
 $(eval $(call eco_round,1,6_2_route,6_3_eco_1,flow/6_3_eco.tcl))
