@@ -170,3 +170,13 @@ file.
      - 0 router markers, antennas 0
      - 2323.20 x 1538.46
      - 38,932
+   * - :doc:`17 <17_near_limits>`
+     - commit a347604's synthesis, run 16's database to the second ECO round, rounds 3 to 7 of commits 4a7107e and 16b63aa
+     - five ECO rounds, final, fill, views, whole sign-off run (SIGNOFF PASS)
+     - 0.054 (sign-off)
+     - 0.000
+     - 0.045
+     - 0
+     - 0 router markers, antennas 0
+     - 2323.20 x 1538.46
+     - 38,932

@@ -6,7 +6,7 @@ each module, removes ghost pairs, and turns each surviving pair into a global (x
 trigger formatter. It is one flat hard macro, `gunnlod_spb`, in IHP SG13G2, with a 120.24 MHz core
 clock, a 50 MHz APB4 control port, six SRAM macros and full scan.
 
-![Routed layout of run 16](runs/img/layout_run16.png)
+![Routed layout of run 17](runs/img/layout_run17.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the interface [doc/interface.rst](doc/interface.rst),
 the review table [doc/design_review.rst](doc/design_review.rst) and the integration notes
@@ -21,37 +21,37 @@ in the floorplan settings from commit 9385d3e on.
 
 ## Targets and results
 
-The design is not signed off. Run 16 takes run 15's routed database (the flow of commit cd0c183
-from a clean build) through two more ECO rounds of commit 5aec1c9: the fifth buffers every port and
-the SRAM outputs above 80% of their capacitance limit, the sixth repairs by length on the fifth's
-extraction. Then the final database, the kit's fill, the views and a whole sign-off run by
-`make signoff SIGNOFF_FLAGS=--record` (SIGNOFF FAIL, 28 checks passed, failed: electrical, on one
-inverter output 0.6 fF over its 300 fF limit). Setup, hold, the clock budgets and the port buffers
-are met.
+The design is signed off: run 17 ends in `SIGNOFF PASS gunnlod_spb: 29 passed` (not applicable:
+frozen, rebuilt, levels, faults, record). It takes the database of run 16 up to the second ECO round
+through rounds 3 to 7 of commits 4a7107e and 16b63aa, whose wire rounds now take every net at 95%
+of a slew or capacitance limit on the extracted wire, and a seventh round that checks the sixth's
+reroute. Then the final database, the kit's fill, the views and a whole sign-off run by
+`make signoff SIGNOFF_FLAGS=--record`. Run 16 had failed on one inverter output 0.6 fF over its
+300 fF limit, which STA's violator list had left out.
 Every miss stands in `signoff/pending`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.316 ns | met, WNS +0.056 ns (overlap table read into its output register). Run 15: +0.058 ns | run 16 sign-off |
-| hold, every corner and mode | met | met, worst +0.045 ns at fast (func) | run 16 sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | no slew or fanout miss, and every SRAM output within its limit; 1 pin over capacitance at slow (`_35244_/Y` 300.6 fF, at most 300). Run 15: 2 SRAM outputs over (bank Z `A_DOUT[5]` 72.48 fF) | run 16 sign-off |
-| a buffer or pad at every digital port | sign-off's electrical check | met: every port has a buffer (fifth ECO round). Run 15: 185 ports met logic directly | run 16 sign-off |
-| clock insertion delay | at most 2.7 ns | 2.227 ns slow, 1.422 ns typical, 0.966 ns fast. Run 11: 2.953 ns slow | `make clock-report`, run 16 |
-| clock skew | at most 0.6 ns | 0.436 ns slow, 0.277 ns typical, 0.195 ns fast. Run 11: 0.783 ns slow | `make clock-report`, run 16 |
-| clock-pin slew | at most 150 ps at typical | clocks check passes (16 of 16 items) | run 16 sign-off |
-| static IR drop | 3% per rail | 0.12% VDD (1.48 mV worst), 0.15% VSS, fed at the TopMetal2 crossings | run 16 sign-off |
-| routing, antennas, LVS | clean | 0 router markers, no antenna violation, LVS 12 of 12 on the filled GDS | run 16 sign-off |
-| DRC, main rules | clean | 0 markers in the front-end, back-end and well rules on the filled GDS; extra rules and density not run (below) | run 16 sign-off |
+| core clock, setup at slow corner | 8.316 ns | met, WNS +0.054 ns (overlap table read into its output register). Run 16: +0.056 ns | run 17 sign-off |
+| hold, every corner and mode | met | met, worst +0.045 ns at fast (func) | run 17 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | met: no pin over. Worst at slow: slew 0.5627 ns against 0.5952 (an overlap table BIST input), capacitance 51.86 fF against 64 (bank Z `A_DOUT[3]`). Run 16: `_35244_/Y` 300.6 fF against 300 | run 17 sign-off |
+| a buffer or pad at every digital port | sign-off's electrical check | met: every port has a buffer (fifth ECO round). Run 15: 185 ports met logic directly | run 17 sign-off |
+| clock insertion delay | at most 2.7 ns | 2.228 ns slow, 1.423 ns typical, 0.966 ns fast. Run 11: 2.953 ns slow | `make clock-report`, run 17 |
+| clock skew | at most 0.6 ns | 0.437 ns slow, 0.280 ns typical, 0.197 ns fast. Run 11: 0.783 ns slow | `make clock-report`, run 17 |
+| clock-pin slew | at most 150 ps at typical | clocks check passes (16 of 16 items) | run 17 sign-off |
+| static IR drop | 3% per rail | 0.12% VDD (1.48 mV worst), 0.15% VSS, fed at the TopMetal2 crossings | run 17 sign-off |
+| routing, antennas, LVS | clean | 0 router markers, no antenna violation, LVS 12 of 12 on the filled GDS. A stricter antenna deck, outside sign-off, lists 6 gates over its ratio (below) | run 17 sign-off |
+| DRC, main rules | clean | 0 markers in the front-end, back-end and well rules on the filled GDS; extra rules and density not run (below) | run 17 sign-off |
 | DRC, extra rules | clean | 0 markers in all six parts, 13,653 s, on run 07's unfilled final layout | run 07 whole sign-off run |
-| size | about 32,000 cells | 38,932 logic cells at synthesis, LANES = 8; 62,260 cells in the final database without fillers | run 16 |
+| size | about 32,000 cells | 38,932 logic cells at synthesis, LANES = 8; 62,283 cells in the final database without fillers | run 17 |
 | utilization and outline | 53%, 3:2 | 54.4% at placement (53.4% without the pin buffers and length buffering), die 2343.36 x 1561.14 um | run 15 |
-| throughput, sustained workload | 99 points per 100 cycles | 100 | run 16 sign-off, bench run test=workload |
-| throughput, alternating 8 x 8 / 1 x 1 modules | one cycle per axial cluster | 100 points per 100 cycles | run 16 sign-off, bench run test=pruner |
-| bench, gate simulation, mutants, coverage | 90% lines and branches | bench 16 of 16 items, gate simulation 24 of 24, mutants 2 of 2 items, coverage 3 of 3 items | run 16 sign-off |
-| equivalence | netlist against synthesis, and against the RTL | equiv 6 of 6 and rtl 6 of 6 pass | run 16 sign-off |
-| power | from the workload's activity | 133.3 mW over the workload's point window | run 16 sign-off |
-| rotation array latency | constant, at most 9 cycles | 7 | `make signoff`, run 16 |
-| scan shift, four-state reset | every chain, no unknown control output | 17 of 17 chains shift their pattern (11,698 scan flops); no required output unknown on the RTL or on run 16's netlist | `make signoff`, run 16 |
+| throughput, sustained workload | 99 points per 100 cycles | 100 | run 17 sign-off, bench run test=workload |
+| throughput, alternating 8 x 8 / 1 x 1 modules | one cycle per axial cluster | 100 points per 100 cycles | run 17 sign-off, bench run test=pruner |
+| bench, gate simulation, mutants, coverage | 90% lines and branches | bench 16 of 16 items, gate simulation 24 of 24, mutants 2 of 2 items, coverage 3 of 3 items | run 17 sign-off |
+| equivalence | netlist against synthesis, and against the RTL | equiv 6 of 6 and rtl 6 of 6 pass | run 17 sign-off |
+| power | from the workload's activity | 133.3 mW over the workload's point window | run 17 sign-off |
+| rotation array latency | constant, at most 9 cycles | 7 | `make signoff`, run 17 |
+| scan shift, four-state reset | every chain, no unknown control output | 17 of 17 chains shift their pattern (11,698 scan flops); no required output unknown on the RTL or on run 17's netlist | `make signoff`, run 17 |
 
 ## What is closed and what is open
 
@@ -60,13 +60,15 @@ mutants and coverage in CI; constraints for the `func` and `shift` modes; the wh
 GDS and the hand-off views from a clean build by `make signoff`; the floorplan and fixed outline,
 the power grid and its IR drop; routing, antennas, LVS and DRC's main rules; the crossings; the
 `rtl` check, passing since the synthesis fixes; setup and hold in both modes at every corner, and
-the clock budgets at every corner, and a buffer at every port (run 16).
+the clock budgets at every corner, a buffer at every port, and every pin within its slew,
+capacitance and fanout limits (run 17).
 
 Open:
-- Electrical, run 16: `_35244_` (`sg13g2_inv_1`) drives about 374 um of wire to one buffer, at
-  300.6 fF against 300 at slow. It was within its limit on run 15 and on the fifth ECO round's
-  extraction, and crossed it with the sixth round's 8 rerouted nets. No round after the sixth
-  checks the extraction again; a further round or a shorter wire limit at placement would mend it.
+- A stricter copy of the kit's antenna deck, which does not count a diode that only a higher metal
+  joins, lists six gates over the cumulative ratio of 200 on run 17's filled GDS: five at 200.3 to
+  208.0 (four inside bank X under its top-edge input pins, one `sg13g2_nand4_1`), and one inside
+  bank Y at 253.7, under its `A_ADDR[2]` and `A_BIST_ADDR[3]` pins. The sign-off antenna check and
+  the kit's own deck pass them. No diode was added (runs/17_near_limits.rst).
 - The port buffers and the SRAM output buffers come from ECO rounds on the routed database, where
   they are legalized into free sites near their pins; the placement stages insert neither.
 - The extra DRC rules are left out of the configuration, as a release of over 10,000 cells leaves
@@ -110,7 +112,7 @@ when the content of its inputs changes:
 | `make place` | global placement with scan stitching, a buffer per SRAM at its pin edge on nets shared by several SRAMs, buffering of wires over 400 um, shared ties, setup repair |
 | `make cts` | clock gate clones, clock tree, setup and hold repair |
 | `make global_route`, `make route` | global routing with two passes of repair and antennas, fillers, detailed routing |
-| `make eco` | six ECO rounds on extracted parasitics: two with clock balance and repair, two that buffer nets still over slew or capacitance by length, one that buffers every port and the SRAM outputs above 80% of their capacitance limit, and a last one by length again; every round legalizes with unchanged cells locked, reroutes the nets that changed, and passes its input on when nothing changed |
+| `make eco` | seven ECO rounds on extracted parasitics: two with clock balance and repair, two that buffer by length the nets at 95% of a slew or capacitance limit or above, one that buffers every port and the SRAM outputs above 80% of their capacitance limit, and two more by length, the last one checking the sixth's reroute; every round legalizes with unchanged cells locked, reroutes the nets that changed, and passes its input on when nothing changed |
 | `make final` | final database, netlists, DEF, GDS, layout picture, final extraction, the kit's fill in `6_filled.gds` |
 | `make views` | abstract LEF, Liberty at slow and fast, netlists, SPEF, SDC and GDS in `build/views/` |
 | `make clock-report` | insertion delay and skew at the slow, typical and fast corners (`scripts/clock_report.tcl`) |
