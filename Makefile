@@ -133,8 +133,8 @@ $(BUILD)/6_2_route.odb: $(STAMPS)/6_2_route
 # Timing ECO on extracted parasitics, in seven rounds, each on the last one's
 # extraction. Rounds 1 and 2 (flow/6_3_eco.tcl) balance the clock and repair;
 # the second sees the first round's new nets extracted. Rounds 3 and 4
-# (flow/6_3_eco_wires.tcl) buffer by length the nets still over slew or
-# capacitance on extracted wire; the fourth sees the third's repairs extracted.
+# (flow/6_3_eco_wires.tcl) buffer by length the nets at 95% of a slew or
+# capacitance limit or above on extracted wire; the fourth sees the third's repairs extracted.
 # A round with nothing to change passes its input on.
 eco_inputs := flow/route.tcl scripts/eco_steps.tcl scripts/balance_clock.tcl flow/extract.tcl flow/load.tcl \
 	flow/parasitics.tcl constraints/func.sdc flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/route.tcl
