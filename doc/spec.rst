@@ -46,8 +46,8 @@ pair a cycle into the crossing and the rotation array, and the finished points l
        protocol checks
      - 2 x 1,300 (estimate)
    * - module sequencer
-     - head pairing, three lane banks of 16 entries, port B reads of both buffers, row pipeline,
-       pruner credits
+     - head pairing, three lane banks of 16 entries and six of one entry, port B reads of both
+       buffers, slot packing, row pipeline, pruner credits
      - 2,300 (estimate)
    * - overlap lookup
      - module type from seven bounds, single-port 512x32 table, two dividers for the charge
@@ -57,8 +57,8 @@ pair a cycle into the crossing and the rotation array, and the finished points l
      - ``LANES`` lanes, each with two 12-bit and two 8-bit compares
      - 8 x 134 (first synthesis)
    * - candidate matrix and ghost pruner
-     - 16 x 16 build buffer, four queue stages, one pass stage, result register, dropped-pair
-       count
+     - 16 x 16 build buffer of up to eight modules, four queue stages, one pass stage, result
+       register, dropped-pair count
      - about 12,300 (first synthesis)
    * - pair issue and crossing
      - holding, pair, difference and product registers, point FIFO credits, stereo coordinate
@@ -119,11 +119,14 @@ frees both slots without entering the pruner.
 
 Stereo clusters (centroid and charge, 20 bits) are loaded one per cycle from port B of the stereo
 buffer into a lane bank. There are three banks of 16 entries, so the load can run up to two modules
-ahead of the comparator (see Pipeline and throughput for the reason). The axial clusters of the
-module in the comparator are read one per cycle from port B of the axial buffer. The sequencer starts
-a module in the comparator only while it holds a pruner credit. When the block is disabled, no new
-pair of heads is taken, and every module whose stereo load has begun still goes through the
-comparator and finishes.
+ahead of the comparator (see Pipeline and throughput for the reason), and six banks of one entry
+for modules with a single stereo cluster (see Narrow lane banks). The axial clusters of the module
+in the comparator are read one per cycle from port B of the axial buffer. The sequencer places each
+module in a pruner slot as it starts it in the comparator, and starts a module that opens a new slot
+only while it holds a pruner credit (see Pruner slots and credits). Each row it issues carries its
+row and first column in the slot and its module index. When the block is disabled, no new pair of
+heads is taken, and every module whose stereo load has begun still goes through the comparator and
+finishes.
 
 Overlap lookup
 --------------
@@ -179,25 +182,40 @@ With fewer than 16 lanes an axial cluster is compared with the stereo clusters i
 Candidate matrix and ghost pruner
 ---------------------------------
 
-Row i of the 16 x 16 build buffer receives the lane results of axial cluster i, one group of
-``LANES`` columns per comparator cycle. A complete module moves through four queue stages into the
-pass stage, and its axial and stereo centroids, module number, type and OVERFLOW flag travel with
-the matrix. A stage loads when it is empty or when its contents move on, so bubbles collapse.
+The pruner works on slots. A slot is one 16 x 16 candidate matrix that carries up to eight
+modules along its diagonal. Each module takes the next free rows of the slot, one per axial
+cluster, and the next free columns, one per stereo cluster, so no two modules of a slot share a row
+or a column. For example, eight 1 x 1 modules fill rows and columns 0 to 7 of one slot, and a
+3 x 2 module after a 2 x 2 module takes rows 2 to 4 and columns 2 and 3. A module of nine or more
+clusters on a side fills a slot alone. The sequencer decides which modules share a slot (see
+Pruner slots and credits).
+
+Row i of the build buffer receives the lane results of its axial cluster, one group of ``LANES``
+columns per comparator cycle, shifted to the module's first column. The build buffer also collects
+the axial centroid of each row, the stereo centroid of each column, and for each module of the
+slot its number, type and OVERFLOW flag, together with the module index of each row. A closed slot
+moves through four queue stages into the pass stage, and all of this travels with the matrix. A
+stage loads when it is empty or when its contents move on, so bubbles collapse.
+
+The pass rule below looks only at the row and the column of a candidate. Because the modules of a
+slot share no row and no column, every pass treats each module exactly as it would treat the module
+alone, and packing changes no result.
 
 The pass stage holds one pass circuit and applies it once a cycle. It takes the first pass as the
-module enters and then one more pass a cycle, as many passes in all as the module has rows with
+slot enters and then one more pass a cycle, as many passes in all as the slot has rows with
 candidates and at most four. The build buffer counts those rows. The result is the same as after
 four passes. A pass that accepts no new pair leaves the matrix unchanged, so every later pass does
 too, and each pass that accepts a new pair settles at least one more row. A module therefore never
-needs more passes than it has rows with candidates. A module with A rows also spends at least A
-cycles in the comparator, so the pass stage keeps up with the comparator. A 1 x 1 module, for
+needs more passes than it has rows with candidates, and a slot never needs more than its module
+with the most such rows. A slot whose rows take D comparator cycles spends at most D cycles in the
+pass stage, so the pass stage keeps up with the comparator. A 1 x 1 module alone in a slot, for
 example, takes one pass, and case d below, with seven rows, takes four.
 
-When its last pass is done, the module moves into the result register, which keeps only what the
+When its last pass is done, the slot moves into the result register, which keeps only what the
 pair issue needs: the accepted pairs (one column number per row and the rows that have one), the
-axial and stereo centroids, module number, type, OVERFLOW and PRUNED. The pass stage can then take
-the next module while the pair issue still sends the pairs of the one before. The dropped
-candidates are counted as the module leaves the pass stage.
+axial and stereo centroids, the module records, the module index of each row, and a PRUNED flag for
+each module. The pass stage can then take the next slot while the pair issue still sends the pairs
+of the one before. The dropped candidates of the slot are counted as it leaves the pass stage.
 
 The plan had four pipelined pass stages, one pass each. That pruner synthesized to about 22,000
 cells, and the whole design to 47,636 logic cells at ``LANES`` = 8 and 49,227 at ``LANES`` = 16.
@@ -213,13 +231,14 @@ The pass rule works in two steps.
 Accepted pairs are recorded, and their rows and columns are cleared. An accepted pair stays in the
 matrix, alone in its row and column, so every later pass accepts it again and the last pass reports
 all accepted rows. An eligible candidate that conflicts with another stays for the next pass. The
-candidates left after the last pass are dropped. Their number (0 to 256, a 9-bit count per module)
-is added to ``PAIR_DROPS``, and a nonzero number sets the PRUNED flag on every point of the module.
+candidates left after the last pass are dropped. Their number (0 to 256, a 9-bit count per slot)
+is added to ``PAIR_DROPS``. A module with candidates left gets the PRUNED flag on every one of its
+points.
 
 We do not resolve a conflict by index order. Two eligible candidates in one row or column mean that
 either pairing is possible, and picking one by position would send a ghost point as often as a real
 one. The following cases are used by the reference model and by the testbench's pruner run
-(``+test=pruner``).
+(``+test=pruner``), each as a module alone.
 
 .. list-table:: Worked cases of the pass rule
    :header-rows: 1
@@ -255,17 +274,20 @@ one. The following cases are used by the reference model and by the testbench's 
      - Both are eligible (alone in their columns) and share row 0, so neither is accepted.
      - 2, PRUNED
 
-Accepted pairs are issued in ascending axial index. Each axial row holds at most one accepted pair,
-so this order is well defined.
+Accepted pairs are issued in ascending row order, which is the order of the modules in the slot
+and, inside a module, ascending axial index. Each row holds at most one accepted pair, so this order
+is well defined.
 
 Pair issue and crossing
 -----------------------
 
-A pruned module waits in the holding register of the pair issue while its accepted pairs move,
-lowest axial row first, into the pair register. The lowest row left is kept as a one-hot register
+A pruned slot waits in the holding register of the pair issue while its accepted pairs move,
+lowest row first, into the pair register. The lowest row left is kept as a one-hot register
 beside the rows and is updated as each pair moves on, so the priority pick over the rows is done a
 cycle ahead and stays out of the path through the centroid multiplexers. The pair register holds
-the selected Ca and Cs, K[type], the module number and the flags.
+the selected Ca and Cs and, from the record of the pair's module, K[type], the module number and
+the OVERFLOW and PRUNED flags. LAST is set on a pair when no later accepted row of the slot belongs
+to the same module. A module without an accepted pair sends nothing, as before.
 
 A pair leaves the pair register only while the point FIFO has a free entry for every pair in
 flight (see Point FIFO). From then on it never stalls and takes three registers to the crossing:
@@ -299,15 +321,15 @@ edge 0 of the rotation array is unchanged. In placement run 03 (``LANES`` = 8) a
 the priority pick, the select of Ca and Cs and the subtraction, and it missed setup by 4 ps. That is
 why each step now has its own register.
 
-A pruner credit returns to the sequencer one cycle after a module leaves the pass stage. There are
-five credits. The build buffer, the four queue stages and the pass stage are six module slots. The
-first queue stage stalls only while all five stages behind the build buffer hold a module, and with
-the module in the build buffer that makes six, one more than the credits allow. A complete module
-therefore always finds the first queue stage free, and an RTL assertion checks it. The result
-register and the holding register need no credit, because they are behind the ready of the pass
-stage. The pass stage keeps its module until the result register is free, and the result register
-keeps its module until the holding register takes it. The cost of the credit loop is described
-under Pipeline and throughput.
+A pruner credit returns to the sequencer one cycle after a slot leaves the pass stage. There are
+five credits, one for each slot. The build buffer, the four queue stages and the pass stage are six
+places for a slot. The first queue stage stalls only while all five stages behind the build buffer
+hold a slot, and with the slot in the build buffer that makes six, one more than the credits
+allow. A closed slot therefore always finds the first queue stage free, and an RTL assertion checks
+it. The result register and the holding register need no credit, because they are behind the ready
+of the pass stage. The pass stage keeps its slot until the result register is free, and the result
+register keeps its slot until the holding register takes it. The cost of the credit loop is
+described under Pruner slots and credits.
 
 Rotation array
 --------------
@@ -433,46 +455,75 @@ longest ready path. It reaches back through the result register, the pass stage 
 stages of the pruner within one cycle. Long enables (queue and pass stages, lane banks) are clock
 gates, so their fan-out sits in the clock tree.
 
-Pruner credits
---------------
+Pruner slots and credits
+------------------------
 
-A module takes one of the five pruner credits in its first comparator cycle and returns it one
-cycle after it has left the pass stage, so at most five modules can be between those two points.
-While five are there, the comparator waits. For a module with one row the credit is out for
-16 cycles, counted from the edge at which the module starts in the comparator to the edge at which
-the next module can start on the same credit:
+A slot takes one of the five pruner credits when its first module starts in the comparator and
+returns it one cycle after the slot has left the pass stage. While all five are out, no new slot
+can start. A module joins the open slot, without a credit, when its rows and columns fit beside
+those already used (at most 16 of each) and the slot holds fewer than eight modules. Otherwise it
+starts a new slot, which closes the open one. The open slot is also closed when the comparator has
+issued no row in two cycles in a row. A single cycle without a row, such as the cycle in which an
+empty or dropped module retires, leaves the slot open, so a stream of 1 x 1 modules with empty
+modules between them still packs. The close is sent down the row pipeline behind the slot's last
+row, as a marker or as the first row of the next slot.
 
-.. list-table:: Pruner credit loop of a 1 x 1 module
+For a slot whose rows take D comparator cycles and that needs P passes, the credit is out for
+15 + D + P cycles, counted from the edge at which the slot starts in the comparator to the edge at
+which the next slot can start on the same credit:
+
+.. list-table:: Pruner credit loop of a slot
    :header-rows: 1
    :widths: 70 30
 
    * - step
      - cycles
-   * - axial read, overlap lookup and lanes, to the candidate row
+   * - axial read, overlap lookup and lanes, to the candidate row of the first row
      - 7
+   * - the slot's other rows
+     - D - 1
+   * - close marker, or the first row of the next slot
+     - 1
    * - build buffer
      - 1
    * - queue stages
      - 4
-   * - pass stage, one pass
-     - 1
+   * - pass stage
+     - P, 1 to 4
    * - registered credit return
      - 1
-   * - credit count and the start of the next module
+   * - credit count and the start of the next slot
      - 2
    * - total
-     - 16
+     - 15 + D + P
 
-The loop limits only a stream whose modules take fewer than 3.2 comparator cycles on average (16
-cycles over five credits). In the alternating 8 x 8 and 1 x 1 case they take 4.5, so a credit is
-back before it is needed. Short modules meet the limit first. A stream of 1 x 1 modules, which take
-one comparator cycle each, gets five modules through in 16 cycles, one module every 3.2 cycles
-instead of one a cycle. This is a known limitation, and it is still open. A simulation of the whole
-block outside the bench, which sends 100 one-cluster modules on each stream with ``point_ready``
-held high, saw the comparator start five modules in every 16 cycles and took 311 cycles from the
-first point to the last. The same simulation took 330 cycles before the credit was moved to the pass
-stage, when the loop also held the holding register of the pair issue and was 17 cycles. No bench
-run measures a stream of 1 x 1 modules.
+Five credits keep the comparator busy as long as slots take at least a fifth of their loop, that is
+4D >= 15 + P, which holds for every slot of five or more comparator cycles. Eight 1 x 1 modules make
+a slot of D = 8 with P = 4, whose loop of 27 cycles is well inside the 40 cycles that five such slots
+take. A slot closes with fewer than five cycles only when the module after it does not fit, which
+needs nine or more clusters on one side of one of the two. Such a module takes nine or more cycles
+on its input stream, so the streams, and not the credits, set the pace. We chose eight modules a
+slot because five is the least that meets the rule for 1 x 1 modules and eight leaves margin at a
+three-bit module index.
+
+Before slots were introduced, a credit was taken by every module, and a 1 x 1 module held it for
+16 cycles (7 + 1 + 4 + 1 + 1 + 2, the loop above without the close cycle). A stream of 1 x 1 modules
+then got five modules through in 16 cycles, one every 3.2 cycles, and every stream of modules
+shorter than 3.2 comparator cycles was held back. A simulation of the whole block outside the bench,
+with 100 one-cluster modules on each stream and ``point_ready`` high, saw the comparator start five
+modules in every 16 cycles.
+
+Narrow lane banks
+-----------------
+
+A module's lane bank is busy from the start of its load until the third edge after the comparator
+has issued its last row (see Module sequencer). For a 1 x 1 module loaded in cycle t and started in
+the comparator at t + 1, that is five cycles, so three banks would carry three such modules in five
+cycles. A module with one stereo cluster therefore takes one of six one-entry banks (narrow banks)
+instead of one of the three 16-entry banks. Lane 0 reads the narrow bank, and the other lanes report
+0 because the module has one stereo cluster. Six narrow banks carry one module a cycle even when
+the comparator starts a module two cycles after its load. Narrow banks are taken and freed in
+module order, as the wide banks are.
 
 At ``LANES`` = 16 the bench measured 100% (``bench_point_rate_pct``) for the sustained workload of
 16 x 16 modules. At ``LANES`` = 8 the bench runs the sustained workload with 8 x 8 modules

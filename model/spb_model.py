@@ -7,6 +7,8 @@ from dataclasses import dataclass, field
 MODULE_COUNT = 512
 SLOT_CLUSTERS = 16
 PRUNER_PASSES = 4
+PRUNER_SIZE = 16
+PRUNER_SLOT_MODULES = 8
 
 COUNTER_NAMES = [
     "POINTS",
@@ -174,6 +176,41 @@ def prune(matrix, passes=PRUNER_PASSES):
     return accepted, left
 
 
+# A pruner slot carries several modules along its diagonal, each in rows and columns of its own, so
+# the pass rule sees every module as if it were alone. Members are (candidates, rows, columns).
+
+def slot_fits(members, rows, columns):
+    used_rows = sum(member[1] for member in members)
+    used_columns = sum(member[2] for member in members)
+    return (len(members) < PRUNER_SLOT_MODULES and used_rows + rows <= PRUNER_SIZE
+            and used_columns + columns <= PRUNER_SIZE)
+
+
+def prune_slot(members):
+    """Prunes the members together and returns each member's (accepted by pass, left over)."""
+    matrix = set()
+    offsets = []
+    first_row = 0
+    first_column = 0
+    for found, rows, columns in members:
+        offsets.append((first_row, first_column, rows))
+        matrix |= {(first_row + row, first_column + column) for row, column in found}
+        first_row += rows
+        first_column += columns
+    assert first_row <= PRUNER_SIZE and first_column <= PRUNER_SIZE
+    by_pass, left = prune(matrix)
+
+    def own(pairs, first_row, first_column, rows):
+        return {(row - first_row, column - first_column) for row, column in pairs
+                if first_row <= row < first_row + rows}
+
+    results = []
+    for first_row, first_column, rows in offsets:
+        member_passes = [sorted(own(accepted, first_row, first_column, rows)) for accepted in by_pass]
+        results.append((member_passes, own(left, first_row, first_column, rows)))
+    return results
+
+
 # Crossing and rotation
 
 def crossing(axial_centroid, stereo_centroid, constant):
@@ -274,6 +311,7 @@ class Model:
         self.stereo = ClusterBuffer(self.counters)
         self.points = []
         self.trace = []
+        self.slot = []
 
     def snapshot(self):
         return list(self.points), self.counters.as_list()
@@ -298,6 +336,7 @@ class Model:
                 self.trace.append(("mismatch", "axial", axial.popleft().module))
             else:
                 self.trace.append(("mismatch", "stereo", stereo.popleft().module))
+        self.close_slot()
 
     def build(self, axial, stereo):
         config = self.config
@@ -307,9 +346,27 @@ class Model:
             return
         kind = module_type(axial.module, config.bounds)
         matrix = candidates(config, kind, axial.clusters, stereo.clusters)
-        by_pass, left = prune(matrix)
+        rows = len(axial.clusters)
+        columns = len(stereo.clusters)
+        if not slot_fits([member[:3] for member in self.slot], rows, columns):
+            self.close_slot()
+        self.slot.append((matrix, rows, columns, axial, stereo, kind))
+
+    def close_slot(self):
+        """Prunes the open slot. The block closes it when the comparator runs dry; so does the
+        model, at the end of what it was fed, and the points come out unchanged by the packing."""
+        members = self.slot
+        self.slot = []
+        if not members:
+            return
+        results = prune_slot([member[:3] for member in members])
+        self.counters.add("PAIR_DROPS", sum(len(left) for _, left in results))
+        for (_, _, _, axial, stereo, kind), (by_pass, left) in zip(members, results):
+            self.emit(axial, stereo, kind, by_pass, left)
+
+    def emit(self, axial, stereo, kind, by_pass, left):
+        config = self.config
         pairs = sorted(pair for accepted in by_pass for pair in accepted)
-        self.counters.add("PAIR_DROPS", len(left))
         self.trace.append(("module", axial.module, len(pairs), len(left)))
         overflow = axial.overflow or stereo.overflow
         constant = config.kconst[kind] & 0xFF
@@ -362,6 +419,32 @@ def self_test():
         assert by_pass == expected, (name, by_pass)
         assert len(left) == dropped, (name, left)
         print(f"pruner case {name}: passes {by_pass}, dropped {len(left)}")
+
+    slot_members = [(matrix_of(rows), len(rows), 1 + max(column for row in rows for column in row))
+                    for name, (rows, _, _) in cases.items() if name in "abce"]
+    for (found, _, _), (by_pass, left) in zip(slot_members, prune_slot(slot_members)):
+        assert (by_pass, left) == prune(found), by_pass
+    print("worked cases a, b, c and e pruned together in one slot give their own results")
+
+    import random
+    generator = random.Random(1)
+    slots = 0
+    while slots < 2000:
+        members = []
+        while True:
+            rows = generator.choice([1, 1, 2, 3, 4, 8, 9, 16])
+            columns = generator.choice([1, 1, 2, 3, 4, 8, 9, 16])
+            if not slot_fits(members, rows, columns):
+                break
+            found = {(row, column) for row in range(rows) for column in range(columns)
+                     if generator.random() < 0.3}
+            members.append((found, rows, columns))
+        for (found, _, _), result in zip(members, prune_slot(members)):
+            assert result == prune(found), (members, result)
+        slots += 1
+    assert slot_fits([({(0, 0)}, 1, 1)] * 7, 1, 1) and not slot_fits([({(0, 0)}, 1, 1)] * 8, 1, 1)
+    assert not slot_fits([(set(), 8, 2)], 9, 1) and slot_fits([(set(), 8, 2)], 8, 14)
+    print("2000 random slots give every member its own result")
 
     assert rotate(bank_word(0x4000, 0x4000, 1000), 800, 41) == (1421, False)
     assert round_half_up(-20 * (1 << 15) - (1 << 14)) == -20
