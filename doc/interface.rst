@@ -284,8 +284,9 @@ Latency and throughput
 
 The rotation array takes exactly 7 cycles from the crossing register to the point register. The
 time from a module's words to its points is not fixed, because it depends on the modules ahead of
-it, their sizes and the pruner. Verification should compare the order and contents of the points
-and not their timing. The throughput rule is in the specification, and the sustained workload run
+it, their sizes and the pruner. A module's points can also wait for the modules behind it that share
+its pruner slot, or for three idle comparator cycles that close the slot. Verification should
+compare the order and contents of the points and not their timing. The throughput rule is in the specification, and the sustained workload run
 measures the point rate.
 
 Registers
@@ -377,7 +378,8 @@ write to ``CTRL`` clear them.
      - one for each paired module, including pairs with no clusters on a side
    * - 0x0088
      - ``PAIR_DROPS``
-     - the candidates left after the last pass of a module, 0 to 256
+     - the candidates left after the last pass, added once for each pruner slot of up to eight
+       modules, 0 to 256 at a time
    * - 0x008C
      - ``OVERFLOWS``
      - one for each side of a module that overflowed, when it closes (two if both sides did)
@@ -553,7 +555,8 @@ Where requests meet
    * - requests
      - outcome
    * - a ``CTRL`` write and a counter increment in the same cycle
-     - the clear wins, and the increment of that cycle is lost
+     - the clear wins, and the increment of that cycle is lost (for ``PAIR_DROPS`` the drops of a
+       whole slot)
    * - two increments of one counter in one cycle (both sides)
      - both count
    * - an increment of a counter at 0xFFFF_FFFF

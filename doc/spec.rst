@@ -46,7 +46,7 @@ pair a cycle into the crossing and the rotation array, and the finished points l
        protocol checks
      - 2 x 1,300 (estimate)
    * - module sequencer
-     - head pairing, three lane banks of 16 entries and six of one entry, port B reads of both
+     - head pairing, three lane banks of 16 entries and six of two entries, port B reads of both
        buffers, slot packing, row pipeline, pruner credits
      - 2,300 (estimate)
    * - overlap lookup
@@ -57,7 +57,7 @@ pair a cycle into the crossing and the rotation array, and the finished points l
      - ``LANES`` lanes, each with two 12-bit and two 8-bit compares
      - 8 x 134 (first synthesis)
    * - candidate matrix and ghost pruner
-     - 16 x 16 build buffer of up to eight modules, four queue stages, one pass stage, result
+     - 16 x 16 build buffer of up to eight modules, three queue stages, one pass stage, result
        register, dropped-pair count
      - about 12,300 (first synthesis)
    * - pair issue and crossing
@@ -119,8 +119,11 @@ frees both slots without entering the pruner.
 
 Stereo clusters (centroid and charge, 20 bits) are loaded one per cycle from port B of the stereo
 buffer into a lane bank. There are three banks of 16 entries, so the load can run up to two modules
-ahead of the comparator (see Pipeline and throughput for the reason), and six banks of one entry
-for modules with a single stereo cluster (see Narrow lane banks). The axial clusters of the module
+ahead of the comparator (see Pipeline and throughput for the reason), and six banks of two entries
+for modules with one or two stereo clusters (see Narrow lane banks). A bank is busy from the start of
+its load until the third edge after the axial read of its module's last row. The next load into it
+then reads at the following edge and writes its first entry at the edge at which that last row's
+candidates are registered. The axial clusters of the module
 in the comparator are read one per cycle from port B of the axial buffer. The sequencer places each
 module in a pruner slot as it starts it in the comparator, and starts a module that opens a new slot
 only while it holds a pruner credit (see Pruner slots and credits). Each row it issues carries its
@@ -186,15 +189,15 @@ The pruner works on slots. A slot is one 16 x 16 candidate matrix that carries u
 modules along its diagonal. Each module takes the next free rows of the slot, one per axial
 cluster, and the next free columns, one per stereo cluster, so no two modules of a slot share a row
 or a column. For example, eight 1 x 1 modules fill rows and columns 0 to 7 of one slot, and a
-3 x 2 module after a 2 x 2 module takes rows 2 to 4 and columns 2 and 3. A module of nine or more
-clusters on a side fills a slot alone. The sequencer decides which modules share a slot (see
-Pruner slots and credits).
+3 x 2 module after a 2 x 2 module takes rows 2 to 4 and columns 2 and 3. A 16 x 16 module fills a
+slot alone. The sequencer decides which modules share a slot (see Pruner slots and credits).
 
 Row i of the build buffer receives the lane results of its axial cluster, one group of ``LANES``
 columns per comparator cycle, shifted to the module's first column. The build buffer also collects
 the axial centroid of each row, the stereo centroid of each column, and for each module of the
-slot its number, type and OVERFLOW flag, together with the module index of each row. A closed slot
-moves through four queue stages into the pass stage, and all of this travels with the matrix. A
+slot its number, type and OVERFLOW flag (a 13-bit record), and a 16-bit mask that marks the first
+row of every module. A closed slot moves through three queue stages into the pass stage, and all of
+this travels with the matrix. A
 stage loads when it is empty or when its contents move on, so bubbles collapse.
 
 The pass rule below looks only at the row and the column of a candidate. Because the modules of a
@@ -213,8 +216,8 @@ example, takes one pass, and case d below, with seven rows, takes four.
 
 When its last pass is done, the slot moves into the result register, which keeps only what the
 pair issue needs: the accepted pairs (one column number per row and the rows that have one), the
-axial and stereo centroids, the module records, the module index of each row, and a PRUNED flag for
-each module. The pass stage can then take the next slot while the pair issue still sends the pairs
+axial and stereo centroids, the module records, the first-row mask, and a PRUNED flag for each
+module. The pass stage can then take the next slot while the pair issue still sends the pairs
 of the one before. The dropped candidates of the slot are counted as it leaves the pass stage.
 
 The plan had four pipelined pass stages, one pass each. That pruner synthesized to about 22,000
@@ -238,7 +241,7 @@ points.
 We do not resolve a conflict by index order. Two eligible candidates in one row or column mean that
 either pairing is possible, and picking one by position would send a ghost point as often as a real
 one. The following cases are used by the reference model and by the testbench's pruner run
-(``+test=pruner``), each as a module alone.
+(``+test=pruner``). Packed with other modules in a slot, each case gives the same result.
 
 .. list-table:: Worked cases of the pass rule
    :header-rows: 1
@@ -322,9 +325,9 @@ the priority pick, the select of Ca and Cs and the subtraction, and it missed se
 why each step now has its own register.
 
 A pruner credit returns to the sequencer one cycle after a slot leaves the pass stage. There are
-five credits, one for each slot. The build buffer, the four queue stages and the pass stage are six
-places for a slot. The first queue stage stalls only while all five stages behind the build buffer
-hold a slot, and with the slot in the build buffer that makes six, one more than the credits
+four credits, one for each slot. The build buffer, the three queue stages and the pass stage are
+five places for a slot. The first queue stage stalls only while all four stages behind the build
+buffer hold a slot, and with the slot in the build buffer that makes five, one more than the credits
 allow. A closed slot therefore always finds the first queue stage free, and an RTL assertion checks
 it. The result register and the holding register need no credit, because they are behind the ready
 of the pass stage. The pass stage keeps its slot until the result register is free, and the result
@@ -458,19 +461,20 @@ gates, so their fan-out sits in the clock tree.
 Pruner slots and credits
 ------------------------
 
-A slot takes one of the five pruner credits when its first module starts in the comparator and
-returns it one cycle after the slot has left the pass stage. While all five are out, no new slot
+A slot takes one of the four pruner credits when its first module starts in the comparator and
+returns it one cycle after the slot has left the pass stage. While all four are out, no new slot
 can start. A module joins the open slot, without a credit, when its rows and columns fit beside
 those already used (at most 16 of each) and the slot holds fewer than eight modules. Otherwise it
 starts a new slot, which closes the open one. The open slot is also closed when the comparator has
-issued no row in two cycles in a row. A single cycle without a row, such as the cycle in which an
-empty or dropped module retires, leaves the slot open, so a stream of 1 x 1 modules with empty
-modules between them still packs. The close is sent down the row pipeline behind the slot's last
-row, as a marker or as the first row of the next slot.
+issued no row in three cycles in a row. A cycle in which an empty or dropped module retires counts
+as a cycle without a row, so a stream of 1 x 1 modules with up to two empty modules between them
+still packs. The close is sent down the row pipeline as the first row of the next slot, one cycle
+behind the last row of the closed slot, or as a marker three cycles behind it.
 
-For a slot whose rows take D comparator cycles and that needs P passes, the credit is out for
-15 + D + P cycles, counted from the edge at which the slot starts in the comparator to the edge at
-which the next slot can start on the same credit:
+Let D be the number of cycles from the start of a slot in the comparator to its last row, counted
+inclusively, P its passes and E the delay of its close (1 or 3). The credit is then out for
+13 + D + P + E cycles, counted from the edge at which the slot starts in the comparator to the edge
+at which the next slot can start on the same credit:
 
 .. list-table:: Pruner credit loop of a slot
    :header-rows: 1
@@ -482,12 +486,12 @@ which the next slot can start on the same credit:
      - 7
    * - the slot's other rows
      - D - 1
-   * - close marker, or the first row of the next slot
-     - 1
+   * - close, by the next slot's first row or by a marker
+     - E, 1 or 3
    * - build buffer
      - 1
    * - queue stages
-     - 4
+     - 3
    * - pass stage
      - P, 1 to 4
    * - registered credit return
@@ -495,35 +499,38 @@ which the next slot can start on the same credit:
    * - credit count and the start of the next slot
      - 2
    * - total
-     - 15 + D + P
+     - 13 + D + P + E
 
-Five credits keep the comparator busy as long as slots take at least a fifth of their loop, that is
-4D >= 15 + P, which holds for every slot of five or more comparator cycles. Eight 1 x 1 modules make
-a slot of D = 8 with P = 4, whose loop of 27 cycles is well inside the 40 cycles that five such slots
-take. A slot closes with fewer than five cycles only when the module after it does not fit, which
-needs nine or more clusters on one side of one of the two. Such a module takes nine or more cycles
-on its input stream, so the streams, and not the credits, set the pace. We chose eight modules a
-slot because five is the least that meets the rule for 1 x 1 modules and eight leaves margin at a
-three-bit module index.
+Four credits keep the comparator busy as long as four slots take at least one loop, that is
+3D >= 13 + P + E. This holds for every slot of seven or more cycles. Eight 1 x 1 modules make a slot
+of D = 8 with P = 4 and E = 1, whose loop of 26 cycles is inside the 32 cycles that four such slots
+take. A slot of fewer than seven cycles is closed either by a module that does not fit, so that the
+slot and that module together hold 17 or more clusters on one side, which the streams need 17 or
+more cycles to deliver, or by three cycles without a row, when the comparator has run out of work.
+In both cases the streams, and not the credits, set the pace. Eight modules a slot is the least
+that lets four credits carry a stream of 1 x 1 modules with margin. The records and the first-row
+mask add 120 bits to each place of a slot, and the fourth queue stage that the packing makes
+unnecessary held 655.
 
-Before slots were introduced, a credit was taken by every module, and a 1 x 1 module held it for
-16 cycles (7 + 1 + 4 + 1 + 1 + 2, the loop above without the close cycle). A stream of 1 x 1 modules
-then got five modules through in 16 cycles, one every 3.2 cycles, and every stream of modules
-shorter than 3.2 comparator cycles was held back. A simulation of the whole block outside the bench,
-with 100 one-cluster modules on each stream and ``point_ready`` high, saw the comparator start five
-modules in every 16 cycles.
+Before slots were introduced, every module took one of five credits, and a 1 x 1 module held it for
+16 cycles (7 + 1 + 4 + 1 + 1 + 2, with four queue stages and no close cycle). A stream of 1 x 1
+modules then got five modules through in 16 cycles, one every 3.2 cycles, and every stream of
+modules shorter than 3.2 comparator cycles was held back. A simulation of the whole block outside
+the bench, with 100 one-cluster modules on each stream and ``point_ready`` high, saw the comparator
+start five modules in every 16 cycles.
 
 Narrow lane banks
 -----------------
 
-A module's lane bank is busy from the start of its load until the third edge after the comparator
-has issued its last row (see Module sequencer). For a 1 x 1 module loaded in cycle t and started in
-the comparator at t + 1, that is five cycles, so three banks would carry three such modules in five
-cycles. A module with one stereo cluster therefore takes one of six one-entry banks (narrow banks)
-instead of one of the three 16-entry banks. Lane 0 reads the narrow bank, and the other lanes report
-0 because the module has one stereo cluster. Six narrow banks carry one module a cycle even when
-the comparator starts a module two cycles after its load. Narrow banks are taken and freed in
-module order, as the wide banks are.
+A lane bank is busy from the start of its load until the third edge after the axial read of the
+module's last row (see Module sequencer). For a module loaded in cycle t whose rows start at t + 1,
+that is A + 4 cycles. Three 16-entry banks therefore carry three 1 x 1 modules in five cycles, and
+three 2 x 2 modules in six cycles, which is exactly the stream's pace with no margin. A module with
+one or two stereo clusters therefore takes one of six two-entry banks (narrow banks) instead of one
+of the three 16-entry banks. Lanes 0 and 1 read the narrow bank, and the other lanes report 0 because
+the module has at most two stereo clusters. Six narrow banks carry one 1 x 1 module a cycle even when
+the comparator starts a module two cycles after its load. Narrow banks are taken and freed in module
+order, as the wide banks are.
 
 At ``LANES`` = 16 the bench measured 100% (``bench_point_rate_pct``) for the sustained workload of
 16 x 16 modules. At ``LANES`` = 8 the bench runs the sustained workload with 8 x 8 modules
@@ -536,7 +543,8 @@ for the holding register to empty.
 Why three lane banks
 --------------------
 
-A bank is busy from the start of its load until the comparator has finished the module. Take
+A bank is busy from the start of its load until shortly after the comparator has finished the
+module (see Module sequencer). Take
 modules alternating between 16 x 16 and 1 x 1 clusters, with 16 lanes as in the plan. With two
 banks, the load of the third module cannot start until the first module has left the comparator,
 and the comparator then waits for it.
