@@ -446,6 +446,8 @@ module gunnlod_spb #(
   logic [11:0]      cand_axial;
   logic             cand_first;
   logic             cand_last;
+  logic [3:0]       cand_column;
+  logic             cand_close;
   logic [8:0]       cand_module;
   logic [2:0]       cand_type;
   logic             cand_overflow;
@@ -511,6 +513,8 @@ module gunnlod_spb #(
     .cand_axial(cand_axial),
     .cand_first(cand_first),
     .cand_last(cand_last),
+    .cand_column(cand_column),
+    .cand_close(cand_close),
     .cand_module(cand_module),
     .cand_type(cand_type),
     .cand_overflow(cand_overflow),
@@ -522,16 +526,15 @@ module gunnlod_spb #(
   );
 
   // pruner
-  logic         module_valid;
-  logic         module_ready;
-  logic [15:0]  module_rows;
-  logic [63:0]  module_columns;
-  logic [191:0] module_axial;
-  logic [191:0] module_stereo;
-  logic [8:0]   module_number;
-  logic [2:0]   module_type;
-  logic         module_overflow;
-  logic         module_pruned;
+  logic         slot_valid;
+  logic         slot_ready;
+  logic [15:0]  slot_rows;
+  logic [63:0]  slot_columns;
+  logic [191:0] slot_axial;
+  logic [191:0] slot_stereo;
+  logic [103:0] slot_records;
+  logic [15:0]  slot_mask;
+  logic [7:0]   slot_pruned;
   logic         ev_pair_drops;
   logic [8:0]   pair_drops_count;
   logic         pruner_busy;
@@ -549,20 +552,21 @@ module gunnlod_spb #(
     .cand_axial(cand_axial),
     .cand_first(cand_first),
     .cand_last(cand_last),
+    .cand_column(cand_column),
+    .cand_close(cand_close),
     .cand_module(cand_module),
     .cand_type(cand_type),
     .cand_overflow(cand_overflow),
     .cand_stereo(cand_stereo),
-    .module_valid(module_valid),
-    .module_ready(module_ready),
-    .module_rows(module_rows),
-    .module_columns(module_columns),
-    .module_axial(module_axial),
-    .module_stereo(module_stereo),
-    .module_number(module_number),
-    .module_type(module_type),
-    .module_overflow(module_overflow),
-    .module_pruned(module_pruned),
+    .slot_valid(slot_valid),
+    .slot_ready(slot_ready),
+    .slot_rows(slot_rows),
+    .slot_columns(slot_columns),
+    .slot_axial(slot_axial),
+    .slot_stereo(slot_stereo),
+    .slot_records(slot_records),
+    .slot_mask(slot_mask),
+    .slot_pruned(slot_pruned),
     .ev_pair_drops(ev_pair_drops),
     .pair_drops_count(pair_drops_count),
     .prune_credit(prune_credit),
@@ -586,16 +590,15 @@ module gunnlod_spb #(
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .module_valid(module_valid),
-    .module_ready(module_ready),
-    .module_rows(module_rows),
-    .module_columns(module_columns),
-    .module_axial(module_axial),
-    .module_stereo(module_stereo),
-    .module_number(module_number),
-    .module_type(module_type),
-    .module_overflow(module_overflow),
-    .module_pruned(module_pruned),
+    .slot_valid(slot_valid),
+    .slot_ready(slot_ready),
+    .slot_rows(slot_rows),
+    .slot_columns(slot_columns),
+    .slot_axial(slot_axial),
+    .slot_stereo(slot_stereo),
+    .slot_records(slot_records),
+    .slot_mask(slot_mask),
+    .slot_pruned(slot_pruned),
     .kconst(kconst),
     .credit_return(credit_return),
     .read_valid(read_valid),

@@ -1,10 +1,11 @@
 // Lane register file and comparator lanes
 //
-// Three banks of 16 stereo clusters {charge, centroid} are written one entry a cycle from the stereo
-// buffer's read data, and each entry has its own clock gate. For every axial row the lanes test one
-// group of LANES stereo clusters of the bank named by the row against the centroid window and the
-// charge interval of the axial cluster, and the match bits are registered as the candidate row.
-// The stereo centroids of the bank are captured beside the last row of a module.
+// Three wide banks of 16 stereo clusters {charge, centroid} and six narrow banks of two are written
+// one entry a cycle from the stereo buffer's read data, and each entry has its own clock gate. For
+// every axial row the lanes test one group of LANES stereo clusters of the bank named by the row
+// against the centroid window and the charge interval of the axial cluster, and the match bits are
+// registered as the candidate row. A narrow bank feeds lanes 0 and 1 only. The stereo centroids of
+// the bank are captured beside the last row of a module.
 module spb_lanes #(
     parameter int LANES = 16,
     localparam int COPIES = (LANES + 3) / 4
@@ -14,13 +15,13 @@ module spb_lanes #(
     input  logic                 scan_en,
 
     input  logic                 load_valid,
-    input  logic [1:0]           load_bank,
+    input  logic [3:0]           load_bank,
     input  logic [3:0]           load_index,
     input  logic [19:0]          load_data,
 
     input  logic                 row_valid,
     input  logic                 row_last,
-    input  logic [1:0]           row_bank,
+    input  logic [3:0]           row_bank,
     input  logic                 row_group,
     input  logic [4:0]           row_count,
     input  logic [COPIES*12-1:0] window_low,
@@ -45,7 +46,30 @@ module spb_lanes #(
 
       spb_clock_gate u_gate (
           .clk        (clk),
-          .enable     (load_valid && (load_bank == 2'(b)) && (load_index == 4'(j))),
+          .enable     (load_valid && (load_bank == 4'(b)) && (load_index == 4'(j))),
+          .test_enable(scan_en),
+          .gated_clk  (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= load_data;
+      end
+    end
+  end
+
+  // narrow bank entries
+  logic [11:0][19:0] narrow_entry;
+
+  for (genvar b = 0; b < 6; b++) begin : g_narrow
+    for (genvar j = 0; j < 2; j++) begin : g_entry
+      logic entry_clk;
+      logic [19:0] value;
+
+      assign narrow_entry[2*b+j] = value;
+
+      spb_clock_gate u_gate (
+          .clk        (clk),
+          .enable     (load_valid && (load_bank == {1'b1, 3'(b)}) && (load_index == 4'(j))),
           .test_enable(scan_en),
           .gated_clk  (entry_clk)
       );
@@ -57,15 +81,28 @@ module spb_lanes #(
   end
 
   // bank of the row
+  // Entries 2 to 15 of a narrow row come from a wide bank, and no lane reads them.
   logic [15:0][19:0] selected;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      case (row_bank)
+      case (row_bank[1:0])
         2'd1:    selected[j] = entry[16+j];
         2'd2:    selected[j] = entry[32+j];
         default: selected[j] = entry[j];
       endcase
+    end
+    if (row_bank[3]) begin
+      for (int j = 0; j < 2; j++) begin
+        case (row_bank[2:0])
+          3'd1:    selected[j] = narrow_entry[2+j];
+          3'd2:    selected[j] = narrow_entry[4+j];
+          3'd3:    selected[j] = narrow_entry[6+j];
+          3'd4:    selected[j] = narrow_entry[8+j];
+          3'd5:    selected[j] = narrow_entry[10+j];
+          default: selected[j] = narrow_entry[j];
+        endcase
+      end
     end
   end
 

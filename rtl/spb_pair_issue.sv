@@ -1,7 +1,8 @@
-// Pair issue and crossing. A pruned module waits in the holding register while its accepted pairs
-// move, lowest axial row first, into the pair register with their centroids Ca and Cs. A pair is
-// issued only with a point FIFO credit and then never stalls: the difference Cs - Ca, the product
-// with K[type] and the saturated v each take one register on the way to the crossing register.
+// Pair issue and crossing. A pruned slot waits in the holding register while its accepted pairs
+// move, lowest row first, into the pair register with their centroids Ca and Cs and, from the record
+// of the row's module, the module number, K[type] and the flags. A pair is issued only with a point
+// FIFO credit and then never stalls: the difference Cs - Ca, the product with K[type] and the
+// saturated v each take one register on the way to the crossing register.
 
 module spb_pair_issue (
   input  logic         clk,
@@ -10,16 +11,15 @@ module spb_pair_issue (
   // verilator lint_on SYNCASYNCNET
   input  logic         scan_en,
 
-  input  logic         module_valid,
-  output logic         module_ready,
-  input  logic [15:0]  module_rows,
-  input  logic [63:0]  module_columns,
-  input  logic [191:0] module_axial,
-  input  logic [191:0] module_stereo,
-  input  logic [8:0]   module_number,
-  input  logic [2:0]   module_type,
-  input  logic         module_overflow,
-  input  logic         module_pruned,
+  input  logic         slot_valid,
+  output logic         slot_ready,
+  input  logic [15:0]  slot_rows,
+  input  logic [63:0]  slot_columns,
+  input  logic [191:0] slot_axial,
+  input  logic [191:0] slot_stereo,
+  input  logic [103:0] slot_records,
+  input  logic [15:0]  slot_mask,
+  input  logic [7:0]   slot_pruned,
 
   input  logic [63:0]  kconst,
   input  logic         credit_return,
@@ -42,41 +42,67 @@ module spb_pair_issue (
   localparam logic [4:0] FIFO_ENTRIES = 5'd16;
 
   // Holding register
-  // The lowest row left is kept as a one-hot register beside the rows, so the priority pick stays
-  // out of the path through the centroid multiplexers.
+  // The lowest row left is kept as a one-hot register beside the rows, and its module as an index,
+  // so the priority pick and the module count stay out of the path through the multiplexers. Both
+  // are worked out for the incoming slot and for the rows left, and the ready only selects.
   logic         holding_valid;
   logic [15:0]  holding_rows;
   logic [15:0]  holding_first;
+  logic [2:0]   holding_index;
   logic [63:0]  holding_columns;
   logic [191:0] holding_axial;
   logic [191:0] holding_stereo;
-  logic [8:0]   holding_module;
-  logic [7:0]   holding_constant;
-  logic         holding_overflow;
-  logic         holding_pruned;
+  logic [103:0] holding_records;
+  logic [15:0]  holding_mask;
+  logic [7:0]   holding_pruned;
   logic         holding_load;
   logic         holding_done;
   logic         holding_clk;
   logic         rows_clk;
 
   logic [15:0]  other_rows;
-  logic [15:0]  rows_next;
+  logic [15:0]  slot_first;
+  logic [15:0]  other_first;
+  logic [2:0]   slot_index;
+  logic [2:0]   other_index;
   logic         take;
   logic         pair_free;
 
+  // The module of a row is the number of first rows after row 0 up to it. The rows below the
+  // lowest one set are those under no set row, and the count is summed as a tree.
+  function automatic logic [2:0] module_index(input logic [15:0] rows, input logic [15:0] mask);
+    logic [15:0]     counted;
+    logic [7:0][2:0] pairs;
+    logic [3:0][2:0] quads;
+    counted[0] = 1'b0;
+    for (int i = 1; i < 16; i++) begin
+      counted[i] = mask[i] & ~(|(rows & 16'((17'd1 << i) - 17'd1)));
+    end
+    for (int i = 0; i < 8; i++) begin
+      pairs[i] = 3'(counted[2*i]) + 3'(counted[2*i+1]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      quads[i] = pairs[2*i] + pairs[2*i+1];
+    end
+    return (quads[0] + quads[1]) + (quads[2] + quads[3]);
+  endfunction
+
   assign other_rows = holding_rows & ~holding_first;
+  assign slot_first = slot_rows & (~slot_rows + 16'd1);
+  assign other_first = other_rows & (~other_rows + 16'd1);
+  assign slot_index = module_index(slot_rows, slot_mask);
+  assign other_index = module_index(other_rows, holding_mask);
   assign take = holding_valid & (|holding_rows) & pair_free;
   assign holding_done = holding_valid & (~(|holding_rows) | (take & ~(|other_rows)));
-  assign module_ready = ~holding_valid | holding_done;
-  assign holding_load = module_valid & module_ready;
-  assign rows_next = holding_load ? module_rows : other_rows;
+  assign slot_ready = ~holding_valid | holding_done;
+  assign holding_load = slot_valid & slot_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       holding_valid <= 1'b0;
     end else begin
-      if (module_ready) begin
-        holding_valid <= module_valid;
+      if (slot_ready) begin
+        holding_valid <= slot_valid;
       end
     end
   end
@@ -89,13 +115,12 @@ module spb_pair_issue (
   );
 
   always_ff @(posedge holding_clk) begin
-    holding_columns <= module_columns;
-    holding_axial <= module_axial;
-    holding_stereo <= module_stereo;
-    holding_module <= module_number;
-    holding_constant <= kconst[8*module_type +: 8];
-    holding_overflow <= module_overflow;
-    holding_pruned <= module_pruned;
+    holding_columns <= slot_columns;
+    holding_axial <= slot_axial;
+    holding_stereo <= slot_stereo;
+    holding_records <= slot_records;
+    holding_mask <= slot_mask;
+    holding_pruned <= slot_pruned;
   end
 
   spb_clock_gate u_rows_gate (
@@ -106,13 +131,16 @@ module spb_pair_issue (
   );
 
   always_ff @(posedge rows_clk) begin
-    holding_rows <= rows_next;
-    holding_first <= rows_next & (~rows_next + 16'd1);
+    holding_rows <= holding_load ? slot_rows : other_rows;
+    holding_first <= holding_load ? slot_first : other_first;
+    holding_index <= holding_load ? slot_index : other_index;
   end
 
   // Pair selection
   logic [11:0] next_axial;
   logic [3:0]  next_column;
+  logic [12:0] next_record;
+  logic        next_last;
 
   always_comb begin
     next_axial = '0;
@@ -122,6 +150,9 @@ module spb_pair_issue (
       next_column = next_column | (holding_columns[4*i +: 4] & {4{holding_first[i]}});
     end
   end
+
+  assign next_record = holding_records[13*holding_index +: 13];
+  assign next_last = ~(|other_rows) | (other_index != holding_index);
 
   // Pair register
   logic        pair_valid;
@@ -155,11 +186,11 @@ module spb_pair_issue (
   always_ff @(posedge pair_clk) begin
     pair_axial <= next_axial;
     pair_stereo <= holding_stereo[12*next_column +: 12];
-    pair_constant <= holding_constant;
-    pair_module <= holding_module;
-    pair_last <= ~(|other_rows);
-    pair_overflow <= holding_overflow;
-    pair_pruned <= holding_pruned;
+    pair_constant <= kconst[8*next_record[11:9] +: 8];
+    pair_module <= next_record[8:0];
+    pair_last <= next_last;
+    pair_overflow <= next_record[12];
+    pair_pruned <= holding_pruned[holding_index];
   end
 
   // Point FIFO credits

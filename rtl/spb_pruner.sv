@@ -1,9 +1,11 @@
-// Candidate matrix and ghost pruner. The lane results of a module are collected row by row in a
-// build buffer. A complete module waits in four queue stages and then takes its passes in one
-// pass stage, one pass a cycle, as many passes as it has rows with candidates and at most four.
-// The pruned module moves on into a result register, which keeps only the accepted pairs, the
-// centroids and the flags, so the pass stage is free for the next module while the pair issue
-// still works on the one before. Each stage loads when it is empty or when its contents move on.
+// Candidate matrix and ghost pruner. The build buffer collects a slot of up to eight modules along
+// the diagonal of one 16x16 matrix, each row at its slot row with its bits moved to the module's
+// first column, together with a 13-bit record of every module and a mask of the modules' first rows.
+// A closed slot waits in three queue stages and then takes its passes in one pass stage, one pass a
+// cycle, as many passes as it has rows with candidates and at most four. The pruned slot moves on into
+// a result register, which keeps only the accepted pairs, the centroids, the records and a PRUNED
+// flag per module, so the pass stage is free for the next slot while the pair issue still works on
+// the one before. Each stage loads when it is empty or when its contents move on.
 
 module spb_pruner #(
   parameter int LANES = 16
@@ -21,21 +23,22 @@ module spb_pruner #(
   input  logic [11:0]      cand_axial,
   input  logic             cand_first,
   input  logic             cand_last,
+  input  logic [3:0]       cand_column,
+  input  logic             cand_close,
   input  logic [8:0]       cand_module,
   input  logic [2:0]       cand_type,
   input  logic             cand_overflow,
   input  logic [191:0]     cand_stereo,
 
-  output logic             module_valid,
-  input  logic             module_ready,
-  output logic [15:0]      module_rows,
-  output logic [63:0]      module_columns,
-  output logic [191:0]     module_axial,
-  output logic [191:0]     module_stereo,
-  output logic [8:0]       module_number,
-  output logic [2:0]       module_type,
-  output logic             module_overflow,
-  output logic             module_pruned,
+  output logic             slot_valid,
+  input  logic             slot_ready,
+  output logic [15:0]      slot_rows,
+  output logic [63:0]      slot_columns,
+  output logic [191:0]     slot_axial,
+  output logic [191:0]     slot_stereo,
+  output logic [103:0]     slot_records,
+  output logic [15:0]      slot_mask,
+  output logic [7:0]       slot_pruned,
 
   output logic             ev_pair_drops,
   output logic [8:0]       pair_drops_count,
@@ -43,107 +46,167 @@ module spb_pruner #(
   output logic             prune_credit
 );
 
-  localparam int GROUPS = (16 + LANES - 1) / LANES;
+  localparam int QUEUE = 3;
 
-  // Build buffer
-  logic [255:0]          build_matrix;
-  logic [191:0]          build_axial;
-  logic [16*GROUPS-1:0]  build_select;
-  logic [16*GROUPS-1:0]  build_written;
-  logic [255:0]          build_candidates;
-  logic [191:0]          build_stereo;
-  logic [8:0]            build_module;
-  logic [2:0]            build_type;
-  logic                  build_overflow;
-  logic                  build_full;
-  logic                  build_close;
-  logic                  build_info_clk;
+  // Row shift
+  // The second group of a row lands LANES columns further on. Bits that would pass column 15 belong
+  // to no module, and a check below makes sure there are none.
+  logic [31:0] row_shifted;
+  logic [15:0] row_bits;
+
+  always_comb begin
+    row_shifted = 32'(cand_bits);
+    if (cand_group) begin
+      row_shifted = row_shifted << LANES;
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (cand_column[b]) begin
+        row_shifted = row_shifted << (1 << b);
+      end
+    end
+  end
+
+  assign row_bits = row_shifted[15:0];
+
+  // The second group of a row always follows the first in the next cycle, so one register of the
+  // last row's bits serves every row of the buffer.
+  logic [15:0] previous_bits;
+  logic [15:0] row_value;
+
+  always_ff @(posedge clk) begin
+    previous_bits <= row_bits;
+  end
+
+  assign row_value = row_bits | (previous_bits & {16{cand_group}});
+
+  // Build buffer rows
+  logic [191:0] build_axial;
+  logic [15:0]  build_mask;
+  logic [15:0]  build_select;
+  logic [4:0]   build_used;
+  logic [255:0] build_candidates;
 
   for (genvar row = 0; row < 16; row++) begin : g_build_row
-    for (genvar group = 0; group < GROUPS; group++) begin : g_build_group
-      localparam int FIRST = group * LANES;
-      localparam int WIDTH = (16 - FIRST < LANES) ? 16 - FIRST : LANES;
+    logic        row_clk;
+    logic [15:0] bits_q;
+    logic [11:0] axial_q;
+    logic        first_q;
 
-      logic             row_clk;
-      logic [WIDTH-1:0] bits_q;
+    assign build_select[row] = cand_valid & (cand_row == 4'(row));
 
-      assign build_select[GROUPS*row+group] = cand_valid & (cand_row == 4'(row)) & (cand_group == 1'(group));
+    spb_clock_gate u_row_gate (
+      .clk(clk),
+      .enable(build_select[row]),
+      .test_enable(scan_en),
+      .gated_clk(row_clk)
+    );
 
-      spb_clock_gate u_row_gate (
-        .clk(clk),
-        .enable(build_select[GROUPS*row+group]),
-        .test_enable(scan_en),
-        .gated_clk(row_clk)
-      );
-
-      always_ff @(posedge row_clk) begin
-        bits_q <= cand_bits[WIDTH-1:0];
-      end
-
-      assign build_matrix[16*row+FIRST +: WIDTH] = bits_q;
-
-      if (group == 0) begin : g_axial
-        logic [11:0] axial_q;
-
-        always_ff @(posedge row_clk) begin
-          axial_q <= cand_axial;
-        end
-
-        assign build_axial[12*row +: 12] = axial_q;
-      end
-
-      // Rows and groups that the module did not write still hold an older module's bits.
-      for (genvar column = FIRST; column < FIRST + WIDTH; column++) begin : g_mask
-        assign build_candidates[16*row+column] = build_matrix[16*row+column] & build_written[GROUPS*row+group];
-      end
+    always_ff @(posedge row_clk) begin
+      bits_q <= row_value;
+      axial_q <= cand_axial;
+      first_q <= cand_first | (first_q & cand_group);
     end
+
+    // Rows past the slot's last one still hold an older slot's bits.
+    assign build_candidates[16*row +: 16] = bits_q & {16{5'(row) < build_used}};
+    assign build_axial[12*row +: 12] = axial_q;
+    assign build_mask[row] = first_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      build_written <= '0;
+      build_used <= 5'd0;
     end else if (cand_valid) begin
-      build_written <= (cand_first ? '0 : build_written) | build_select;
+      build_used <= {1'b0, cand_row} + 5'd1;
+    end else if (cand_close) begin
+      build_used <= 5'd0;
     end
   end
 
-  assign build_close = cand_valid & cand_last;
+  // Stereo centroids
+  // The last row of a module writes its centroids from its first column onward. The columns past
+  // the module are written again by the modules after it.
+  logic [191:0] stereo_shifted;
+  logic [15:0]  stereo_columns;
+  logic [191:0] build_stereo;
 
-  spb_clock_gate u_build_info_gate (
-    .clk(clk),
-    .enable(build_close),
-    .test_enable(scan_en),
-    .gated_clk(build_info_clk)
-  );
+  assign stereo_columns = 16'hffff << cand_column;
 
-  always_ff @(posedge build_info_clk) begin
-    build_stereo <= cand_stereo;
-    build_module <= cand_module;
-    build_type <= cand_type;
-    build_overflow <= cand_overflow;
+  always_comb begin
+    stereo_shifted = cand_stereo;
+    for (int b = 0; b < 4; b++) begin
+      if (cand_column[b]) begin
+        stereo_shifted = stereo_shifted << (12 << b);
+      end
+    end
+  end
+
+  for (genvar column = 0; column < 16; column++) begin : g_build_stereo
+    logic        column_clk;
+    logic [11:0] stereo_q;
+
+    spb_clock_gate u_column_gate (
+      .clk(clk),
+      .enable(cand_valid & cand_last & stereo_columns[column]),
+      .test_enable(scan_en),
+      .gated_clk(column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      stereo_q <= stereo_shifted[12*column +: 12];
+    end
+
+    assign build_stereo[12*column +: 12] = stereo_q;
+  end
+
+  // Module records
+  // A record {OVERFLOW, type, module} is written at the module's first row.
+  logic [3:0]   build_modules;
+  logic [2:0]   record_index;
+  logic [103:0] build_records;
+
+  assign record_index = cand_close ? 3'd0 : build_modules[2:0];
+
+  for (genvar index = 0; index < 8; index++) begin : g_record
+    logic        record_clk;
+    logic [12:0] record_q;
+
+    spb_clock_gate u_record_gate (
+      .clk(clk),
+      .enable(cand_valid & cand_first & (record_index == 3'(index))),
+      .test_enable(scan_en),
+      .gated_clk(record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      record_q <= {cand_overflow, cand_type, cand_module};
+    end
+
+    assign build_records[13*index +: 13] = record_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      build_full <= 1'b0;
-    end else begin
-      build_full <= build_close;
+      build_modules <= 4'd0;
+    end else if (cand_valid && cand_first) begin
+      build_modules <= {1'b0, record_index} + 4'd1;
+    end else if (cand_close) begin
+      build_modules <= 4'd0;
     end
   end
 
   // Queue stages
-  // Index 0 is the build buffer. A module needs no more passes than it has rows with candidates,
-  // because a pass that accepts no new pair changes nothing.
-  logic [255:0] stage_matrix [5];
-  logic [191:0] stage_axial [5];
-  logic [191:0] stage_stereo [5];
-  logic [8:0]   stage_module [5];
-  logic [2:0]   stage_type [5];
-  logic [4:0]   stage_overflow;
-  logic [1:0]   stage_passes [5];
-  logic [4:0]   stage_valid;
-  logic [5:1]   stage_ready;
-  logic [4:1]   stage_load;
+  // Index 0 is the build buffer, which a close moves on. A slot needs no more passes than it has
+  // rows with candidates, because a pass that accepts no new pair changes nothing.
+  logic [255:0] stage_matrix [QUEUE+1];
+  logic [191:0] stage_axial [QUEUE+1];
+  logic [191:0] stage_stereo [QUEUE+1];
+  logic [103:0] stage_records [QUEUE+1];
+  logic [15:0]  stage_mask [QUEUE+1];
+  logic [1:0]   stage_passes [QUEUE+1];
+  logic [QUEUE:0]   stage_valid;
+  logic [QUEUE+1:1] stage_ready;
+  logic [QUEUE:1]   stage_load;
   logic [15:0]  build_rows_used;
   logic [4:0]   build_rows_count;
 
@@ -158,21 +221,19 @@ module spb_pruner #(
   assign stage_matrix[0] = build_candidates;
   assign stage_axial[0] = build_axial;
   assign stage_stereo[0] = build_stereo;
-  assign stage_module[0] = build_module;
-  assign stage_type[0] = build_type;
-  assign stage_overflow[0] = build_overflow;
+  assign stage_records[0] = build_records;
+  assign stage_mask[0] = build_mask;
   assign stage_passes[0] = (build_rows_count > 5'd4) ? 2'd3 : (build_rows_count == 5'd0) ? 2'd0 : 2'(build_rows_count - 5'd1);
-  assign stage_valid[0] = build_full;
+  assign stage_valid[0] = cand_close;
 
-  for (genvar k = 1; k <= 4; k++) begin : g_queue
+  for (genvar k = 1; k <= QUEUE; k++) begin : g_queue
     logic         stage_clk;
     logic         valid_q;
     logic [255:0] matrix_q;
     logic [191:0] axial_q;
     logic [191:0] stereo_q;
-    logic [8:0]   module_q;
-    logic [2:0]   type_q;
-    logic         overflow_q;
+    logic [103:0] records_q;
+    logic [15:0]  mask_q;
     logic [1:0]   passes_q;
 
     assign stage_ready[k] = ~valid_q | stage_ready[k+1];
@@ -197,9 +258,8 @@ module spb_pruner #(
       matrix_q <= stage_matrix[k-1];
       axial_q <= stage_axial[k-1];
       stereo_q <= stage_stereo[k-1];
-      module_q <= stage_module[k-1];
-      type_q <= stage_type[k-1];
-      overflow_q <= stage_overflow[k-1];
+      records_q <= stage_records[k-1];
+      mask_q <= stage_mask[k-1];
       passes_q <= stage_passes[k-1];
     end
 
@@ -207,34 +267,9 @@ module spb_pruner #(
     assign stage_matrix[k] = matrix_q;
     assign stage_axial[k] = axial_q;
     assign stage_stereo[k] = stereo_q;
-    assign stage_module[k] = module_q;
-    assign stage_type[k] = type_q;
-    assign stage_overflow[k] = overflow_q;
+    assign stage_records[k] = records_q;
+    assign stage_mask[k] = mask_q;
     assign stage_passes[k] = passes_q;
-  end
-
-  // Checks stay quiet until the first reset, because the core reset comes from a flop and can
-  // start high. The flop is only read by the check, so synthesis removes it.
-  logic reset_seen;
-
-  initial reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  // A complete module always finds the first stage free. The first stage only stalls while the
-  // four queue stages and the pass stage all hold a module, which with the one in the build buffer
-  // makes six, and the sequencer starts a module only with one of its five credits. A credit comes
-  // back when its module leaves the pass stage: the result register and the pair issue behind it
-  // are held by the pass stage's ready, so only the build buffer, the queue and the pass stage
-  // need credits. Returning it there keeps the alternating 8x8 / 1x1 stream at full rate.
-  always @(posedge clk) begin
-    if (rst_n && reset_seen) begin
-      assert (!build_full || stage_ready[1]);
-    end
   end
 
   // Pass stage
@@ -251,18 +286,16 @@ module spb_pruner #(
   logic [15:0]  final_rows;
   logic [191:0] final_axial;
   logic [191:0] final_stereo;
-  logic [8:0]   final_module;
-  logic [2:0]   final_type;
-  logic         final_overflow;
+  logic [103:0] final_records;
+  logic [15:0]  final_mask;
   logic         pass_clk;
   logic         pass_info_clk;
-
-  assign pass_done = passes_left == 2'd0;
   logic         result_ready;
   logic         pass_leaves;
 
-  assign stage_ready[5] = ~pass_valid | (pass_done & result_ready);
-  assign pass_load = stage_valid[4] & stage_ready[5];
+  assign pass_done = passes_left == 2'd0;
+  assign stage_ready[QUEUE+1] = ~pass_valid | (pass_done & result_ready);
+  assign pass_load = stage_valid[QUEUE] & stage_ready[QUEUE+1];
   assign pass_again = pass_valid & ~pass_done;
   assign pass_leaves = pass_valid & pass_done & result_ready;
 
@@ -273,7 +306,8 @@ module spb_pruner #(
       prune_credit <= pass_leaves;
     end
   end
-  assign pass_input = pass_again ? final_matrix : stage_matrix[4];
+
+  assign pass_input = pass_again ? final_matrix : stage_matrix[QUEUE];
 
   spb_prune_pass u_pass (
     .candidates(pass_input),
@@ -286,11 +320,11 @@ module spb_pruner #(
       pass_valid <= 1'b0;
       passes_left <= '0;
     end else begin
-      if (stage_ready[5]) begin
-        pass_valid <= stage_valid[4];
+      if (stage_ready[QUEUE+1]) begin
+        pass_valid <= stage_valid[QUEUE];
       end
       if (pass_load) begin
-        passes_left <= stage_passes[4];
+        passes_left <= stage_passes[QUEUE];
       end else if (pass_again) begin
         passes_left <= passes_left - 2'd1;
       end
@@ -317,18 +351,18 @@ module spb_pruner #(
   );
 
   always_ff @(posedge pass_info_clk) begin
-    final_axial <= stage_axial[4];
-    final_stereo <= stage_stereo[4];
-    final_module <= stage_module[4];
-    final_type <= stage_type[4];
-    final_overflow <= stage_overflow[4];
+    final_axial <= stage_axial[QUEUE];
+    final_stereo <= stage_stereo[QUEUE];
+    final_records <= stage_records[QUEUE];
+    final_mask <= stage_mask[QUEUE];
   end
 
   // Accepted pairs
   // An accepted row holds only its pair, so the column number is the OR of the set positions.
   logic [63:0]  pass_columns;
   logic [255:0] leftovers;
-  logic         pass_pruned;
+  logic [15:0]  rows_left;
+  logic         slot_left;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -341,16 +375,41 @@ module spb_pruner #(
         end
       end
       leftovers[16*i +: 16] = final_matrix[16*i +: 16] & {16{~final_rows[i]}};
+      rows_left[i] = |leftovers[16*i +: 16];
     end
   end
 
-  assign pass_pruned = |leftovers;
+  assign slot_left = |rows_left;
+
+  // PRUNED per module
+  // The module of a row is the number of first rows after row 0 up to it, summed in four doubling
+  // steps to keep a chain of 15 adders out of the path.
+  logic [15:0][2:0] row_module;
+  logic [7:0]       pass_pruned;
+
+  always_comb begin
+    row_module[0] = 3'd0;
+    for (int i = 1; i < 16; i++) begin
+      row_module[i] = 3'(final_mask[i]);
+    end
+    for (int step = 1; step < 16; step = 2 * step) begin
+      for (int i = 15; i >= step; i--) begin
+        row_module[i] = row_module[i] + row_module[i-step];
+      end
+    end
+    for (int m = 0; m < 8; m++) begin
+      pass_pruned[m] = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        pass_pruned[m] = pass_pruned[m] | (rows_left[i] & (row_module[i] == 3'(m)));
+      end
+    end
+  end
 
   // Result register
   logic result_valid;
   logic result_clk;
 
-  assign result_ready = ~result_valid | module_ready;
+  assign result_ready = ~result_valid | slot_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -368,17 +427,16 @@ module spb_pruner #(
   );
 
   always_ff @(posedge result_clk) begin
-    module_rows <= final_rows;
-    module_columns <= pass_columns;
-    module_axial <= final_axial;
-    module_stereo <= final_stereo;
-    module_number <= final_module;
-    module_type <= final_type;
-    module_overflow <= final_overflow;
-    module_pruned <= pass_pruned;
+    slot_rows <= final_rows;
+    slot_columns <= pass_columns;
+    slot_axial <= final_axial;
+    slot_stereo <= final_stereo;
+    slot_records <= final_records;
+    slot_mask <= final_mask;
+    slot_pruned <= pass_pruned;
   end
 
-  assign module_valid = result_valid;
+  assign slot_valid = result_valid;
 
   // Dropped pairs
   // The count is taken in two steps, rows first, to keep a 256-input sum out of one cycle.
@@ -400,7 +458,7 @@ module spb_pruner #(
 
   spb_clock_gate u_row_drops_gate (
     .clk(clk),
-    .enable(pass_leaves & pass_pruned),
+    .enable(pass_leaves & slot_left),
     .test_enable(scan_en),
     .gated_clk(row_drops_clk)
   );
@@ -432,11 +490,47 @@ module spb_pruner #(
       drops_pending <= 1'b0;
       ev_pair_drops <= 1'b0;
     end else begin
-      drops_pending <= pass_leaves & pass_pruned;
+      drops_pending <= pass_leaves & slot_left;
       ev_pair_drops <= drops_pending;
     end
   end
 
-  assign busy = build_full | (|stage_valid[4:1]) | pass_valid | result_valid | drops_pending | ev_pair_drops;
+  assign busy = (|stage_valid[QUEUE:1]) | pass_valid | result_valid | drops_pending | ev_pair_drops;
+
+  // Checks stay quiet until the first reset, because the core reset comes from a flop and can
+  // start high. The flop is only read by the checks, so synthesis removes it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A closed slot always finds the first queue stage free. That stage only stalls while the other
+  // two queue stages and the pass stage hold a slot as well, which with the one in the build buffer
+  // makes five, and the sequencer opens a slot only with one of its four credits. A credit comes
+  // back when its slot leaves the pass stage. The result register and the pair issue behind it are
+  // held by the pass stage's ready, so they need no credit.
+  logic       check_first_group;
+  logic [3:0] check_row;
+
+  always @(posedge clk) begin
+    check_first_group <= cand_valid & ~cand_group;
+    check_row <= cand_row;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(cand_valid && cand_group) || (check_first_group && (check_row == cand_row))) else $error("second group of a row not right after its first");
+      assert (!cand_close || stage_ready[1]) else $error("closed slot found the first queue stage full");
+      assert (!(cand_valid && cand_close) || (cand_first && (cand_row == 4'd0) && !cand_group)) else $error("slot close on a row that does not start it");
+      assert (!cand_valid || cand_close || (5'(cand_row) == build_used - (cand_group ? 5'd1 : 5'd0))) else $error("slot row out of order or past row 15");
+      assert (!cand_valid || (row_shifted[31:16] == 16'd0)) else $error("candidate bits past column 15 of the slot");
+      assert (!(cand_valid && cand_first && !cand_close && (build_modules == 4'd8))) else $error("ninth module in a pruner slot");
+    end
+  end
 
 endmodule

@@ -1,11 +1,20 @@
 // Module sequencer
 //
 // The loader pairs the heads of the two descriptor FIFOs, drops the head that is behind, and copies
-// the stereo clusters of each paired module into one of three lane banks, one read a cycle on port B
-// of the stereo buffer. The comparator then reads the axial clusters one a cycle on port B of the
-// axial buffer, A x ceil(S / LANES) rows per module, and each row passes the overlap lookup and the
-// lanes to become a candidate row for the pruner. Both engines start the next module in the cycle
-// after the last read of the previous one, so modules follow each other without an idle cycle.
+// the stereo clusters of each paired module into a lane bank, one read a cycle on port B of the
+// stereo buffer. A module with one or two stereo clusters takes one of six two-entry banks and any
+// other one of three 16-entry banks, each kind in module order. The comparator then reads the axial
+// clusters one a cycle on port B of the axial buffer, A x ceil(S / LANES) rows per module, and each
+// row passes the overlap lookup and the lanes to become a candidate row for the pruner. Both engines
+// start the next module in the cycle after the last read of the previous one, so modules follow
+// each other without an idle cycle.
+//
+// Every module starts in the comparator inside a pruner slot. It joins the open slot when its rows
+// and columns fit beside the ones used and the slot holds fewer than eight modules, and otherwise
+// opens a new slot with one of four pruner credits, which closes the open one. The open slot also
+// closes after three cycles without an issued row. A close rides on the first row of the next slot
+// or on a marker of its own, and every row carries its slot row, its module's first column and
+// whether it starts the module.
 //
 // Read timing, counted from the edge t that loads a read address register: the SRAM reads at edge
 // t+1 and its dout_q holds the word after edge t+2. A stereo word is written into its bank entry at
@@ -85,6 +94,8 @@ module spb_sequencer #(
     output logic [11:0]        cand_axial,
     output logic               cand_first,
     output logic               cand_last,
+    output logic [3:0]         cand_column,
+    output logic               cand_close,
     output logic [8:0]         cand_module,
     output logic [2:0]         cand_type,
     output logic               cand_overflow,
@@ -96,34 +107,42 @@ module spb_sequencer #(
     output logic               idle
 );
 
-  localparam int CREDITS = 5;
+  localparam int CREDITS = 4;
   localparam int DEPTH = 4;
+  localparam int NARROW_BANKS = 6;
+  localparam int SLOT_MODULES = 8;
+
+  // Bank numbers are {narrow, index}: wide banks 0 to 2, narrow banks 8 to 13.
 
   // loader state
   logic [3:0] load_left;
   logic [3:0] load_index;
   logic [4:0] load_slot;
-  logic [1:0] load_bank;
+  logic [3:0] load_bank;
   logic [1:0] bank_next;
   logic [1:0] banks_used;
+  logic [2:0] narrow_next;
+  logic [2:0] narrow_used;
 
   // module queue between loader and comparator
   logic       queue_compare [DEPTH];
   logic [4:0] queue_slot [DEPTH];
   logic [3:0] queue_last_row [DEPTH];
-  logic       queue_two_groups [DEPTH];
-  logic [1:0] queue_bank [DEPTH];
+  logic [3:0] queue_last_column [DEPTH];
+  logic [3:0] queue_bank [DEPTH];
   logic [1:0] queue_write;
   logic [1:0] queue_read;
   logic [2:0] queue_count;
 
   // row pipeline, stage k holds the row whose axial read address was loaded k edges ago
   logic [6:0] row_valid;
+  logic [6:0] row_close;
   logic [3:0] row_number [7];
+  logic [3:0] row_column [7];
   logic       row_group [7];
   logic       row_first [7];
   logic       row_last [7];
-  logic [1:0] row_bank [7];
+  logic [3:0] row_bank [7];
 
   // head pairing
   logic [8:0] module_distance;
@@ -132,6 +151,7 @@ module spb_sequencer #(
   logic       axial_behind;
   logic       stereo_behind;
   logic       heads_filled;
+  logic       heads_narrow;
   logic       bank_free;
   logic       queue_free;
   logic       load_idle;
@@ -149,7 +169,8 @@ module spb_sequencer #(
   assign axial_behind = ~module_distance[8] & ~heads_equal;
   assign stereo_behind = module_distance[8];
   assign heads_filled = (axial_desc_count != 5'd0) & (stereo_desc_count != 5'd0);
-  assign bank_free = banks_used != 2'd3;
+  assign heads_narrow = stereo_desc_count <= 5'd2;
+  assign bank_free = heads_narrow ? (narrow_used != 3'(NARROW_BANKS)) : (banks_used != 2'd3);
   assign queue_free = queue_count != 3'(DEPTH);
   assign load_idle = load_left == 4'd0;
   assign decide = enable & load_idle & heads_valid;
@@ -187,18 +208,30 @@ module spb_sequencer #(
   assign stereo_rd_bm = '0;
 
   // loader
-  logic bank_done;
+  logic       bank_done;
+  logic       narrow_done;
+  logic       wide_done;
+  logic       narrow_take;
+  logic       wide_take;
+  logic [3:0] bank_take;
 
   assign bank_done = row_valid[2] & row_last[2];
+  assign narrow_done = bank_done & row_bank[2][3];
+  assign wide_done = bank_done & ~row_bank[2][3];
+  assign narrow_take = start_load & heads_narrow;
+  assign wide_take = start_load & ~heads_narrow;
+  assign bank_take = heads_narrow ? {1'b1, narrow_next} : {2'b00, bank_next};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_left <= 4'd0;
       load_index <= 4'd0;
       load_slot <= 5'd0;
-      load_bank <= 2'd0;
+      load_bank <= 4'd0;
       bank_next <= 2'd0;
       banks_used <= 2'd0;
+      narrow_next <= 3'd0;
+      narrow_used <= 3'd0;
       stereo_release <= 1'b0;
       ev_module <= 1'b0;
       ev_mismatch <= 1'b0;
@@ -207,16 +240,26 @@ module spb_sequencer #(
         load_left <= stereo_left[3:0];
         load_index <= 4'd1;
         load_slot <= stereo_desc_slot;
-        load_bank <= bank_next;
-        bank_next <= (bank_next == 2'd2) ? 2'd0 : bank_next + 2'd1;
+        load_bank <= bank_take;
       end else if (!load_idle) begin
         load_left <= load_left - 4'd1;
         load_index <= load_index + 4'd1;
       end
-      if (start_load && !bank_done) begin
+      if (wide_take) begin
+        bank_next <= (bank_next == 2'd2) ? 2'd0 : bank_next + 2'd1;
+      end
+      if (narrow_take) begin
+        narrow_next <= (narrow_next == 3'(NARROW_BANKS - 1)) ? 3'd0 : narrow_next + 3'd1;
+      end
+      if (wide_take && !wide_done) begin
         banks_used <= banks_used + 2'd1;
-      end else if (bank_done && !start_load) begin
+      end else if (wide_done && !wide_take) begin
         banks_used <= banks_used - 2'd1;
+      end
+      if (narrow_take && !narrow_done) begin
+        narrow_used <= narrow_used + 3'd1;
+      end else if (narrow_done && !narrow_take) begin
+        narrow_used <= narrow_used - 3'd1;
       end
       stereo_release <= (start_load & (stereo_left == 5'd0)) | (load_left == 4'd1) | retire_module | drop_stereo;
       ev_module <= start_load | retire_module;
@@ -226,7 +269,7 @@ module spb_sequencer #(
 
   // load pipeline and bank information
   logic [2:0] load_valid;
-  logic [1:0] load_stage_bank [3];
+  logic [3:0] load_stage_bank [3];
   logic [3:0] load_stage_index [3];
   logic [8:0] load_stage_module [3];
   logic [4:0] load_stage_count [3];
@@ -234,6 +277,9 @@ module spb_sequencer #(
   logic [8:0] bank_module [3];
   logic [4:0] bank_count [3];
   logic       bank_overflow [3];
+  logic [8:0] narrow_module [NARROW_BANKS];
+  logic       narrow_pair [NARROW_BANKS];
+  logic       narrow_overflow [NARROW_BANKS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,7 +290,7 @@ module spb_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    load_stage_bank[0] <= start_load ? bank_next : load_bank;
+    load_stage_bank[0] <= start_load ? bank_take : load_bank;
     load_stage_index[0] <= start_load ? 4'd0 : load_index;
     load_stage_module[0] <= axial_desc_module;
     load_stage_count[0] <= stereo_desc_count;
@@ -262,13 +308,43 @@ module spb_sequencer #(
   // because the last rows of the bank's previous module read it until that edge.
   for (genvar b = 0; b < 3; b++) begin : g_bank_info
     always_ff @(posedge clk) begin
-      if (load_valid[2] && (load_stage_index[2] == 4'd0) && (load_stage_bank[2] == 2'(b))) begin
+      if (load_valid[2] && (load_stage_index[2] == 4'd0) && (load_stage_bank[2] == 4'(b))) begin
         bank_module[b] <= load_stage_module[2];
         bank_count[b] <= load_stage_count[2];
         bank_overflow[b] <= load_stage_overflow[2];
       end
     end
   end
+
+  for (genvar b = 0; b < NARROW_BANKS; b++) begin : g_narrow_info
+    always_ff @(posedge clk) begin
+      if (load_valid[2] && (load_stage_index[2] == 4'd0) && (load_stage_bank[2] == {1'b1, 3'(b)})) begin
+        narrow_module[b] <= load_stage_module[2];
+        narrow_pair[b] <= load_stage_count[2][1];
+        narrow_overflow[b] <= load_stage_overflow[2];
+      end
+    end
+  end
+
+  // bank information of a row
+  function automatic logic [8:0] module_of(input logic [3:0] bank);
+    logic [8:0] number;
+    number = bank_module[bank[1:0]];
+    if (bank[3]) begin
+      number = narrow_module[bank[2:0]];
+    end
+    return number;
+  endfunction
+
+  logic [8:0] lookup_module;
+  logic [8:0] row_module;
+  logic [4:0] row_count;
+  logic       row_overflow;
+
+  assign lookup_module = module_of(row_bank[2]);
+  assign row_module = module_of(row_bank[6]);
+  assign row_count = row_bank[6][3] ? {3'd0, narrow_pair[row_bank[6][2:0]], ~narrow_pair[row_bank[6][2:0]]} : bank_count[row_bank[6][1:0]];
+  assign row_overflow = row_bank[6][3] ? narrow_overflow[row_bank[6][2:0]] : bank_overflow[row_bank[6][1:0]];
 
   // module queue
   logic queue_pop;
@@ -278,8 +354,8 @@ module spb_sequencer #(
       queue_compare[queue_write] <= start_load;
       queue_slot[queue_write] <= axial_desc_slot;
       queue_last_row[queue_write] <= 4'(axial_desc_count - 5'd1);
-      queue_two_groups[queue_write] <= stereo_desc_count > 5'(LANES);
-      queue_bank[queue_write] <= bank_next;
+      queue_last_column[queue_write] <= 4'(stereo_desc_count - 5'd1);
+      queue_bank[queue_write] <= bank_take;
     end
   end
 
@@ -306,26 +382,43 @@ module spb_sequencer #(
   // comparator state
   logic       compare_busy;
   logic [3:0] compare_row;
+  logic [3:0] compare_slot_row;
+  logic [3:0] compare_column;
   logic       compare_group;
   logic [3:0] compare_last_row;
   logic       compare_two_groups;
   logic [4:0] compare_slot;
-  logic [1:0] compare_bank;
+  logic [3:0] compare_bank;
   logic [2:0] credits;
+
+  // open pruner slot
+  logic       slot_open;
+  logic [4:0] slot_rows;
+  logic [4:0] slot_columns;
+  logic [3:0] slot_modules;
 
   // comparator start
   logic       queue_valid;
   logic       head_compare;
   logic       head_loaded;
+  logic [3:0] head_last_row;
+  logic [3:0] head_last_column;
+  logic       head_two_groups;
+  logic       slot_joins;
+  logic       slot_new;
+  logic       idle_close;
+  logic       slot_close;
   logic       start_compare;
   logic       retire_axial;
   logic       axial_issue;
   logic [3:0] issue_row;
+  logic [3:0] issue_slot_row;
+  logic [3:0] issue_column;
   logic       issue_group;
   logic [3:0] issue_last_row;
   logic       issue_two_groups;
   logic [4:0] issue_slot;
-  logic [1:0] issue_bank;
+  logic [3:0] issue_bank;
   logic       issue_last;
 
   // With two or more queued modules the head is fully loaded. A single queued module may be the
@@ -333,15 +426,28 @@ module spb_sequencer #(
   assign queue_valid = queue_count != 3'd0;
   assign head_compare = queue_compare[queue_read];
   assign head_loaded = (queue_count >= 3'd2) | (load_left <= 4'd4);
-  assign start_compare = ~compare_busy & queue_valid & head_compare & head_loaded & (credits != 3'd0);
+  assign head_last_row = queue_last_row[queue_read];
+  assign head_last_column = queue_last_column[queue_read];
+  assign head_two_groups = {1'b0, head_last_column} >= 5'(LANES);
+
+  // Slot packing
+  // The sums stay within five bits, since both sides are at most 16 and 15.
+  assign slot_joins = slot_open & (slot_rows + {1'b0, head_last_row} <= 5'd15) & (slot_columns + {1'b0, head_last_column} <= 5'd15) & (slot_modules != 4'(SLOT_MODULES));
+  assign start_compare = ~compare_busy & queue_valid & head_compare & head_loaded & (slot_joins | (credits != 3'd0));
+  assign slot_new = start_compare & ~slot_joins;
+  assign idle_close = slot_open & ~axial_issue & (row_valid[1:0] == 2'd0);
+  assign slot_close = (slot_new & slot_open) | idle_close;
+
   assign retire_axial = ~compare_busy & queue_valid & ~head_compare;
   assign queue_pop = start_compare | retire_axial;
   assign axial_issue = start_compare | compare_busy;
 
   assign issue_row = compare_busy ? compare_row : 4'd0;
+  assign issue_slot_row = compare_busy ? compare_slot_row : (slot_joins ? slot_rows[3:0] : 4'd0);
+  assign issue_column = compare_busy ? compare_column : (slot_joins ? slot_columns[3:0] : 4'd0);
   assign issue_group = compare_busy & compare_group;
-  assign issue_last_row = compare_busy ? compare_last_row : queue_last_row[queue_read];
-  assign issue_two_groups = compare_busy ? compare_two_groups : queue_two_groups[queue_read];
+  assign issue_last_row = compare_busy ? compare_last_row : head_last_row;
+  assign issue_two_groups = compare_busy ? compare_two_groups : head_two_groups;
   assign issue_slot = compare_busy ? compare_slot : queue_slot[queue_read];
   assign issue_bank = compare_busy ? compare_bank : queue_bank[queue_read];
   assign issue_last = (issue_row == issue_last_row) & (issue_group == issue_two_groups);
@@ -370,12 +476,13 @@ module spb_sequencer #(
     if (!rst_n) begin
       compare_busy <= 1'b0;
       compare_row <= 4'd0;
+      compare_slot_row <= 4'd0;
+      compare_column <= 4'd0;
       compare_group <= 1'b0;
       compare_last_row <= 4'd0;
       compare_two_groups <= 1'b0;
       compare_slot <= 5'd0;
-      compare_bank <= 2'd0;
-      credits <= 3'(CREDITS);
+      compare_bank <= 4'd0;
       axial_release <= 1'b0;
     end else begin
       compare_busy <= axial_issue & ~issue_last;
@@ -383,23 +490,46 @@ module spb_sequencer #(
         if (issue_two_groups && !issue_group) begin
           compare_group <= 1'b1;
           compare_row <= issue_row;
+          compare_slot_row <= issue_slot_row;
         end else begin
           compare_group <= 1'b0;
           compare_row <= issue_row + 4'd1;
+          compare_slot_row <= issue_slot_row + 4'd1;
         end
       end
       if (start_compare) begin
+        compare_column <= issue_column;
         compare_last_row <= issue_last_row;
         compare_two_groups <= issue_two_groups;
         compare_slot <= issue_slot;
         compare_bank <= issue_bank;
       end
-      if (start_compare && !prune_credit) begin
+      axial_release <= retire_axial | (axial_issue & issue_last);
+    end
+  end
+
+  // pruner slot and credits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_open <= 1'b0;
+      slot_rows <= 5'd0;
+      slot_columns <= 5'd0;
+      slot_modules <= 4'd0;
+      credits <= 3'(CREDITS);
+    end else begin
+      if (start_compare) begin
+        slot_open <= 1'b1;
+        slot_rows <= (slot_joins ? slot_rows : 5'd0) + {1'b0, head_last_row} + 5'd1;
+        slot_columns <= (slot_joins ? slot_columns : 5'd0) + {1'b0, head_last_column} + 5'd1;
+        slot_modules <= (slot_joins ? slot_modules : 4'd0) + 4'd1;
+      end else if (idle_close) begin
+        slot_open <= 1'b0;
+      end
+      if (slot_new && !prune_credit) begin
         credits <= credits - 3'd1;
-      end else if (prune_credit && !start_compare) begin
+      end else if (prune_credit && !slot_new) begin
         credits <= credits + 3'd1;
       end
-      axial_release <= retire_axial | (axial_issue & issue_last);
     end
   end
 
@@ -407,22 +537,27 @@ module spb_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_valid <= 7'd0;
+      row_close <= 7'd0;
       for (int k = 0; k < 7; k++) begin
         row_number[k] <= 4'd0;
+        row_column[k] <= 4'd0;
         row_group[k] <= 1'b0;
         row_first[k] <= 1'b0;
         row_last[k] <= 1'b0;
-        row_bank[k] <= 2'd0;
+        row_bank[k] <= 4'd0;
       end
     end else begin
       row_valid <= {row_valid[5:0], axial_issue};
-      row_number[0] <= issue_row;
+      row_close <= {row_close[5:0], slot_close};
+      row_number[0] <= issue_slot_row;
+      row_column[0] <= issue_column;
       row_group[0] <= issue_group;
       row_first[0] <= axial_issue & (issue_row == 4'd0) & ~issue_group;
       row_last[0] <= axial_issue & issue_last;
       row_bank[0] <= issue_bank;
       for (int k = 1; k < 7; k++) begin
         row_number[k] <= row_number[k-1];
+        row_column[k] <= row_column[k-1];
         row_group[k] <= row_group[k-1];
         row_first[k] <= row_first[k-1];
         row_last[k] <= row_last[k-1];
@@ -461,7 +596,7 @@ module spb_sequencer #(
       .overlap_bm        (overlap_bm),
       .overlap_dout_q    (overlap_dout_q),
       .lookup_valid      (row_valid[2]),
-      .lookup_module     (bank_module[row_bank[2]]),
+      .lookup_module     (lookup_module),
       .axial_word        (axial_rd_dout_q[19:0]),
       .window_low        (window_low),
       .window_high       (window_high),
@@ -487,7 +622,7 @@ module spb_sequencer #(
       .row_last          (row_last[6]),
       .row_bank          (row_bank[6]),
       .row_group         (row_group[6]),
-      .row_count         (bank_count[row_bank[6]]),
+      .row_count         (row_count),
       .window_low        (window_low),
       .window_high       (window_high),
       .window_empty      (window_empty),
@@ -505,24 +640,28 @@ module spb_sequencer #(
       cand_group <= 1'b0;
       cand_first <= 1'b0;
       cand_last <= 1'b0;
+      cand_column <= 4'd0;
+      cand_close <= 1'b0;
     end else begin
       cand_valid <= row_valid[6];
       cand_row <= row_number[6];
       cand_group <= row_group[6];
       cand_first <= row_first[6];
       cand_last <= row_last[6];
+      cand_column <= row_column[6];
+      cand_close <= row_close[6];
     end
   end
 
   always_ff @(posedge clk) begin
     cand_axial <= window_axial;
     cand_type <= window_type;
-    cand_module <= bank_module[row_bank[6]];
-    cand_overflow <= bank_overflow[row_bank[6]];
+    cand_module <= row_module;
+    cand_overflow <= row_overflow;
   end
 
   // status
-  assign idle = load_idle & ~queue_valid & ~compare_busy & (load_valid == 3'd0) & (row_valid == 7'd0) & ~cand_valid & ~stereo_release & ~axial_release;
+  assign idle = load_idle & ~queue_valid & ~compare_busy & ~slot_open & (load_valid == 3'd0) & (row_valid == 7'd0) & (row_close == 7'd0) & ~cand_valid & ~cand_close & ~stereo_release & ~axial_release;
 
   // Checks stay quiet until the first reset, because the core reset comes from a flop and can
   // start high. The flop is only read by the checks, so synthesis removes it.
@@ -536,11 +675,45 @@ module spb_sequencer #(
     end
   end
 
+  // The idle count and the fit sums are kept apart from the logic they check. Only the checks read
+  // them, so synthesis removes them too.
+  logic [1:0] check_idle;
+  logic       check_reset;
+  logic [5:0] check_rows;
+  logic [5:0] check_columns;
+  logic       check_no_fit;
+  logic       check_idle_limit;
+
+  always @(posedge clk) begin
+    check_reset <= !rst_n;
+    if (!rst_n || axial_issue) begin
+      check_idle <= 2'd0;
+    end else if (check_idle != 2'd3) begin
+      check_idle <= check_idle + 2'd1;
+    end
+  end
+
+  assign check_rows = {1'b0, slot_rows} + {2'b00, head_last_row} + 6'd1;
+  assign check_columns = {1'b0, slot_columns} + {2'b00, head_last_column} + 6'd1;
+  assign check_no_fit = (check_rows > 6'd16) | (check_columns > 6'd16) | (slot_modules == 4'(SLOT_MODULES));
+  assign check_idle_limit = slot_open & ~axial_issue & (check_idle >= 2'd2);
+
   always @(posedge clk) begin
     if (rst_n && reset_seen) begin
+      assert (credits <= 3'(CREDITS)) else $error("more pruner credits than slots");
       assert (!(prune_credit && (credits == 3'(CREDITS)))) else $error("pruner credit beyond the limit");
+      assert (!(slot_new && (credits == 3'd0))) else $error("slot opened without a pruner credit");
       assert (!(queue_push && (queue_count == 3'(DEPTH)))) else $error("module queue overflow");
-      assert (!(bank_done && (banks_used == 2'd0))) else $error("lane bank freed twice");
+      assert (!(wide_done && (banks_used == 2'd0))) else $error("lane bank freed twice");
+      assert (!(wide_take && (banks_used == 2'd3))) else $error("lane bank taken with none free");
+      assert (!(narrow_done && (narrow_used == 3'd0))) else $error("narrow lane bank freed twice");
+      assert (!(narrow_take && (narrow_used == 3'(NARROW_BANKS)))) else $error("narrow lane bank taken with none free");
+      assert (!slot_open || ((slot_rows <= 5'd16) && (slot_columns <= 5'd16) && (slot_modules >= 4'd1) && (slot_modules <= 4'(SLOT_MODULES)))) else $error("pruner slot beyond 16 rows, 16 columns or 8 modules");
+      assert (!(start_compare && slot_open && (slot_joins == check_no_fit))) else $error("module joined a slot it does not fit, or left one it fits");
+      assert (slot_close == ((start_compare && slot_open && check_no_fit) || check_idle_limit)) else $error("slot closed without a reason, or kept open past one");
+      if (check_reset) begin
+        assert ((credits == 3'(CREDITS)) && !slot_open && (row_valid == 7'd0) && (row_close == 7'd0) && !cand_valid && !cand_close) else $error("pruner credits, slot or row pipeline not clear after reset");
+      end
     end
   end
 
