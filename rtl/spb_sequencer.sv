@@ -2,8 +2,8 @@
 //
 // The loader pairs the heads of the two descriptor FIFOs, drops the head that is behind, and copies
 // the stereo clusters of each paired module into a lane bank, one read a cycle on port B of the
-// stereo buffer. A module with one or two stereo clusters takes one of six two-entry banks and any
-// other one of three 16-entry banks, each kind in module order. The comparator then reads the axial
+// stereo buffer. Modules with one or two stereo clusters take one of six two-entry banks and the
+// others one of three 16-entry banks, each kind in module order. The comparator then reads the axial
 // clusters one a cycle on port B of the axial buffer, A x ceil(S / LANES) rows per module, and each
 // row passes the overlap lookup and the lanes to become a candidate row for the pruner. Both engines
 // start the next module in the cycle after the last read of the previous one, so modules follow
