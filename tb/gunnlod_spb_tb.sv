@@ -766,7 +766,7 @@ module gunnlod_spb_tb;
     real rate;
     longint cycles;
     cycles = rate_last_cycle - rate_first_cycle;
-    if (cycles <= 0) begin
+    if (rate_first_cycle == 0 || rate_last_cycle == 0 || cycles <= 0) begin
       fail({"no rate window for ", name});
       return;
     end
@@ -777,6 +777,21 @@ module gunnlod_spb_tb;
       fail($sformatf("rate window of %0d cycles is shorter than 2,000", cycles));
     if (rate < minimum)
       fail($sformatf("%s %.2f is below %.1f", name, rate, minimum));
+  endtask
+
+  // Rate cases run without gaps and with point_ready high, measured from 10% to 90% of their points
+  task automatic measure_case(input int number, input string name, input real minimum);
+    gap_percent = 0;
+    ready_mode = READY_ALWAYS;
+    configure(number);
+    rate_first = points_count[number] / 10;
+    rate_last = points_count[number] - points_count[number] / 10;
+    rate_first_cycle = 0;
+    rate_last_cycle = 0;
+    start_case(number);
+    drain_case(number);
+    report_rate(name, minimum);
+    apb_write(CTRL, 32'h0);
   endtask
 
   // Runs
@@ -822,15 +837,7 @@ module gunnlod_spb_tb;
     ready_mode = READY_RANDOM;
     ready_low_percent = 25;
     run_case(0);
-    gap_percent = 0;
-    ready_mode = READY_ALWAYS;
-    configure(1);
-    rate_first = points_count[1] / 10;
-    rate_last = points_count[1] - points_count[1] / 10;
-    start_case(1);
-    drain_case(1);
-    report_rate("alternating_rate_pct", 98.0);
-    apb_write(CTRL, 32'h0);
+    measure_case(1, "alternating_rate_pct", 98.0);
   endtask
 
   // Register map, refusals, strobes, tables, and CTRL while the streams run
