@@ -242,6 +242,34 @@ def alternating_case(rng, clusters, points):
     return case
 
 
+# Small-module streams
+
+# Sizes of the mixed stream, repeated in this order. Every size follows every size once, itself
+# included, which is the de Bruijn sequence of pairs over 1 to 4.
+MIXED_SIZES = [1, 1, 2, 1, 3, 1, 4, 2, 2, 3, 2, 4, 3, 3, 4, 4]
+
+
+def stream_case(rng, sizes, modules, note):
+    """n x n modules, n taken from sizes in turn, each axial cluster matching exactly one stereo cluster."""
+    config = diagonal_config(rng)
+    case = Case(config, FLAG_BIST_LOAD | FLAG_RATE, note)
+    points = 0
+    for step in range(modules):
+        module = step % spb.MODULE_COUNT
+        size = sizes[step % len(sizes)]
+        axial, stereo = diagonal_module(rng, size)
+        matrix = spb.candidates(config, spb.module_type(module, config.bounds), axial, stereo)
+        assert len(matrix) == size, (module, sorted(matrix))
+        assert len({row for row, _ in matrix}) == size and len({column for _, column in matrix}) == size
+        case.add(module, axial, stereo)
+        points += size
+    model = case.evaluate()
+    assert model.counters.as_list() == [points, modules, 0, 0, 0, 0, 0], model.counters.values
+    last_flags = [bool(word & spb.FLAG_LAST) for word in model.points]
+    assert sum(last_flags) == modules and last_flags[-1]
+    return case
+
+
 # Random traffic
 
 def random_case(rng, modules, mismatch=0.0, errors=0.0, junk=0.0, unsorted=False, load=0,
@@ -546,7 +574,14 @@ def pruner_cases(rng, clusters):
     assert trace[9] == (16, 0) and trace[12] == (4, 6)
     by_pass, _ = spb.prune({(row, column) for row in range(10) for column in (row, row + 1)})
     assert all(by_pass)
-    return [case, alternating_case(rng, clusters, 2600)]
+
+    # 2,560 points in each stream keep the 10% to 90% window over 2,000 cycles even at one point a cycle
+    alternating = alternating_case(rng, clusters, 2600)
+    single = stream_case(rng, [1], 2560, "1x1 modules, five events")
+    pairs = {(MIXED_SIZES[index - 1], MIXED_SIZES[index]) for index in range(len(MIXED_SIZES))}
+    assert pairs == {(first, second) for first in range(1, 5) for second in range(1, 5)}
+    mixed = stream_case(rng, MIXED_SIZES, 1024, "1x1 to 4x4 modules in a fixed mixed order, two events")
+    return [case, alternating, single, mixed]
 
 
 # Saturation and rounding

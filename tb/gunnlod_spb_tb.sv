@@ -35,7 +35,7 @@ module gunnlod_spb_tb;
   localparam int FLAG_BIST_LOAD = 1;
   localparam int FLAG_NO_COUNTERS = 4;
 
-  localparam int IMAGE_WORDS = 32768;
+  localparam int IMAGE_WORDS = 65536;
   localparam int MAX_CASES = 8;
   localparam int APB_LIMIT = 16;
 
@@ -794,6 +794,67 @@ module gunnlod_spb_tb;
     apb_write(CTRL, 32'h0);
   endtask
 
+  // A rate figure holds only for the traffic that it names, so the case file is checked first:
+  // n x n modules on both streams with n from 1 to the largest size (at most 4), numbers rising by
+  // one modulo 512 from 0, one point per axial cluster, and every size after every size.
+  task automatic check_stream_shape(input int number, input int largest);
+    logic [31:0] word [2];
+    int sizes [2];
+    int module_number [2];
+    int previous;
+    int modules;
+    int clusters;
+    bit [15:0] followers;
+    bit shape_bad;
+    if (axial_count[number] != stereo_count[number]) begin
+      fail($sformatf("case %0d: %0d axial and %0d stereo words", number, axial_count[number],
+                     stereo_count[number]));
+      return;
+    end
+    previous = 0;
+    modules = 0;
+    clusters = 0;
+    followers = '0;
+    shape_bad = 0;
+    sizes = '{0, 0};
+    module_number = '{0, 0};
+    for (int index = 0; index < axial_count[number] && !shape_bad; index++) begin
+      word[0] = image[axial_at[number] + index][31:0];
+      word[1] = image[stereo_at[number] + index][31:0];
+      for (int side = 0; side < 2; side++) begin
+        if (word[side][30])
+          sizes[side] = 0;
+        sizes[side]++;
+        module_number[side] = int'(word[side][29:20]);
+      end
+      if (word[0][31:30] != word[1][31:30] || word[0][19:12] == 0 || word[1][19:12] == 0)
+        shape_bad = 1;
+      if (index == 0 && !word[0][30])
+        shape_bad = 1;
+      if (word[0][30] && (module_number[0] != module_number[1] || module_number[0] != modules % 512))
+        shape_bad = 1;
+      if (word[0][31]) begin
+        if (sizes[0] > largest)
+          shape_bad = 1;
+        else if (modules > 0)
+          followers[largest * (previous - 1) + sizes[0] - 1] = 1'b1;
+        previous = sizes[0];
+        modules++;
+        clusters += sizes[0];
+      end
+    end
+    if (shape_bad || !image[axial_at[number] + axial_count[number] - 1][31])
+      fail($sformatf("case %0d: the streams are not n x n modules of 1 to %0d clusters in rising order",
+                     number, largest));
+    else if (clusters != points_count[number])
+      fail($sformatf("case %0d: %0d axial clusters but %0d points expected", number, clusters,
+                     points_count[number]));
+    else if (followers != 16'((1 << (largest * largest)) - 1))
+      fail($sformatf("case %0d: not every size follows every size (pairs seen %b)", number, followers));
+    else
+      $display("case %0d: %0d modules of 1 to %0d clusters, %0d points", number, modules, largest, clusters);
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -838,6 +899,10 @@ module gunnlod_spb_tb;
     ready_low_percent = 25;
     run_case(0);
     measure_case(1, "alternating_rate_pct", 98.0);
+    check_stream_shape(2, 1);
+    measure_case(2, "single_cluster_rate_pct", 99.0);
+    check_stream_shape(3, 4);
+    measure_case(3, "small_module_rate_pct", 99.0);
   endtask
 
   // Register map, refusals, strobes, tables, and CTRL while the streams run
