@@ -540,6 +540,14 @@ current RTL both measure 100 points per 100 cycles. The alternating case measure
 credit still returned after the holding register of the pair issue and the pass stage had to wait
 for the holding register to empty.
 
+The pruner run also measures two streams of small modules, sent without gaps and with
+``point_ready`` held high, in which every axial cluster matches exactly one stereo cluster. The
+first has 2,560 modules of 1 x 1 clusters (``single_cluster_rate_pct``). The second has 1,024
+modules of 1 x 1 to 4 x 4 clusters in the repeated order 1, 1, 2, 1, 3, 1, 4, 2, 2, 3, 2, 4, 3, 3,
+4, 4, so that every size follows every size (``small_module_rate_pct``). Both are counted from 10%
+to 90% of their points and must reach 99 points per 100 cycles. With one credit per module and
+three lane banks they measured 31.27 and 60.54.
+
 Why three lane banks
 --------------------
 
