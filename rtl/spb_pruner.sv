@@ -1,11 +1,10 @@
 // Candidate matrix and ghost pruner. The build buffer collects a slot of up to eight modules along
-// the diagonal of one 16x16 matrix, each row at its slot row with its bits moved to the module's
-// first column, together with a 13-bit record of every module and a mask of the modules' first rows.
-// A closed slot waits in three queue stages and then takes its passes in one pass stage, one pass a
-// cycle, as many passes as it has rows with candidates and at most four. The pruned slot moves on into
-// a result register, which keeps only the accepted pairs, the centroids, the records and a PRUNED
-// flag per module, so the pass stage is free for the next slot while the pair issue still works on
-// the one before. Each stage loads when it is empty or when its contents move on.
+// the diagonal of one 16x16 matrix, each row shifted to its module's first column, with a 13-bit
+// record per module and a mask of the modules' first rows. A closed slot passes three queue stages,
+// each loading when it is empty or its contents move on, and then takes one pass a cycle in the pass
+// stage, as many as it has rows with candidates and at most four. The result register keeps only
+// the accepted pairs, the centroids, the records and a PRUNED flag per module, so the pass stage can
+// take the next slot while the pair issue still sends the one before.
 
 module spb_pruner #(
   parameter int LANES = 16
@@ -49,8 +48,8 @@ module spb_pruner #(
   localparam int QUEUE = 3;
 
   // Row shift
-  // The second group of a row lands LANES columns further on. Bits that would pass column 15 belong
-  // to no module, and a check below makes sure there are none.
+  // The second group of a row lands LANES columns further on. Lanes past the module's stereo count
+  // report 0, so no bit passes column 15, and a check below holds that.
   logic [31:0] row_shifted;
   logic [15:0] row_bits;
 
