@@ -445,13 +445,12 @@ module gunnlod_spb #(
   logic [LANES-1:0] cand_bits;
   logic [11:0]      cand_axial;
   logic             cand_first;
-  logic             cand_last;
   logic [3:0]       cand_column;
   logic             cand_close;
   logic [8:0]       cand_module;
   logic [2:0]       cand_type;
   logic             cand_overflow;
-  logic [191:0]     cand_stereo;
+  logic [LANES*12-1:0] cand_stereo;
   logic             prune_credit;
   logic             ev_module;
   logic             ev_mismatch;
@@ -512,7 +511,6 @@ module gunnlod_spb #(
     .cand_bits(cand_bits),
     .cand_axial(cand_axial),
     .cand_first(cand_first),
-    .cand_last(cand_last),
     .cand_column(cand_column),
     .cand_close(cand_close),
     .cand_module(cand_module),
@@ -551,7 +549,6 @@ module gunnlod_spb #(
     .cand_bits(cand_bits),
     .cand_axial(cand_axial),
     .cand_first(cand_first),
-    .cand_last(cand_last),
     .cand_column(cand_column),
     .cand_close(cand_close),
     .cand_module(cand_module),

@@ -4,8 +4,8 @@
 // one entry a cycle from the stereo buffer's read data, and each entry has its own clock gate. For
 // every axial row the lanes test one group of LANES stereo clusters of the bank named by the row
 // against the centroid window and the charge interval of the axial cluster, and the match bits are
-// registered as the candidate row. A narrow bank feeds lanes 0 and 1 only. The stereo centroids of
-// the bank are captured beside the last row of a module.
+// registered as the candidate row, together with the stereo centroids of the group. A narrow bank
+// feeds lanes 0 and 1 only.
 module spb_lanes #(
     parameter int LANES = 16,
     localparam int COPIES = (LANES + 3) / 4
@@ -20,7 +20,6 @@ module spb_lanes #(
     input  logic [19:0]          load_data,
 
     input  logic                 row_valid,
-    input  logic                 row_last,
     input  logic [3:0]           row_bank,
     input  logic                 row_group,
     input  logic [4:0]           row_count,
@@ -31,7 +30,7 @@ module spb_lanes #(
     input  logic [COPIES*8-1:0]  window_charge_high,
 
     output logic [LANES-1:0]     cand_bits,
-    output logic [191:0]         cand_stereo
+    output logic [LANES*12-1:0]  cand_stereo
 );
 
   // bank entries
@@ -134,23 +133,19 @@ module spb_lanes #(
     );
   end
 
-  // stereo centroids of the module
+  // stereo centroids of the row's group
   logic stereo_clk;
 
   spb_clock_gate u_stereo_gate (
       .clk        (clk),
-      .enable     (row_valid & row_last),
+      .enable     (row_valid),
       .test_enable(scan_en),
       .gated_clk  (stereo_clk)
   );
 
-  for (genvar j = 0; j < 16; j++) begin : g_stereo
-    logic [11:0] centroid;
-
-    assign centroid = selected[j][11:0];
-
+  for (genvar l = 0; l < LANES; l++) begin : g_stereo
     always_ff @(posedge stereo_clk) begin
-      cand_stereo[12*j+11:12*j] <= centroid;
+      cand_stereo[12*l+11:12*l] <= g_lane[l].operand[11:0];
     end
   end
 

@@ -21,13 +21,12 @@ module spb_pruner #(
   input  logic [LANES-1:0] cand_bits,
   input  logic [11:0]      cand_axial,
   input  logic             cand_first,
-  input  logic             cand_last,
   input  logic [3:0]       cand_column,
   input  logic             cand_close,
   input  logic [8:0]       cand_module,
   input  logic [2:0]       cand_type,
   input  logic             cand_overflow,
-  input  logic [191:0]     cand_stereo,
+  input  logic [LANES*12-1:0] cand_stereo,
 
   output logic             slot_valid,
   input  logic             slot_ready,
@@ -123,19 +122,41 @@ module spb_pruner #(
   end
 
   // Stereo centroids
-  // The last row of a module writes its centroids from its first column onward. The columns past
-  // the module are written again by the modules after it.
-  logic [191:0] stereo_shifted;
-  logic [15:0]  stereo_columns;
-  logic [191:0] build_stereo;
+  // Every row writes the centroids of its group from the group's first column onward. Columns past
+  // the group are written again by the module's second group or by the modules after it, so the
+  // last row of each module leaves its own columns right. Lane l belongs to column c = f + l (or
+  // f + LANES + l), so after a rotation of the lanes by f mod LANES column c finds its centroid at
+  // lane c mod LANES. This costs a third of a shifter onto 16 columns.
+  logic [LANES-1:0][11:0] lane_stereo;
+  logic [LANES-1:0][11:0] rotated;
+  logic [LANES-1:0][11:0] rotate_step;
+  logic [3:0]             rotation;
+  logic [15:0]            stereo_columns;
+  logic [191:0]           build_stereo;
 
-  assign stereo_columns = 16'hffff << cand_column;
+  assign lane_stereo = cand_stereo;
+  assign rotation = ({1'b0, cand_column} >= 5'(LANES)) ? 4'({1'b0, cand_column} - 5'(LANES)) : cand_column;
 
   always_comb begin
-    stereo_shifted = cand_stereo;
+    rotated = lane_stereo;
+    for (int b = 0; b < 4; b++) begin
+      rotate_step = rotated;
+      if (rotation[b]) begin
+        for (int k = 0; k < LANES; k++) begin
+          rotated[k] = rotate_step[(k + LANES - (1 << b) % LANES) % LANES];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    stereo_columns = 16'hffff;
+    if (cand_group) begin
+      stereo_columns = stereo_columns << LANES;
+    end
     for (int b = 0; b < 4; b++) begin
       if (cand_column[b]) begin
-        stereo_shifted = stereo_shifted << (12 << b);
+        stereo_columns = stereo_columns << (1 << b);
       end
     end
   end
@@ -146,13 +167,13 @@ module spb_pruner #(
 
     spb_clock_gate u_column_gate (
       .clk(clk),
-      .enable(cand_valid & cand_last & stereo_columns[column]),
+      .enable(cand_valid & stereo_columns[column]),
       .test_enable(scan_en),
       .gated_clk(column_clk)
     );
 
     always_ff @(posedge column_clk) begin
-      stereo_q <= stereo_shifted[12*column +: 12];
+      stereo_q <= rotated[column % LANES];
     end
 
     assign build_stereo[12*column +: 12] = stereo_q;
@@ -438,38 +459,39 @@ module spb_pruner #(
   assign slot_valid = result_valid;
 
   // Dropped pairs
-  // The count is taken in two steps, rows first, to keep a 256-input sum out of one cycle.
+  // The count is taken in two steps, four rows at a time first, to keep a 256-input sum out of one
+  // cycle.
   logic             drops_pending;
-  logic [15:0][4:0] row_drops;
-  logic [15:0][4:0] row_drops_q;
+  logic [3:0][6:0]  group_drops;
+  logic [3:0][6:0]  group_drops_q;
   logic [8:0]       drops_total;
-  logic             row_drops_clk;
+  logic             group_drops_clk;
   logic             drops_total_clk;
 
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      row_drops[i] = '0;
-      for (int j = 0; j < 16; j++) begin
-        row_drops[i] = row_drops[i] + 5'(leftovers[16*i+j]);
+    for (int i = 0; i < 4; i++) begin
+      group_drops[i] = '0;
+      for (int j = 0; j < 64; j++) begin
+        group_drops[i] = group_drops[i] + 7'(leftovers[64*i+j]);
       end
     end
   end
 
-  spb_clock_gate u_row_drops_gate (
+  spb_clock_gate u_group_drops_gate (
     .clk(clk),
     .enable(pass_leaves & slot_left),
     .test_enable(scan_en),
-    .gated_clk(row_drops_clk)
+    .gated_clk(group_drops_clk)
   );
 
-  always_ff @(posedge row_drops_clk) begin
-    row_drops_q <= row_drops;
+  always_ff @(posedge group_drops_clk) begin
+    group_drops_q <= group_drops;
   end
 
   always_comb begin
     drops_total = '0;
-    for (int i = 0; i < 16; i++) begin
-      drops_total = drops_total + 9'(row_drops_q[i]);
+    for (int i = 0; i < 4; i++) begin
+      drops_total = drops_total + 9'(group_drops_q[i]);
     end
   end
 

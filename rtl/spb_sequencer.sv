@@ -93,13 +93,12 @@ module spb_sequencer #(
     output logic [LANES-1:0]   cand_bits,
     output logic [11:0]        cand_axial,
     output logic               cand_first,
-    output logic               cand_last,
     output logic [3:0]         cand_column,
     output logic               cand_close,
     output logic [8:0]         cand_module,
     output logic [2:0]         cand_type,
     output logic               cand_overflow,
-    output logic [191:0]       cand_stereo,
+    output logic [LANES*12-1:0] cand_stereo,
     input  logic               prune_credit,
 
     output logic               ev_module,
@@ -619,7 +618,6 @@ module spb_sequencer #(
       .load_index        (load_stage_index[2]),
       .load_data         (stereo_rd_dout_q[19:0]),
       .row_valid         (row_valid[6]),
-      .row_last          (row_last[6]),
       .row_bank          (row_bank[6]),
       .row_group         (row_group[6]),
       .row_count         (row_count),
@@ -639,7 +637,6 @@ module spb_sequencer #(
       cand_row <= 4'd0;
       cand_group <= 1'b0;
       cand_first <= 1'b0;
-      cand_last <= 1'b0;
       cand_column <= 4'd0;
       cand_close <= 1'b0;
     end else begin
@@ -647,7 +644,6 @@ module spb_sequencer #(
       cand_row <= row_number[6];
       cand_group <= row_group[6];
       cand_first <= row_first[6];
-      cand_last <= row_last[6];
       cand_column <= row_column[6];
       cand_close <= row_close[6];
     end
