@@ -43,8 +43,8 @@ module spb_pair_issue (
 
   // Holding register
   // The lowest row left is kept as a one-hot register beside the rows, and its module as an index,
-  // so the priority pick and the module count stay out of the path through the multiplexers. Both
-  // are worked out for the incoming slot and for the rows left, and the ready only selects.
+  // so the priority pick and the module count stay out of the path through the multiplexers. The
+  // index is counted for the incoming slot and for the rows left, and the ready only selects.
   logic         holding_valid;
   logic [15:0]  holding_rows;
   logic [15:0]  holding_first;
@@ -61,8 +61,7 @@ module spb_pair_issue (
   logic         rows_clk;
 
   logic [15:0]  other_rows;
-  logic [15:0]  slot_first;
-  logic [15:0]  other_first;
+  logic [15:0]  rows_next;
   logic [2:0]   slot_index;
   logic [2:0]   other_index;
   logic         take;
@@ -88,14 +87,13 @@ module spb_pair_issue (
   endfunction
 
   assign other_rows = holding_rows & ~holding_first;
-  assign slot_first = slot_rows & (~slot_rows + 16'd1);
-  assign other_first = other_rows & (~other_rows + 16'd1);
   assign slot_index = module_index(slot_rows, slot_mask);
   assign other_index = module_index(other_rows, holding_mask);
   assign take = holding_valid & (|holding_rows) & pair_free;
   assign holding_done = holding_valid & (~(|holding_rows) | (take & ~(|other_rows)));
   assign slot_ready = ~holding_valid | holding_done;
   assign holding_load = slot_valid & slot_ready;
+  assign rows_next = holding_load ? slot_rows : other_rows;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,8 +129,8 @@ module spb_pair_issue (
   );
 
   always_ff @(posedge rows_clk) begin
-    holding_rows <= holding_load ? slot_rows : other_rows;
-    holding_first <= holding_load ? slot_first : other_first;
+    holding_rows <= rows_next;
+    holding_first <= rows_next & (~rows_next + 16'd1);
     holding_index <= holding_load ? slot_index : other_index;
   end
 

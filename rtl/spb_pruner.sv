@@ -46,9 +46,28 @@ module spb_pruner #(
 
   localparam int QUEUE = 3;
 
-  // Row shift
-  // The second group of a row lands LANES columns further on. Lanes past the module's stereo count
-  // report 0, so no bit passes column 15, and a check below holds that.
+  // Column placement
+  // Lane l of a row belongs to column c = f + l, or f + LANES + l in the second group, where f is the
+  // module's first column. Lanes past the module's stereo count report 0, so no candidate falls past
+  // column 15, and a check below holds that.
+  logic [3:0]  rotation;
+  logic [15:0] group_from;
+
+  assign rotation = ({1'b0, cand_column} >= 5'(LANES)) ? 4'({1'b0, cand_column} - 5'(LANES)) : cand_column;
+
+  always_comb begin
+    group_from = 16'hffff;
+    if (cand_group) begin
+      group_from = group_from << LANES;
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (cand_column[b]) begin
+        group_from = group_from << (1 << b);
+      end
+    end
+  end
+
+  // Row bits
   logic [31:0] row_shifted;
   logic [15:0] row_bits;
 
@@ -67,15 +86,19 @@ module spb_pruner #(
   assign row_bits = row_shifted[15:0];
 
   // The second group of a row always follows the first in the next cycle, so one register of the
-  // last row's bits serves every row of the buffer.
+  // last row's bits and first-row flag serves every row of the buffer.
   logic [15:0] previous_bits;
+  logic        previous_first;
   logic [15:0] row_value;
+  logic        row_first;
 
   always_ff @(posedge clk) begin
     previous_bits <= row_bits;
+    previous_first <= cand_first;
   end
 
   assign row_value = row_bits | (previous_bits & {16{cand_group}});
+  assign row_first = cand_first | (previous_first & cand_group);
 
   // Build buffer rows
   logic [191:0] build_axial;
@@ -102,7 +125,7 @@ module spb_pruner #(
     always_ff @(posedge row_clk) begin
       bits_q <= row_value;
       axial_q <= cand_axial;
-      first_q <= cand_first | (first_q & cand_group);
+      first_q <= row_first;
     end
 
     // Rows past the slot's last one still hold an older slot's bits.
@@ -124,18 +147,14 @@ module spb_pruner #(
   // Stereo centroids
   // Every row writes the centroids of its group from the group's first column onward. Columns past
   // the group are written again by the module's second group or by the modules after it, so the
-  // last row of each module leaves its own columns right. Lane l belongs to column c = f + l (or
-  // f + LANES + l), so after a rotation of the lanes by f mod LANES column c finds its centroid at
-  // lane c mod LANES. This costs a third of a shifter onto 16 columns.
+  // last row of each module leaves its own columns right. After a rotation of the lanes by f mod
+  // LANES, column c finds its lane at c mod LANES, which costs a third of a shifter onto 16 columns.
   logic [LANES-1:0][11:0] lane_stereo;
   logic [LANES-1:0][11:0] rotated;
   logic [LANES-1:0][11:0] rotate_step;
-  logic [3:0]             rotation;
-  logic [15:0]            stereo_columns;
   logic [191:0]           build_stereo;
 
   assign lane_stereo = cand_stereo;
-  assign rotation = ({1'b0, cand_column} >= 5'(LANES)) ? 4'({1'b0, cand_column} - 5'(LANES)) : cand_column;
 
   always_comb begin
     rotated = lane_stereo;
@@ -149,25 +168,13 @@ module spb_pruner #(
     end
   end
 
-  always_comb begin
-    stereo_columns = 16'hffff;
-    if (cand_group) begin
-      stereo_columns = stereo_columns << LANES;
-    end
-    for (int b = 0; b < 4; b++) begin
-      if (cand_column[b]) begin
-        stereo_columns = stereo_columns << (1 << b);
-      end
-    end
-  end
-
   for (genvar column = 0; column < 16; column++) begin : g_build_stereo
     logic        column_clk;
     logic [11:0] stereo_q;
 
     spb_clock_gate u_column_gate (
       .clk(clk),
-      .enable(cand_valid & stereo_columns[column]),
+      .enable(cand_valid & group_from[column]),
       .test_enable(scan_en),
       .gated_clk(column_clk)
     );
@@ -402,26 +409,20 @@ module spb_pruner #(
   assign slot_left = |rows_left;
 
   // PRUNED per module
-  // The module of a row is the number of first rows after row 0 up to it, summed in four doubling
-  // steps to keep a chain of 15 adders out of the path.
-  logic [15:0][2:0] row_module;
-  logic [7:0]       pass_pruned;
+  // Each row passes a one-hot module number on to the next, moved up by one at every first row.
+  logic [7:0] row_module [16];
+  logic [7:0] pass_pruned;
+
+  assign row_module[0] = 8'd1;
+
+  for (genvar i = 1; i < 16; i++) begin : g_row_module
+    assign row_module[i] = final_mask[i] ? {row_module[i-1][6:0], 1'b0} : row_module[i-1];
+  end
 
   always_comb begin
-    row_module[0] = 3'd0;
-    for (int i = 1; i < 16; i++) begin
-      row_module[i] = 3'(final_mask[i]);
-    end
-    for (int step = 1; step < 16; step = 2 * step) begin
-      for (int i = 15; i >= step; i--) begin
-        row_module[i] = row_module[i] + row_module[i-step];
-      end
-    end
-    for (int m = 0; m < 8; m++) begin
-      pass_pruned[m] = 1'b0;
-      for (int i = 0; i < 16; i++) begin
-        pass_pruned[m] = pass_pruned[m] | (rows_left[i] & (row_module[i] == 3'(m)));
-      end
+    pass_pruned = '0;
+    for (int i = 0; i < 16; i++) begin
+      pass_pruned = pass_pruned | (row_module[i] & {8{rows_left[i]}});
     end
   end
 
@@ -535,8 +536,8 @@ module spb_pruner #(
   // makes five, and the sequencer opens a slot only with one of its four credits. A credit comes
   // back when its slot leaves the pass stage. The result register and the pair issue behind it are
   // held by the pass stage's ready, so they need no credit.
-  logic       check_first_group;
-  logic [3:0] check_row;
+  logic        check_first_group;
+  logic [3:0]  check_row;
 
   always @(posedge clk) begin
     check_first_group <= cand_valid & ~cand_group;

@@ -124,11 +124,12 @@ module spb_sequencer #(
   logic [2:0] narrow_used;
 
   // module queue between loader and comparator
+  // Banks of each kind are taken in module order, so the comparator follows them with pointers of
+  // its own and the queue keeps no bank number.
   logic       queue_compare [DEPTH];
   logic [4:0] queue_slot [DEPTH];
   logic [3:0] queue_last_row [DEPTH];
   logic [3:0] queue_last_column [DEPTH];
-  logic [3:0] queue_bank [DEPTH];
   logic [1:0] queue_write;
   logic [1:0] queue_read;
   logic [2:0] queue_count;
@@ -354,7 +355,6 @@ module spb_sequencer #(
       queue_slot[queue_write] <= axial_desc_slot;
       queue_last_row[queue_write] <= 4'(axial_desc_count - 5'd1);
       queue_last_column[queue_write] <= 4'(stereo_desc_count - 5'd1);
-      queue_bank[queue_write] <= bank_take;
     end
   end
 
@@ -388,6 +388,8 @@ module spb_sequencer #(
   logic       compare_two_groups;
   logic [4:0] compare_slot;
   logic [3:0] compare_bank;
+  logic [1:0] compare_wide_next;
+  logic [2:0] compare_narrow_next;
   logic [2:0] credits;
 
   // open pruner slot
@@ -448,7 +450,7 @@ module spb_sequencer #(
   assign issue_last_row = compare_busy ? compare_last_row : head_last_row;
   assign issue_two_groups = compare_busy ? compare_two_groups : head_two_groups;
   assign issue_slot = compare_busy ? compare_slot : queue_slot[queue_read];
-  assign issue_bank = compare_busy ? compare_bank : queue_bank[queue_read];
+  assign issue_bank = compare_busy ? compare_bank : ((head_last_column <= 4'd1) ? {1'b1, compare_narrow_next} : {2'b00, compare_wide_next});
   assign issue_last = (issue_row == issue_last_row) & (issue_group == issue_two_groups);
 
   // axial reads
@@ -482,6 +484,8 @@ module spb_sequencer #(
       compare_two_groups <= 1'b0;
       compare_slot <= 5'd0;
       compare_bank <= 4'd0;
+      compare_wide_next <= 2'd0;
+      compare_narrow_next <= 3'd0;
       axial_release <= 1'b0;
     end else begin
       compare_busy <= axial_issue & ~issue_last;
@@ -502,6 +506,11 @@ module spb_sequencer #(
         compare_two_groups <= issue_two_groups;
         compare_slot <= issue_slot;
         compare_bank <= issue_bank;
+        if (issue_bank[3]) begin
+          compare_narrow_next <= (compare_narrow_next == 3'(NARROW_BANKS - 1)) ? 3'd0 : compare_narrow_next + 3'd1;
+        end else begin
+          compare_wide_next <= (compare_wide_next == 2'd2) ? 2'd0 : compare_wide_next + 2'd1;
+        end
       end
       axial_release <= retire_axial | (axial_issue & issue_last);
     end
@@ -679,6 +688,13 @@ module spb_sequencer #(
   logic [5:0] check_columns;
   logic       check_no_fit;
   logic       check_idle_limit;
+  logic [3:0] check_bank [DEPTH];
+
+  always @(posedge clk) begin
+    if (queue_push) begin
+      check_bank[queue_write] <= bank_take;
+    end
+  end
 
   always @(posedge clk) begin
     check_reset <= !rst_n;
@@ -700,6 +716,7 @@ module spb_sequencer #(
       assert (!(prune_credit && (credits == 3'(CREDITS)))) else $error("pruner credit beyond the limit");
       assert (!(slot_new && (credits == 3'd0))) else $error("slot opened without a pruner credit");
       assert (!(queue_push && (queue_count == 3'(DEPTH)))) else $error("module queue overflow");
+      assert (!start_compare || (issue_bank == check_bank[queue_read])) else $error("comparator bank differs from the one loaded");
       assert (!(wide_done && (banks_used == 2'd0))) else $error("lane bank freed twice");
       assert (!(wide_take && (banks_used == 2'd3))) else $error("lane bank taken with none free");
       assert (!(narrow_done && (narrow_used == 3'd0))) else $error("narrow lane bank freed twice");
