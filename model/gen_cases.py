@@ -270,6 +270,156 @@ def stream_case(rng, sizes, modules, note):
     return case
 
 
+# Streams whose pace is measured on the inputs, without gaps and with point_ready high
+
+def one_by_three_module(rng):
+    """One axial cluster and three stereo clusters, one of which matches it."""
+    centroid = rng.randint(200, 3800)
+    charge = rng.randint(20, 240)
+    match = rng.randrange(3)
+    stereo = [(centroid + rng.randint(-6, 6), clamp(charge + rng.randint(-8, 8), 1, 255)) if index == match
+              else (centroid + 40 * (index - match), rng.randint(20, 240)) for index in range(3)]
+    return [(centroid, charge)], stereo
+
+
+def paced_case(rng, groups, shape, note):
+    """Groups of modules sent back to back, each side one word a cycle; shape is one of
+
+    empty: a 1x1 module and two modules empty on both sides,
+    dropped: a 1x1 module, then a two-cluster module on the axial side only and one on the stereo side
+    only, which the number check drops one after the other,
+    two: a 2x2 module,
+    three: a 1x3 module and a 3x1 module.
+    """
+    config = diagonal_config(rng)
+    case = Case(config, FLAG_BIST_LOAD | FLAG_RATE, note)
+    module = 0
+
+    def add_matching(axial, stereo):
+        nonlocal module
+        number = module % spb.MODULE_COUNT
+        matrix = spb.candidates(config, spb.module_type(number, config.bounds), axial, stereo)
+        assert len(matrix) == min(len(axial), len(stereo)), (number, sorted(matrix))
+        case.add(number, axial, stereo)
+        module += 1
+
+    for _ in range(groups):
+        if shape == "two":
+            add_matching(*diagonal_module(rng, 2))
+        elif shape == "three":
+            add_matching(*one_by_three_module(rng))
+            stereo, axial = one_by_three_module(rng)
+            add_matching(axial, stereo)
+        else:
+            add_matching(*diagonal_module(rng, 1))
+        if shape == "empty":
+            case.add(module % spb.MODULE_COUNT, [], [])
+            case.add((module + 1) % spb.MODULE_COUNT, [], [])
+            module += 2
+        elif shape == "dropped":
+            case.add(module % spb.MODULE_COUNT, diagonal_module(rng, 2)[0], None)
+            case.add((module + 1) % spb.MODULE_COUNT, None, diagonal_module(rng, 2)[1])
+            module += 2
+
+    # one more module, so that the last stereo head of the dropped shape meets its successor
+    if shape == "dropped":
+        add_matching(*diagonal_module(rng, 1))
+    assert len(case.axial) == len(case.stereo)
+    model = case.evaluate()
+    points = {"empty": groups, "dropped": groups + 1, "two": 2 * groups, "three": 2 * groups}[shape]
+    paired = {"empty": 3 * groups, "dropped": groups + 1, "two": groups, "three": 2 * groups}[shape]
+    mismatches = 2 * groups if shape == "dropped" else 0
+    assert model.counters.as_list() == [points, paired, 0, 0, 0, mismatches, 0], model.counters.values
+    return case
+
+
+# Unusual sizes packed back to back, then small modules that drop candidates
+
+def packed_slots(members):
+    """Slots as the fit rule fills them from modules that arrive back to back."""
+    slots = [[]]
+    for member in members:
+        if not spb.slot_fits(slots[-1], member[1], member[2]):
+            slots.append([])
+        slots[-1].append(member)
+    return slots
+
+
+def packing_case(rng):
+    config = diagonal_config(rng)
+    case = Case(config, FLAG_BIST_LOAD, "unusual sizes packed back to back, then small modules with drops")
+    members = []
+
+    def add(axial, stereo, expected=None):
+        module = len(members)
+        matrix = spb.candidates(config, spb.module_type(module, config.bounds), axial, stereo)
+        if expected is not None:
+            want = {(row, column) for row, columns in enumerate(expected) for column in columns}
+            assert matrix == want, (module, sorted(matrix), sorted(want))
+        case.add(module, axial, stereo)
+        members.append((matrix, len(axial), len(stereo)))
+
+    # Matching pairs lie within 7 of each other and others at least 15 apart, because every
+    # window reaches 8 to 14 half-strips on each side.
+    def place(count, step=40):
+        base = rng.randint(200, 3800 - step * count)
+        return [base + step * index for index in range(count)]
+
+    def clusters(centroids):
+        return [(centroid, 100) for centroid in centroids]
+
+    # seven 1x1 modules and a 9x9 module fill one slot exactly
+    for _ in range(7):
+        add(*diagonal_module(rng, 1))
+    add(*diagonal_module(rng, 9))
+
+    # a 9x1 module whose last row matches, then seven 1x1 modules, which fill its slot by count
+    axial = place(9)
+    add(clusters(axial), clusters([axial[8] + 3]), [[]] * 8 + [[0]])
+    for _ in range(7):
+        add(*diagonal_module(rng, 1))
+
+    # two 1x8 modules take all sixteen columns, so the 1x1 module after them opens a slot
+    for _ in range(2):
+        match = rng.randrange(8)
+        centroid = rng.randint(400, 3600)
+        stereo = [centroid + 40 * (index - match) + (3 if index == match else 0) for index in range(8)]
+        add(clusters([centroid]), clusters(stereo), [[match]])
+    add(*diagonal_module(rng, 1))
+
+    # small modules with ghosts: worked cases e, b and a, and two with one pair kept and two dropped
+    def ghosts(kind):
+        centroid = rng.randint(200, 3800)
+        if kind == "e":
+            add(clusters([centroid]), clusters([centroid - 3, centroid + 3]), [[0, 1]])
+        elif kind == "b":
+            add(clusters([centroid, centroid + 4]), clusters([centroid + 2]), [[0], [0]])
+        elif kind == "a":
+            add(clusters([centroid, centroid + 10]), clusters([centroid - 5, centroid + 5]), [[0, 1], [1]])
+        elif kind == "2x3":
+            add(clusters([centroid, centroid + 40]), clusters([centroid + 1, centroid + 38, centroid + 43]),
+                [[0], [1, 2]])
+        elif kind == "3x2":
+            add(clusters([centroid, centroid + 4, centroid + 40]), clusters([centroid + 2, centroid + 41]),
+                [[0], [0], [1]])
+        else:
+            add(*diagonal_module(rng, 1))
+
+    for _ in range(48):
+        ghosts(rng.choice(["e", "b", "a", "2x3", "3x2", "1x1"]))
+
+    model = case.evaluate()
+    slots = packed_slots(members)
+    shapes = [[(rows, columns) for _, rows, columns in slot] for slot in slots]
+    assert shapes[0] == [(1, 1)] * 7 + [(9, 9)], shapes[0]
+    assert shapes[1] == [(9, 1)] + [(1, 1)] * 7, shapes[1]
+    assert shapes[2] == [(1, 8), (1, 8)] and shapes[3][0] == (1, 1), shapes[2:4]
+    dropping = [sum(1 for found, _, _ in slot if spb.prune(found)[1]) for slot in slots]
+    assert sum(1 for count in dropping if count >= 2) >= 3, dropping
+    assert model.counters.values["PAIR_DROPS"] >= 40, model.counters.values
+    return case
+
+
 # Random traffic
 
 def random_case(rng, modules, mismatch=0.0, errors=0.0, junk=0.0, unsorted=False, load=0,
@@ -581,7 +731,12 @@ def pruner_cases(rng, clusters):
     pairs = {(MIXED_SIZES[index - 1], MIXED_SIZES[index]) for index in range(len(MIXED_SIZES))}
     assert pairs == {(first, second) for first in range(1, 5) for second in range(1, 5)}
     mixed = stream_case(rng, MIXED_SIZES, 1024, "1x1 to 4x4 modules in a fixed mixed order, two events")
-    return [case, alternating, single, mixed]
+    packing = packing_case(rng)
+    empty = paced_case(rng, 867, "empty", "1x1 modules, each followed by two modules empty on both sides")
+    dropped = paced_case(rng, 866, "dropped", "1x1 modules, each followed by one module on each side alone")
+    two = paced_case(rng, 1300, "two", "2x2 modules")
+    three = paced_case(rng, 650, "three", "1x3 and 3x1 modules alternating")
+    return [case, alternating, single, mixed, packing, empty, dropped, two, three]
 
 
 # Saturation and rounding
@@ -692,7 +847,24 @@ def restart_cases(rng, note, clusters=8):
         after.add(module, axial if module > 39 else None, stereo)
     model = after.evaluate()
     assert model.counters.values["MISMATCHES"] == 2
-    return [before, after]
+
+    # a stream of 1x1 modules long enough to be cut with the pruner queue full, and small modules
+    # after it that start inside a module
+    config = diagonal_config(rng)
+    small_before = Case(config, FLAG_CUT | FLAG_BIST_LOAD, f"{note}, cut in a stream of 1x1 modules")
+    for step in range(700):
+        small_before.add(step % spb.MODULE_COUNT, *diagonal_module(rng, 1))
+    small_before.evaluate()
+    config = diagonal_config(rng)
+    small_after = Case(config, FLAG_BIST_LOAD, f"{note}, small modules resuming inside a module")
+    axial, stereo = diagonal_module(rng, 3)
+    small_after.axial += spb.module_words(200, axial)[1:]
+    small_after.stereo += spb.module_words(200, stereo)[2:]
+    for step in range(160):
+        small_after.add(201 + step, *diagonal_module(rng, MIXED_SIZES[step % len(MIXED_SIZES)]))
+    model = small_after.evaluate()
+    assert model.counters.values["MODULES"] == 160 and model.counters.values["PAIR_DROPS"] == 0
+    return [before, after, small_before, small_after]
 
 
 def ready_case(rng, clusters):
@@ -701,6 +873,16 @@ def ready_case(rng, clusters):
     for module in range(-(-1800 // clusters)):
         case.add(module, *diagonal_module(rng, clusters))
     case.evaluate()
+    return case
+
+
+def stall_case(rng):
+    config = diagonal_config(rng)
+    case = Case(config, FLAG_BIST_LOAD, "1x1 modules around a 16x16 module under long point_ready stalls")
+    for step in range(601):
+        case.add(step % spb.MODULE_COUNT, *diagonal_module(rng, 16 if step == 300 else 1))
+    model = case.evaluate()
+    assert model.counters.as_list() == [616, 601, 0, 0, 0, 0, 0], model.counters.values
     return case
 
 
@@ -733,7 +915,8 @@ def main():
     write("core_reset", restart_cases(random.Random(8), "core reset"))
     write("apb_reset", [random_case(random.Random(9), 90, note="traffic across an APB reset")])
     write("bist", restart_cases(random.Random(10), "BIST"))
-    write("ready", [ready_case(random.Random(13), clusters)])
+    rng = random.Random(13)
+    write("ready", [ready_case(rng, clusters), stall_case(rng)])
 
 
 if __name__ == "__main__":

@@ -35,8 +35,8 @@ module gunnlod_spb_tb;
   localparam int FLAG_BIST_LOAD = 1;
   localparam int FLAG_NO_COUNTERS = 4;
 
-  localparam int IMAGE_WORDS = 65536;
-  localparam int MAX_CASES = 8;
+  localparam int IMAGE_WORDS = 131072;
+  localparam int MAX_CASES = 12;
   localparam int APB_LIMIT = 16;
 
   localparam int READY_ALWAYS = 0;
@@ -45,6 +45,7 @@ module gunnlod_spb_tb;
   localparam int READY_THREE_OF_FOUR = 3;
   localparam int READY_BURSTS = 4;
   localparam int READY_NEVER = 5;
+  localparam int READY_STALLS = 6;
 
   // Clocks, resets and pins
   real period_ns = 8.316;
@@ -343,6 +344,7 @@ module gunnlod_spb_tb;
       READY_THREE_OF_FOUR: return cycle[1:0] != 2'd0;
       READY_BURSTS: return (cycle % 60) >= 40;
       READY_NEVER: return 1'b0;
+      READY_STALLS: return (cycle % 520) >= 400;
       default: return 1'b1;
     endcase
   endfunction
@@ -451,6 +453,50 @@ module gunnlod_spb_tb;
   function automatic int words_taken();
     return feed_index[0] + feed_index[1];
   endfunction
+
+  // Stream pace: the share of the window's cycles in which both streams transfer a word. The window
+  // opens after the edge that takes axial word pace_first and closes with the one that takes
+  // pace_last. Input stalls: the longest run of cycles in which neither stream transfers while both
+  // still have words to send.
+  bit pace_on = 0;
+  bit pace_counting = 0;
+  int pace_first = 0;
+  int pace_last = 0;
+  int pace_axial = 0;
+  longint pace_cycles = 0;
+  longint pace_both = 0;
+  bit stall_on = 0;
+  int stall_run = 0;
+  int stall_longest = 0;
+
+  always @(posedge clk) begin
+    logic axial_moves;
+    logic stereo_moves;
+    axial_moves = feed_valid[0] && axial_ready === 1'b1;
+    stereo_moves = feed_valid[1] && stereo_ready === 1'b1;
+
+    if (pace_on) begin
+      if (pace_counting) begin
+        pace_cycles++;
+        pace_both += longint'(axial_moves && stereo_moves);
+      end
+      if (axial_moves) begin
+        if (pace_axial == pace_first)
+          pace_counting = 1;
+        if (pace_axial == pace_last)
+          pace_counting = 0;
+        pace_axial++;
+      end
+    end
+
+    if (stall_on && feed_valid[0] && feed_valid[1] && !axial_moves && !stereo_moves) begin
+      stall_run++;
+      if (stall_run > stall_longest)
+        stall_longest = stall_run;
+    end else begin
+      stall_run = 0;
+    end
+  end
 
   // APB master, single transfers
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -794,6 +840,40 @@ module gunnlod_spb_tb;
     apb_write(CTRL, 32'h0);
   endtask
 
+  // Streams that give few or no points are judged by their inputs instead (see stream pace above)
+  task automatic measure_stream(input int number, input string name, input real minimum);
+    real share;
+    gap_percent = 0;
+    ready_mode = READY_ALWAYS;
+    if (axial_count[number] != stereo_count[number])
+      fail($sformatf("case %0d: %0d axial and %0d stereo words, so the streams cannot stay in step", number,
+                     axial_count[number], stereo_count[number]));
+    configure(number);
+    pace_first = axial_count[number] / 10;
+    pace_last = axial_count[number] - axial_count[number] / 10;
+    pace_axial = 0;
+    pace_cycles = 0;
+    pace_both = 0;
+    pace_counting = 0;
+    pace_on = 1;
+    start_case(number);
+    drain_case(number);
+    pace_on = 0;
+    if (pace_axial <= pace_last || pace_cycles == 0) begin
+      fail({"no stream window for ", name});
+    end else begin
+      share = 100.0 * real'(pace_both) / real'(pace_cycles);
+      $display("stream window: axial words %0d to %0d over %0d core cycles, both streams moved in %0d",
+               pace_first, pace_last, pace_cycles, pace_both);
+      $display("FIGURE %s %.2f", name, share);
+      if (pace_cycles < 2000)
+        fail($sformatf("stream window of %0d cycles is shorter than 2,000", pace_cycles));
+      if (share < minimum)
+        fail($sformatf("%s %.2f is below %.1f", name, share, minimum));
+    end
+    apb_write(CTRL, 32'h0);
+  endtask
+
   // A rate figure holds only for the traffic that it names, so the case file is checked first:
   // n x n modules on both streams with n from 1 to the largest size (at most 4), numbers rising by
   // one modulo 512 from 0, one point per axial cluster, and every size after every size.
@@ -903,6 +983,78 @@ module gunnlod_spb_tb;
     measure_case(2, "single_cluster_rate_pct", 99.0);
     check_stream_shape(3, 4);
     measure_case(3, "small_module_rate_pct", 99.0);
+
+    // unusual sizes packed back to back, then small modules that drop candidates
+    gap_percent = 0;
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 25;
+    run_case(4);
+
+    measure_stream(5, "empty_gap_stream_pct", 98.0);
+    measure_stream(6, "dropped_gap_stream_pct", 98.0);
+    measure_stream(7, "narrow_bank_stream_pct", 98.0);
+    measure_stream(8, "wide_bank_stream_pct", 98.0);
+  endtask
+
+  // Cuts a stream of 1x1 modules (one word a side and one point each) after point_ready was low for
+  // 300 cycles, settle cycles after the streams move again, so that the pruner queue still holds
+  // slots and the comparator is filling a new one. With bist set, bist_en rises instead of rst_n
+  // falling. More modules without their points than the FIFO and the pairs in flight hold (29)
+  // means that some wait upstream of the pair issue.
+  task automatic cut_small_stream(input int number, input int settle, input bit bist);
+    int pending;
+    int taken;
+    int wait_cycles;
+    gap_percent = 0;
+    ready_mode = READY_ALWAYS;
+    configure(number);
+    start_case(number);
+    wait_points(60);
+    ready_mode = READY_NEVER;
+    repeat (300) @(posedge clk);
+    if (point_valid !== 1'b1 || axial_ready !== 1'b0)
+      fail("the small-module stream was not held back by point_ready");
+    taken = words_taken();
+    ready_mode = READY_ALWAYS;
+    for (wait_cycles = 0; words_taken() == taken && wait_cycles < 2000; wait_cycles++)
+      @(posedge clk);
+    repeat (settle - 4) @(posedge clk);
+    taken = words_taken();
+    repeat (4) @(posedge clk);
+    pending = (feed_index[0] < feed_index[1] ? feed_index[0] : feed_index[1]) - point_seen;
+    $display("%s %0d cycles after the streams moved again, with %0d modules taken and %0d points out",
+             bist ? "BIST" : "core reset", wait_cycles + settle, feed_index[0], point_seen);
+    if (words_taken() == taken || pending <= 29)
+      fail($sformatf("the cut meets %0d modules without their points and %0d words in its last 4 cycles",
+                     pending, words_taken() - taken));
+
+    hold_armed = 0;
+    if (bist) begin
+      @(negedge clk);
+      bist_en <= 1'b1;
+      repeat (3) @(posedge clk);
+    end else begin
+      @(posedge clk);
+      #(period_ns * 0.4);
+      rst_n = 1'b0;
+      repeat (4) @(posedge clk);
+    end
+    points_forbidden = 1;
+    quiet_check = 1;
+    repeat (40) @(posedge clk);
+    if (bist) begin
+      bist_end();
+      repeat (100) @(posedge clk);
+    end else begin
+      @(posedge pclk);
+      #1;
+      rst_n = 1'b1;
+    end
+    apb_wait_ready();
+    quiet_check = 0;
+    check_reset_values(bist ? "after BIST in a small-module stream" : "after a core reset in a small-module stream");
+    hold_armed = 1;
+    stop_feeds();
   endtask
 
   // Register map, refusals, strobes, tables, and CTRL while the streams run
@@ -1265,6 +1417,13 @@ module gunnlod_spb_tb;
     ready_mode = READY_BURSTS;
     drain_case(1);
     apb_write(CTRL, 32'h0);
+
+    // a core reset in a stream of small modules, and small modules after it
+    cut_small_stream(2, 10, 0);
+    gap_percent = 0;
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 30;
+    run_case(3);
   endtask
 
   // APB reset alone: in mid-traffic, and during writes to a disabled block
@@ -1527,6 +1686,13 @@ module gunnlod_spb_tb;
     gap_percent = 0;
     ready_mode = READY_BURSTS;
     run_case(1);
+
+    // BIST in a stream of small modules, and small modules after it
+    cut_small_stream(2, 13, 1);
+    gap_percent = 0;
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 30;
+    run_case(3);
   endtask
 
   // STATUS.IDLE while the last pair of the last module fed is on its way to the FIFO. Modules are fed
@@ -1658,6 +1824,20 @@ module gunnlod_spb_tb;
     if (worst < 98.0)
       fail($sformatf("only %.2f%% of the point_ready cycles took a point", worst));
     drain_case(0);
+    apb_write(CTRL, 32'h0);
+
+    // 1x1 modules around a 16x16 module, with point_ready low for 400 cycles in every 520
+    gap_percent = 0;
+    configure(1);
+    ready_mode = READY_STALLS;
+    stall_longest = 0;
+    stall_on = 1;
+    start_case(1);
+    drain_case(1);
+    stall_on = 0;
+    $display("longest input stall under point_ready stalls: %0d cycles", stall_longest);
+    if (stall_longest < 100)
+      fail($sformatf("the point_ready stalls held the input streams for at most %0d cycles", stall_longest));
     apb_write(CTRL, 32'h0);
   endtask
 
