@@ -1005,6 +1005,7 @@ module gunnlod_spb_tb;
     int pending;
     int taken;
     int wait_cycles;
+    string cause;
     gap_percent = 0;
     ready_mode = READY_ALWAYS;
     configure(number);
@@ -1022,8 +1023,9 @@ module gunnlod_spb_tb;
     taken = words_taken();
     repeat (4) @(posedge clk);
     pending = (feed_index[0] < feed_index[1] ? feed_index[0] : feed_index[1]) - point_seen;
-    $display("%s %0d cycles after the streams moved again, with %0d modules taken and %0d points out",
-             bist ? "BIST" : "core reset", wait_cycles + settle, feed_index[0], point_seen);
+    cause = bist ? "BIST" : "core reset";
+    $display("%s %0d cycles after the streams moved again, with %0d modules taken and %0d points out", cause,
+             wait_cycles + settle, feed_index[0], point_seen);
     if (words_taken() == taken || pending <= 29)
       fail($sformatf("the cut meets %0d modules without their points and %0d words in its last 4 cycles",
                      pending, words_taken() - taken));
