@@ -8,8 +8,10 @@ that review. Rows C1 to C5 come from a second review of the decisions taken afte
 banks, the resynchronization of the streams, the pruner, the core reset and the state after BIST.
 Rows A1 and A2 cover the RTL as built. A1 is the change of the pruner to a single pass stage with a
 result register behind it, and A2 is a throughput limit of the pruner credits, found by reasoning
-and measured in a simulation of the whole block, which is still open for streams of one-cluster
-modules. Rows P1 and P2 cover the clock tree as built, which replaced the plan's hand-drawn trunk
+and measured in a simulation of the whole block. Its fix, pruner slots that carry several modules
+and narrow lane banks, changed the architecture after the RTL freeze, so it was reviewed in the
+same way by a reviewer who had no part in it, working cases through the changed sections of the
+specification. Rows S1 to S5 are that review's findings. Rows P1 and P2 cover the clock tree as built, which replaced the plan's hand-drawn trunk
 and added clones of the clock gates. Every fix is now part of the specification and the interface
 specification.
 
@@ -198,23 +200,65 @@ timing report or by the floorplan check in CI, and clock items by ``scripts/cloc
      - ``+test=pruner`` and ``+test=random`` (every point and ``PAIR_DROPS`` compared with the
        reference model)
    * - A2
-     - A module holds a pruner credit from its first comparator cycle until one cycle after it
-       has left the pass stage, and the next module can start on it two cycles later. For a
-       module with one row that is 16 cycles (17 while the credit returned after the holding
-       register of the pair issue). With five credits, a stream of 1 x 1 modules gets five
-       modules through in 16 cycles instead of one a cycle.
+     - A module held a pruner credit from its first comparator cycle until one cycle after it had
+       left the pass stage, and the next module could start on it two cycles later. For a module
+       with one row that is 16 cycles. With five credits, a stream of 1 x 1 modules got five
+       modules through in 16 cycles instead of one a cycle, and every module shorter than 3.2
+       comparator cycles was held back.
      - serious
-     - Partly fixed. The credit now returns when the module leaves the pass stage, because the
-       result register and the holding register behind it are held by the ready of the pass
-       stage and need no credit. With the result register of row A1 this brought the alternating
-       case to full rate. A stream of 1 x 1 modules still takes one module every 3.2 cycles, so
-       the item stays open. The specification states the limit and its loop (Pipeline and
-       throughput).
-     - ``+test=pruner`` (``alternating_rate_pct``, 100), RTL assertion that a complete module
-       finds the first queue stage free, reasoning on the credit loop, and a simulation of the
-       whole block with 100 one-cluster modules (five module starts every 16 cycles, 311 cycles
-       from the first point to the last, 330 with the 17-cycle loop). No bench run measures a
-       stream of 1 x 1 modules.
+     - Pruner slots. A 16 x 16 slot carries up to eight modules along its diagonal, in rows and
+       columns of their own, so the pass rule prunes each as if it were alone. A credit is taken
+       per slot, and modules with one or two stereo clusters use six two-entry lane banks. The
+       credit loop and the bank lifetime are derived in the specification (Pruner slots and
+       credits, Narrow lane banks). The change was made after the RTL freeze for this row.
+     - ``+test=pruner`` (``single_cluster_rate_pct`` for a stream of 1 x 1 modules and
+       ``small_module_rate_pct`` for n x n modules, n = 1 to 4 in a fixed mixed order, goal 99
+       each, every point compared with the reference model), the model's check of 2,000 random
+       slots against modules pruned alone
+   * - S1
+     - With the open slot closed after two cycles without a row, a stream of 1 x 1 modules each
+       followed by two empty modules closes every slot with one module in it, so the credits limit
+       it to 83 to 88% of the stream, below the 94% of the old per-module credit.
+     - serious
+     - The slot closes after three cycles without a row, and the close marker follows the last row
+       by three cycles. The credit loop counts the close delay.
+     - ``+test=pruner`` (``empty_gap_stream_pct`` and ``dropped_gap_stream_pct``, 1 x 1 modules
+       each followed by two empty modules or by two modules dropped by the number check, goal 98
+       each, every point compared with the model), RTL assertion on the reasons for closing a slot
+   * - S2
+     - A bank is busy for A + 4 cycles, so three 16-entry banks carry a stream of 2 x 2 modules
+       at exactly its pace with no margin, and a loop model of the mixed n x n stream gave 92.5%.
+     - serious
+     - The narrow banks hold two entries and take every module with one or two stereo clusters.
+     - ``+test=pruner`` (``small_module_rate_pct``, ``narrow_bank_stream_pct`` for 2 x 2 modules and
+       ``wide_bank_stream_pct`` for 1 x 3 and 3 x 1 modules alternating, goal 98 each)
+   * - S3
+     - Records and a module index per row in every place of a slot, with five credits, added about
+       1,300 flops on a fixed outline, and the change gave no area figure.
+     - serious
+     - Each place carries eight 13-bit records and a 16-bit first-row mask, four credits suffice
+       for slots of eight modules, and the fourth queue stage (655 flops) is removed. The cells and
+       area are stated from synthesis.
+     - synthesis run, the CI floorplan check of utilization
+   * - S4
+     - The specification said that a module of nine or more clusters on a side fills a slot alone,
+       which the fit rule contradicts (a 9 x 1 module and a 1 x 1 module share a slot), and gave a
+       wrong reason for slots that close early.
+     - minor
+     - The text states the fit rule alone and the reason for early closes (a module that does not
+       fit means 17 or more clusters on one side across the slot and that module).
+     - the model's check of the fit rule, ``+test=pruner`` (seven 1 x 1 modules and a 9 x 9 module,
+       a 9 x 1 module and seven 1 x 1 modules, two 1 x 8 modules and a 1 x 1 module, sent back to
+       back and compared point by point), ``+test=random``
+   * - S5
+     - The interface specification still counted ``PAIR_DROPS`` per module, and said nothing of
+       the wait for modules that share a slot.
+     - minor
+     - ``PAIR_DROPS`` is added once a slot, a clear in the same cycle loses the drops of that
+       slot, and the latency section names the wait for the slot to close.
+     - the interface specification, every bench run (``PAIR_DROPS`` compared with the model after
+       the pipeline drains), and a back-to-back stream of small modules in ``+test=pruner`` in
+       which three slots carry drops in two or more modules
    * - P1
      - Every clock gate is an ``sg13g2_slgcp_1`` of drive 1, and some clock registers all over the
        die. Each pruner queue stage gate drives 655 registers spread over 1,200 x 1,430 um. In

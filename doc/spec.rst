@@ -532,6 +532,13 @@ the module has at most two stereo clusters. Six narrow banks carry one 1 x 1 mod
 the comparator starts a module two cycles after its load. Narrow banks are taken and freed in module
 order, as the wide banks are.
 
+For streams that give few points the pruner run measures the share of cycles in which both input
+streams take a word: 1 x 1 modules each followed by two empty modules (``empty_gap_stream_pct``) or
+by two modules dropped by the number check (``dropped_gap_stream_pct``), 2 x 2 modules
+(``narrow_bank_stream_pct``), and 1 x 3 and 3 x 1 modules alternating (``wide_bank_stream_pct``).
+Each must reach 98. With one credit per module and three lane banks they measured 88.80, 90.23,
+27.78 and 26.47.
+
 At ``LANES`` = 16 the bench measured 100% (``bench_point_rate_pct``) for the sustained workload of
 16 x 16 modules. At ``LANES`` = 8 the bench runs the sustained workload with 8 x 8 modules
 (``+test=workload``, ``bench_point_rate_pct``, goal 99 or more) and a case of 8 x 8 modules
