@@ -79,6 +79,10 @@ pair a cycle into the crossing and the rotation array, and the finished points l
 
 The lane and pruner figures come from the first synthesis. The others are still the plan's
 estimates, and together they fall short of the 37,933 cells that the whole design synthesized to.
+The pruner slots and narrow lane banks (Pruner slots and credits), added after the RTL freeze,
+took the synthesized design from 38,938 to 41,363 logic cells, from 11,698 to 12,043 flops and from
+822,537 to 858,522 um2 of cell area (4.4% more), which raises the utilization of the fixed core at
+the floorplan from 53.27% to 54.48%.
 
 Units
 =====
@@ -127,7 +131,7 @@ candidates are registered. The axial clusters of the module
 in the comparator are read one per cycle from port B of the axial buffer. The sequencer places each
 module in a pruner slot as it starts it in the comparator, and starts a module that opens a new slot
 only while it holds a pruner credit (see Pruner slots and credits). Each row it issues carries its
-row and first column in the slot and its module index. When the block is disabled, no new pair of
+row and first column in the slot and whether it starts its module. When the block is disabled, no new pair of
 heads is taken, and every module whose stereo load has begun still goes through the comparator and
 finishes.
 
@@ -194,7 +198,9 @@ slot alone. The sequencer decides which modules share a slot (see Pruner slots a
 
 Row i of the build buffer receives the lane results of its axial cluster, one group of ``LANES``
 columns per comparator cycle, shifted to the module's first column. The build buffer also collects
-the axial centroid of each row, the stereo centroid of each column, and for each module of the
+the axial centroid of each row and the stereo centroid of each column. The lanes keep the centroids
+of the group they compare in a register, and every row writes them into its module's columns, so
+the module's last row leaves them correct. For each module of the
 slot its number, type and OVERFLOW flag (a 13-bit record), and a 16-bit mask that marks the first
 row of every module. A closed slot moves through three queue stages into the pass stage, and all of
 this travels with the matrix. A
@@ -454,7 +460,7 @@ with the streams as long as S is at most 8.
 Back-pressure from ``point_ready`` stops at the pair issue and, through the pruner credits, at the
 sequencer. The front end and the back end, and the pair issue and the point FIFO, are joined by
 credits, so no ready crosses those boundaries. The ready of the pair issue's holding register is the
-longest ready path. It reaches back through the result register, the pass stage and the four queue
+longest ready path. It reaches back through the result register, the pass stage and the three queue
 stages of the pruner within one cycle. Long enables (queue and pass stages, lane banks) are clock
 gates, so their fan-out sits in the clock tree.
 
