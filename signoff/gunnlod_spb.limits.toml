@@ -82,3 +82,13 @@ load_ff = 20
 [[goal]]
 figure = "bench_point_rate_pct"
 min = 99
+
+# Stream of one-cluster modules: points per 100 core cycles
+[[goal]]
+figure = "bench_single_cluster_rate_pct"
+min = 99
+
+# Outline fixed at RTL freeze: 2343.36 x 1561.14 um, 3:2 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3658400
