@@ -12,23 +12,32 @@ The specification is [doc/spec.rst](doc/spec.rst), the interface [doc/interface.
 the review table [doc/design_review.rst](doc/design_review.rst) and the integration notes
 [doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/index.rst).
 
-## RTL freeze and outline
+## RTL freeze, the change after it, and outline
 
-The RTL is frozen at commit 9bce837. Later RTL changes need a reason from a report, a review or a
-failing test, and none has been made. At 53% starting utilization its netlist gave a die of
+The RTL was frozen at commit 9bce837. At 53% starting utilization its netlist gave a die of
 2343.36 x 1561.14 um (3.658 mm2), with a core of 2323.20 x 1538.46 um (run 07). This outline is fixed
 in the floorplan settings from commit 9385d3e on.
 
+One RTL change was made after the freeze, for review row A2 and its failing figures. A stream of
+1 x 1 modules ran at 31.27 points per 100 cycles and a stream of 1 x 1 to 4 x 4 modules at 60.54,
+against the specification's 99, because each module held one of five pruner credits for a 16-cycle
+loop and three lane banks turned over too slowly. The pruner now packs up to eight modules into one
+16 x 16 slot along its diagonal and takes a credit per slot, and modules with one or two stereo
+clusters use six two-entry lane banks (specification, Pruner slots and credits, Narrow lane banks).
+The change was written into the specification and the model first and reviewed (review rows S1 to
+S5), and then built in commits 82d209d to dc6a4d3. Both streams now measure 100. Synthesis went from
+38,938 to 41,363 logic cells, from 11,698 to 12,043 flops and from 822,537 to 858,522 um2 of cell
+area (4.4% more), which leaves a utilization of 54.48% at the floorplan of the unchanged outline
+against 53.27% before (commit 367888f, `make synth floorplan`).
+
 ## Targets and results
 
-The design is signed off: run 17 ends in `SIGNOFF PASS gunnlod_spb: 29 passed` (not applicable:
-frozen, rebuilt, levels, faults, record). It takes the database of run 16 up to the second ECO round
-through rounds 3 to 7 of commits 4a7107e and 16b63aa, whose wire rounds now take every net at 95%
-of a slew or capacitance limit on the extracted wire, and a seventh round that checks the sixth's
-reroute. Then the final database, the kit's fill, the views and a whole sign-off run by
-`make signoff SIGNOFF_FLAGS=--record`. Run 16 had failed on one inverter output 0.6 fF over its
-300 fF limit, which STA's violator list had left out.
-Every miss stands in `signoff/pending`.
+The design at this commit is not signed off. Run 17 signed off the frozen RTL with
+`SIGNOFF PASS gunnlod_spb: 29 passed` (not applicable: frozen, rebuilt, levels, faults, record),
+on a build folder carried over from run 16, through seven ECO rounds. The pruner-slot change after
+it passes the bench, and its layout has not yet been through a clean `make signoff`. The layout
+figures below are therefore run 17's, on the RTL before the change, and the function figures come
+from the bench on this commit. Every miss of a whole sign-off run stands in `signoff/pending`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -43,25 +52,54 @@ Every miss stands in `signoff/pending`.
 | routing, antennas, LVS | clean | 0 router markers, no antenna violation, LVS 12 of 12 on the filled GDS. A stricter antenna deck, outside sign-off, lists 6 gates over its ratio (below) | run 17 sign-off |
 | DRC, main rules | clean | 0 markers in the front-end, back-end and well rules on the filled GDS; extra rules and density not run (below) | run 17 sign-off |
 | DRC, extra rules | clean | 0 markers in all six parts, 13,653 s, on run 07's unfilled final layout | run 07 whole sign-off run |
-| size | about 32,000 cells | 38,932 logic cells at synthesis, LANES = 8; 62,283 cells in the final database without fillers | run 17 |
+| size | about 32,000 cells | 41,363 logic cells at synthesis, LANES = 8 (38,938 before the pruner slots); 62,283 cells in run 17's final database without fillers (breakdown below) | synthesis of commit dc6a4d3, run 17 |
 | utilization and outline | 53%, 3:2 | 54.4% at placement (53.4% without the pin buffers and length buffering), die 2343.36 x 1561.14 um | run 15 |
 | throughput, sustained workload | 99 points per 100 cycles | 100 | run 17 sign-off, bench run test=workload |
 | throughput, alternating 8 x 8 / 1 x 1 modules | one cycle per axial cluster | 100 points per 100 cycles | run 17 sign-off, bench run test=pruner |
+| throughput, stream of 1 x 1 modules | 99 points per 100 cycles | 100 (31.27 before the pruner slots) | bench run test=pruner, commit dc6a4d3 |
+| throughput, stream of 1 x 1 to 4 x 4 modules | 99 points per 100 cycles | 100 (60.54 before) | bench run test=pruner, commit dc6a4d3 |
+| pace of the input streams with empty modules, dropped modules, 2 x 2 modules, 1 x 3 and 3 x 1 modules | 98% of cycles | 100 each (88.80, 90.23, 27.78 and 26.47 before) | bench run test=pruner, commit dc6a4d3 |
 | bench, gate simulation, mutants, coverage | 90% lines and branches | bench 16 of 16 items, gate simulation 24 of 24, mutants 2 of 2 items, coverage 3 of 3 items | run 17 sign-off |
 | equivalence | netlist against synthesis, and against the RTL | equiv 6 of 6 and rtl 6 of 6 pass | run 17 sign-off |
 | power | from the workload's activity | 133.3 mW over the workload's point window | run 17 sign-off |
 | rotation array latency | constant, at most 9 cycles | 7 | `make signoff`, run 17 |
 | scan shift, four-state reset | every chain, no unknown control output | 17 of 17 chains shift their pattern (11,698 scan flops); no required output unknown on the RTL or on run 17's netlist | `make signoff`, run 17 |
 
+### Cells of the final database
+
+The 62,283 standard cells of run 17's final database against the 38,938 of its synthesis, counted by
+`scripts/cell_breakdown.tcl` from the master and the name that each flow step gives its cells. The
+flops became scan flops in place, and the clock tree, the repairs and the hold fixing added the
+rest. Run 17 is the RTL before the pruner slots.
+
+| class | cells | area (um2) |
+|---|---:|---:|
+| logic from synthesis | 26,988 | 243,224 |
+| scan flops | 11,698 | 743,057 |
+| clock gates from synthesis | 246 | 7,588 |
+| clock gate clones | 1,031 | 31,801 |
+| clock tree buffers and dummy loads | 6,035 | 230,418 |
+| repair buffers (placement, tree, routing and ECO) | 11,042 | 114,518 |
+| SRAM pin and output buffers | 178 | 1,745 |
+| port buffers | 196 | 2,845 |
+| hold delay cells | 2,184 | 35,664 |
+| tie cells | 2,425 | 17,600 |
+| antenna diodes | 260 | 1,415 |
+| standard cells without fillers | 62,283 | 1,429,874 |
+
+The tie cells hold the RESET_B pins of the scan flops that have no reset in the RTL, shared between
+nearby flops. The six SRAMs add 831,327 um2.
+
 ## What is closed and what is open
 
-Closed: the full RTL at its real size, frozen; the reference model and the self-checking bench with
+Closed: the full RTL at its real size, frozen, with one change after the freeze; the reference model and the self-checking bench with
 mutants and coverage in CI; constraints for the `func` and `shift` modes; the whole flow to a filled
 GDS and the hand-off views from a clean build by `make signoff`; the floorplan and fixed outline,
 the power grid and its IR drop; routing, antennas, LVS and DRC's main rules; the crossings; the
 `rtl` check, passing since the synthesis fixes; setup and hold in both modes at every corner, and
 the clock budgets at every corner, a buffer at every port, and every pin within its slew,
-capacitance and fanout limits (run 17).
+capacitance and fanout limits (run 17, on the RTL before the pruner slots); the throughput of
+short modules (bench, commit dc6a4d3).
 
 Open:
 - A stricter copy of the kit's antenna deck, which does not count a diode that only a higher metal
@@ -78,9 +116,12 @@ Open:
   which belongs to the chip, empty. They fail unfilled too. The kit's fill keeps 1.5 to 2 um off
   metal in batch mode, and denser fill needs a script of our own.
 - The fill is not in the extracted parasitics, so its coupling is left out of timing.
-- A stream of one-cluster modules runs at one module every 3.2 cycles, because five pruner credits
-  cover a loop of 16 cycles (a whole-block simulation measured 100 modules in 311 cycles; no bench run
-  measures it). Modules that average more than 3.2 comparator cycles are not limited.
+- The layout of the RTL with pruner slots has not been through a clean `make signoff`. The next
+  run must rebuild it from an empty build folder.
+- A head dropped by the module-number check takes one sequencer cycle of its own and does not overlap
+  the stereo load. A probe of 1 x 3 modules each followed by two axial heads without a partner kept
+  the streams moving in 19.99% of cycles, on the RTL before and after the pruner slots. The
+  specification states no rate for dropped heads, and no bench run holds one.
 - Each ECO round reruns the router's first passes and an antenna pass over the whole die, so a
   round of 4 nets took 2,267 s (run 15).
 - The planned hand-drawn clock trunk is replaced by the tree builder's root segment from the
