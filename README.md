@@ -122,6 +122,13 @@ Open:
   the stereo load. A probe of 1 x 3 modules each followed by two axial heads without a partner kept
   the streams moving in 19.99% of cycles, on the RTL before and after the pruner slots. The
   specification states no rate for dropped heads, and no bench run holds one.
+- One mutant survives on the RTL with pruner slots: the reset of `u_sequencer.row_first`, the
+  module-start flag of the row pipeline, removed. Every reader of the flag that we traced (the
+  candidate register and, in the pruner, the row registers, the record enables and the module
+  count) also needs the row's valid bit, which keeps its reset, so no bench run has been found that
+  can see it, and the tool could not prove it harmless. The bars pass: 30 of 30 drawn mutants and
+  19 of 20 in control logic caught, with 99.8% of lines and 99.8% of branches covered
+  (`signoff run --only lock,design,bench,mutants,coverage` on commit 72ed930).
 - Each ECO round reruns the router's first passes and an antenna pass over the whole die, so a
   round of 4 nets took 2,267 s (run 15).
 - The planned hand-drawn clock trunk is replaced by the tree builder's root segment from the
