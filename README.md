@@ -128,7 +128,7 @@ Open:
   count) also needs the row's valid bit, which keeps its reset, so no bench run has been found that
   can see it, and the tool could not prove it harmless. The bars pass: 30 of 30 drawn mutants and
   19 of 20 in control logic caught, with 99.8% of lines and 99.8% of branches covered
-  (`signoff run --only lock,design,bench,mutants,coverage` on commit 72ed930).
+  (`signoff run --only design,bench,mutants,coverage` on the RTL of commit dc6a4d3).
 - Each ECO round reruns the router's first passes and an antenna pass over the whole die, so a
   round of 4 nets took 2,267 s (run 15).
 - The planned hand-drawn clock trunk is replaced by the tree builder's root segment from the
