@@ -89,7 +89,7 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/3_pdn
 
 # Global placement, with scan stitching
 $(STAMPS)/4_1_global_place: $(BUILD)/3_pdn.odb flow/4_1_global_place.tcl flow/load.tcl flow/parasitics.tcl \
-		scripts/scan_stitch.tcl scripts/scan_trace.tcl scripts/sram_pin_buffers.tcl constraints/func.sdc flow/settings/design.tcl \
+		scripts/scan_stitch.tcl scripts/scan_trace.tcl scripts/port_buffers.tcl scripts/sram_pin_buffers.tcl constraints/func.sdc flow/settings/design.tcl \
 		flow/settings/floorplan.tcl flow/settings/place.tcl FORCE
 	$(call stamp)
 
@@ -106,6 +106,7 @@ $(BUILD)/4_place.odb: $(STAMPS)/4_place
 
 # Clock gate clones, clock tree, and repair with the tree built
 $(STAMPS)/5_cts: $(BUILD)/4_place.odb flow/5_cts.tcl flow/load.tcl flow/parasitics.tcl scripts/clone_clock_gates.tcl scripts/location_groups.tcl \
+		scripts/clock_sinks.tcl \
 		constraints/func.sdc flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
 		flow/settings/cts.tcl FORCE
 	$(call stamp)

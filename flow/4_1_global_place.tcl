@@ -1,4 +1,4 @@
-# Global placement, scan stitching, electrical repair and legalization
+# Global placement, scan stitching, port and SRAM pin buffers, electrical repair and legalization
 
 source flow/load.tcl
 source flow/settings/floorplan.tcl
@@ -23,7 +23,12 @@ global_placement {*}$placement_options
 # Scan chains
 source scripts/scan_stitch.tcl
 
-# A buffer for each SRAM on nets that reach several
+# Port buffers
+source scripts/port_buffers.tcl
+buffer_every_port $port_buffer
+
+# Buffers at the SRAM pin edges
+estimate_parasitics -placement
 source scripts/sram_pin_buffers.tcl
 
 # Electrical repair, long wires buffered

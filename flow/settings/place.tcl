@@ -9,10 +9,21 @@ set place_density 0.6
 set place_timing_driven 1
 set place_routability_driven 0
 
+# Port buffers
+set port_buffer sg13g2_buf_4
+
 # Buffers at the SRAM pin edges, on nets that reach several SRAMs
 # Placed this far beyond the pin-edge keep-out, in the band where the pins escape.
 set sram_pin_buffer sg13g2_buf_2
 set sram_pin_buffer_offset 3.0
+
+# SRAM outputs buffered at the pin edge above this share of their 64 fF limit on
+# the placement estimate. On run 17's first extraction the 95th percentile of extracted
+# over estimated load on the 352 SRAM outputs was 1.49, so 0.54 of the limit here stands
+# for the 80% at which they were buffered on extracted wire before.
+set sram_output_buffer sg13g2_buf_4
+set sram_output_limit 0.064
+set sram_output_load_share 0.54
 
 # Longest wire after the electrical repair
 # Single-drive gates reached loads 590 um away on run 10, and their routed wire broke the slew
