@@ -43,19 +43,9 @@ write_db $build/4_place.odb
 
 # Reports
 estimate_parasitics -placement
-set report [open $build/reports/place_timing.txt w]
-foreach corner $corners {
-  puts $report [format "%-5s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-}
-close $report
+write_timing_reports place
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end \
   >> $build/reports/place_timing.txt
-report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $build/reports/place_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $build/reports/place_hold_paths.txt
 
 # Area and utilization
 set block [ord::get_db_block]
@@ -82,7 +72,7 @@ puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um" \
 puts $report [format "cells %d, cell area %.0f um2, SRAM area %.0f um2, utilization %.1f%%" $cells $cell_area $macro_area \
   [expr {100.0 * ($cell_area + $macro_area) * $dbu * $dbu / [$core dx] / [$core dy]}]]
 close $report
-puts [exec cat $build/reports/place_area.txt $build/reports/place_timing.txt]
+puts [exec cat $build/reports/place_area.txt]
 
 # Picture
 write_def $build/4_place.def

@@ -76,6 +76,18 @@ proc clock_input {inst} {
   return $iterm
 }
 
+# Drivers from a clock net up to the root, through each cell's clock input
+proc clock_drivers {net} {
+  set drivers {}
+  while {[set driver [driver_inst $net]] ne "NULL"} {
+    lappend drivers $driver
+    set input [clock_input $driver]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $drivers
+}
+
 proc subtree_arrivals {net} {
   global clock_sinks
   set arrivals {}
@@ -98,13 +110,9 @@ proc subtree_arrivals {net} {
   return $arrivals
 }
 
+source scripts/clock_sinks.tcl
 set clock_sinks {}
-foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} continue
-  if {![get_property $pin is_register_clock] && \
-      [lsearch -exact {A_CLK B_CLK A_BIST_CLK B_BIST_CLK CLK} [get_property $pin lib_pin_name]] < 0} continue
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] == 0 || [get_full_name [lindex $clocks 0]] ne "clk"} continue
+foreach pin [clock_sinks clk] {
   dict set clock_sinks [[sta::sta_to_db_pin $pin] getInst] $pin
 }
 
@@ -119,27 +127,16 @@ foreach inst [$block getInsts] {
     if {[llength $loads] != 1 || ![is_delay_buffer [[lindex $loads 0] getInst]]} break
     lappend chain [[lindex $loads 0] getInst]
   }
-  set depth 0
-  set net [[$inst findITerm A] getNet]
-  while {[set driver [driver_inst $net]] ne "NULL" && [set input [clock_input $driver]] ne "NULL"} {
-    incr depth
-    set net [$input getNet]
-  }
-  lappend chains [list $depth $chain]
+  lappend chains [list [llength [clock_drivers [[$inst findITerm A] getNet]]] $chain]
 }
 
 set unpadded {}
 dict for {inst pin} $clock_sinks {
-  set net [[sta::sta_to_db_pin $pin] getNet]
   set padded 0
-  while {[set driver [driver_inst $net]] ne "NULL"} {
+  foreach driver [clock_drivers [[sta::sta_to_db_pin $pin] getNet]] {
     if {[is_delay_buffer $driver]} {
       set padded 1
-      break
     }
-    set input [clock_input $driver]
-    if {$input eq "NULL"} break
-    set net [$input getNet]
   }
   if {!$padded} {
     lappend unpadded [get_property $pin arrival_max_rise]
@@ -201,15 +198,4 @@ write_db $build/5_cts.odb
 
 # Reports
 estimate_parasitics -placement
-set report [open $build/reports/cts_timing.txt w]
-foreach corner $corners {
-  puts $report [format "%-5s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-}
-close $report
-report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $build/reports/cts_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $build/reports/cts_hold_paths.txt
-puts [exec cat $build/reports/cts_timing.txt]
+write_timing_reports cts

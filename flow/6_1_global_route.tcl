@@ -36,7 +36,7 @@ for {set pass 1} {$pass <= $route_repair_passes} {incr pass} {
     estimate_parasitics -global_routing
     puts [format "route repair pass %d: setup %.3f ns, hold %.3f ns" $pass [sta::worst_slack -max] [sta::worst_slack -min]]
   }
-  repair_design
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $route_hold_margin
   global_route -start_incremental
@@ -58,15 +58,4 @@ write_db $build/6_1_global_route.odb
 
 # Reports
 estimate_parasitics -global_routing
-set report [open $build/reports/global_route_timing.txt w]
-foreach corner $corners {
-  puts $report [format "%-5s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-}
-close $report
-report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $build/reports/global_route_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $build/reports/global_route_hold_paths.txt
-puts [exec cat $build/reports/global_route_timing.txt]
+write_timing_reports global_route

@@ -31,3 +31,20 @@ proc read_flow_sdc {} {
 }
 
 source flow/parasitics.tcl
+
+# Slack at each corner and the worst paths, on the parasitics loaded
+proc write_timing_reports {stage} {
+  global build corners
+  set report [open $build/reports/${stage}_timing.txt w]
+  foreach corner $corners {
+    puts $report [format "%-5s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  close $report
+  report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 > $build/reports/${stage}_setup_paths.txt
+  report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 > $build/reports/${stage}_hold_paths.txt
+  puts [exec cat $build/reports/${stage}_timing.txt]
+}

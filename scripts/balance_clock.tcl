@@ -10,19 +10,6 @@ set balance_skew_target 0.45
 set balance_slew_limit 0.2
 set balance_step 0.12
 
-proc balance_sinks {} {
-  set sinks {}
-  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} continue
-    if {![get_property $pin is_register_clock] && \
-        [lsearch -exact {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} [get_property $pin lib_pin_name]] < 0} continue
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 0 || [get_full_name [lindex $clocks 0]] ne "clk"} continue
-    lappend sinks $pin
-  }
-  return $sinks
-}
-
 proc balance_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -72,7 +59,8 @@ proc balance_range {pins} {
   return [list $low $high]
 }
 
-set sinks [balance_sinks]
+source scripts/clock_sinks.tcl
+set sinks [clock_sinks clk]
 if {[llength $sinks] == 0} {
   error "balance_clock: no clk sinks found"
 }

@@ -39,15 +39,8 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 }
 
 # Sinks of clk
-set sinks {}
-foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} continue
-  if {![get_property $pin is_register_clock] && \
-      [lsearch -exact {A_CLK B_CLK A_BIST_CLK B_BIST_CLK CLK} [get_property $pin lib_pin_name]] < 0} continue
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] == 0 || [get_full_name [lindex $clocks 0]] ne "clk"} continue
-  lappend sinks $pin
-}
+source scripts/clock_sinks.tcl
+set sinks [clock_sinks clk]
 if {[llength $sinks] == 0} {
   error "clock_report: no clk sinks found"
 }

@@ -8,6 +8,29 @@
 
 source scripts/location_groups.tcl
 
+# Centre of a group of {iterm x y} sinks
+proc group_centre {group} {
+  set count [llength $group]
+  return [list [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / $count)}] \
+    [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / $count)}]]
+}
+
+# A new cell at the centre of a group, driving its sinks on a new clock net
+proc drive_group {master cell_name net_name group} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block $master $cell_name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  foreach sink $group {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $cell setLocation {*}[group_centre $group]
+  $cell setPlacementStatus PLACED
+  return [list $cell $net]
+}
+
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set max_span [expr {int($clone_max_span * $dbu)}]
 set gates_cloned 0
@@ -30,28 +53,17 @@ foreach gate [$block getInsts] {
   set test_enable [[$gate findITerm SCE] getNet]
   set index 0
   foreach group $groups {
-    set x [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
-    set y [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group])}]
     if {$index == 0} {
-      $gate setLocation $x $y
+      $gate setLocation {*}[group_centre $group]
       $gate setPlacementStatus PLACED
       incr index
       continue
     }
-    set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
-    set clone_net [odb::dbNet_create $block "[$gated getName]_clone$index"]
-    $clone_net setSigType CLOCK
+    lassign [drive_group $gate_master "[$gate getName]_clone$index" "[$gated getName]_clone$index" $group] clone clone_net
     [$clone findITerm CLK] connect $clock
     [$clone findITerm GATE] connect $enable
     [$clone findITerm SCE] connect $test_enable
     [$clone findITerm GCLK] connect $clone_net
-    foreach sink $group {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
     incr index
     incr clones
   }
@@ -92,8 +104,7 @@ foreach single $singles {
   set index 0
   foreach group $groups {
     if {[llength $group] < $clone_max_sinks} {
-      set group_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-      set group_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+      lassign [group_centre $group] group_x group_y
       set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
       if {$distance < $nearest_distance} {
         set nearest $index
@@ -111,20 +122,9 @@ foreach single $singles {
 
 set index 0
 foreach group $groups {
-  set x [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
-  set y [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group])}]
-  set buffer [odb::dbInst_create $block $group_master "register_clock_buffer_$index"]
-  set group_net [odb::dbNet_create $block "register_clock_$index"]
-  $group_net setSigType CLOCK
+  lassign [drive_group $group_master "register_clock_buffer_$index" "register_clock_$index" $group] buffer group_net
   [$buffer findITerm A] connect $clock_net
   [$buffer findITerm X] connect $group_net
-  foreach sink $group {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $group_net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
   incr index
 }
 puts "clone_clock_gates: [llength $sinks] free registers on clk in $index groups, [llength $singles] lone ones joined to others"

@@ -9,9 +9,14 @@ set congestion_iterations 50
 set antenna_iterations 5
 set antenna_margin 15
 
-# Timing repair on global routes
-set route_setup_margin 0.0
-set route_hold_margin 0.05
+# Repair margins on global routes
+# From the global-route estimate against the first extraction of run 17's routed
+# netlist (derived in the run record of run 18). Electrical margins in percent of
+# a limit, timing margins in ns.
+set route_slew_margin 20
+set route_cap_margin 20
+set route_setup_margin 0.05
+set route_hold_margin 0.07
 set route_repair_passes 2
 
 # Detailed routing
