@@ -131,14 +131,13 @@ $(STAMPS)/6_2_route: $(BUILD)/6_1_global_route.odb flow/6_2_detail_route.tcl flo
 $(BUILD)/6_2_route.odb: $(STAMPS)/6_2_route
 	$(call run,6_2_detail_route,$(OPENROAD_ROUTE) flow/6_2_detail_route.tcl,$@)
 
-# Timing ECO on extracted parasitics, in seven rounds, each on the last one's
-# extraction. Rounds 1 and 2 (flow/6_3_eco.tcl) balance the clock and repair;
-# the second sees the first round's new nets extracted. Rounds 3 and 4
-# (flow/6_3_eco_wires.tcl) buffer by length the nets at 95% of a slew or
-# capacitance limit or above on extracted wire; the fourth sees the third's repairs extracted.
-# A round with nothing to change passes its input on.
-eco_inputs := flow/route.tcl scripts/eco_steps.tcl scripts/balance_clock.tcl flow/extract.tcl flow/load.tcl \
-	flow/parasitics.tcl constraints/func.sdc flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/route.tcl
+# Timing and electrical ECO on extracted parasitics (flow/6_3_eco.tcl), in two
+# rounds: a repair round on the first extraction, and a check round on the repair
+# round's extraction, which reroutes nothing and passes its input on when it finds
+# nothing to mend.
+eco_inputs := flow/route.tcl scripts/eco_steps.tcl scripts/balance_clock.tcl scripts/clock_sinks.tcl \
+	scripts/port_buffers.tcl flow/extract.tcl flow/load.tcl flow/parasitics.tcl constraints/func.sdc \
+	flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/route.tcl
 
 # eco_round: round number, input database, output database, script. A round with nothing
 # to change copies its input, date and all (Tcl's file copy), so the copy is touched: on run
@@ -153,22 +152,11 @@ $$(BUILD)/$(3).odb: $$(STAMPS)/$(3)
 	@touch $$@
 endef
 
-$(eval $(call eco_round,1,6_2_route,6_3_eco_1,flow/6_3_eco.tcl))
-$(eval $(call eco_round,2,6_3_eco_1,6_3_eco,flow/6_3_eco.tcl))
-$(eval $(call eco_round,3,6_3_eco,6_3_eco_wires,flow/6_3_eco_wires.tcl))
-$(eval $(call eco_round,4,6_3_eco_wires,6_3_eco_wires_2,flow/6_3_eco_wires.tcl))
-
-# Round 5 (flow/6_3_eco_ports.tcl) buffers every port and the SRAM outputs
-# near their capacitance limit; round 6 repairs what its new nets show once extracted.
-# Round 7 checks round 6's reroute extracted and repairs what it shows (run 16: round 6's
-# eight rerouted nets left _35244_/Y at 300.6 fF against 300 in the final extraction).
-$(STAMPS)/6_3_eco_ports: flow/settings/place.tcl
-$(eval $(call eco_round,5,6_3_eco_wires_2,6_3_eco_ports,flow/6_3_eco_ports.tcl))
-$(eval $(call eco_round,6,6_3_eco_ports,6_3_eco_wires_3,flow/6_3_eco_wires.tcl))
-$(eval $(call eco_round,7,6_3_eco_wires_3,6_3_eco_wires_4,flow/6_3_eco_wires.tcl))
+$(eval $(call eco_round,1,6_2_route,6_3_eco,flow/6_3_eco.tcl))
+$(eval $(call eco_round,2,6_3_eco,6_3_eco_check,flow/6_3_eco.tcl))
 
 # Final database, netlist, DEF, picture and GDS
-$(STAMPS)/6_final: $(BUILD)/6_3_eco_wires_4.odb flow/6_4_finish.tcl flow/extract.tcl flow/stream_gds.py flow/layout_image.py flow/load.tcl flow/parasitics.tcl \
+$(STAMPS)/6_final: $(BUILD)/6_3_eco_check.odb flow/6_4_finish.tcl flow/extract.tcl flow/stream_gds.py flow/layout_image.py flow/load.tcl flow/parasitics.tcl \
 		flow/settings/design.tcl FORCE
 	$(call stamp)
 
@@ -188,7 +176,7 @@ $(BUILD)/6_filled.gds: $(STAMPS)/6_fill
 cts: $(BUILD)/5_cts.odb
 global_route: $(BUILD)/6_1_global_route.odb
 route: $(BUILD)/6_2_route.odb
-eco: $(BUILD)/6_3_eco_wires_4.odb
+eco: $(BUILD)/6_3_eco_check.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_filled.gds
 
 # Clock insertion delay and skew at each corner, on the final extraction.

@@ -1,14 +1,8 @@
-# Timing ECO on the routed database with extracted parasitics
-# The parasitics are those of flow/extract.tcl on the routed database. Early
-# clock branches are delayed first (scripts/balance_clock.tcl). Slew,
-# capacitance, setup and hold misses left are repaired in place, and the
-# shared steps (scripts/eco_steps.tcl) legalize the new and resized cells with
-# every other cell locked and reroute the nets that changed. With nothing
-# changed the routed database passes unchanged.
-# ECO_IN names the routed database that a round starts from and ECO_OUT the
-# one that it writes. The Makefile runs this script as the first two rounds,
-# since the repairs of the first time new nets without wire and the second
-# sees them extracted.
+# Timing and electrical ECO on the routed database with extracted parasitics
+# The Makefile runs this script twice: a repair round on the first extraction and
+# a check round on the repair round's extraction, which passes its input on when
+# it finds nothing to mend. ECO_IN names the routed database that a round starts
+# from and ECO_OUT the one that it writes.
 
 source flow/load.tcl
 source flow/settings/floorplan.tcl
@@ -16,21 +10,118 @@ source flow/settings/route.tcl
 source flow/route.tcl
 
 source scripts/eco_steps.tcl
+source scripts/port_buffers.tcl
 
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
+
+# Longest wire that a buffered net keeps, and the margins that it is buffered to, since
+# its new wires are rerouted and extracted only after this round
+set eco_wire_length 200
+set eco_wire_slew_margin 20
+set eco_wire_cap_margin 20
+# Share of a limit above which a net is taken, and the number of nearest pins read for each check
+set eco_near_limit 0.95
+set eco_near_count 5000
+
+# Pins at or above a share of their slew or capacitance limit, from a report_check_types
+# report of the nearest pins of each check. Every line must parse, and a check whose last
+# listed pin is still above the share may have more beyond the list, so either is an error.
+proc eco_near_limits {report share} {
+  set pins {}
+  set check ""
+  set last ""
+  foreach line [split $report "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line]} {
+      continue
+    }
+    if {$line in {"max slew" "max capacitance"}} {
+      if {$check ne "" && $last ne "" && $last >= $share} {
+        error "eco: $check list ends at [format %.3f $last] of its limit, past which pins are unlisted"
+      }
+      set check $line
+      set last ""
+      continue
+    }
+    if {$check ne "" && [regexp {^(\S+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+\((MET|VIOLATED)\)$} \
+          $line -> pin limit value slack]} {
+      if {$limit <= 0} {
+        error "eco: limit $limit for $pin"
+      }
+      set last [expr {$value / $limit}]
+      if {$last >= $share} {
+        lappend pins $pin
+      }
+      continue
+    }
+    error "eco: unparsed line in the check report: $line"
+  }
+  if {$check eq ""} {
+    error "eco: the check report lists no slew or capacitance check"
+  }
+  if {$last ne "" && $last >= $share} {
+    error "eco: $check list ends at [format %.3f $last] of its limit, past which pins are unlisted"
+  }
+  return $pins
+}
+
 eco_read $eco_in
-report_check_types -max_slew -max_capacitance -violators > $build/reports/${eco_out}_electrical_before.txt
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_count $eco_near_count -digits 4 -no_line_splits
+set report [sta::redirect_string_end]
+set out [open $build/reports/${eco_out}_electrical_before.txt w]
+puts -nonewline $out $report
+close $out
 
 set block [ord::get_db_block]
 eco_snapshot
-
-# Clock balance, then repair
-# repair_design warns that the routed wires stand in for its estimate (EST-0027),
-# which is what is wanted here.
 remove_fillers
 global_route -start_incremental
+
+# Clock balance
 source scripts/balance_clock.tcl
+
+# Nets near a limit on extracted wire
+# repair_design buffers a net by its own estimate of the wire, on which a long or
+# detoured routed net (_32115_/Y on run 10: 303 fF for one load 590 um away) is within
+# its limits. So every net whose driver or a load stands at 95% of a slew or
+# capacitance limit or more on the extraction is buffered by length here, with every
+# other net held, since the reroute of a round's own nets moves its neighbours' coupling.
+# The nets are read from the nearest pins of the full check report, by their own
+# figures, because STA's -violators list left out a pin 0.7 fF over its limit on run 16.
+set opened {}
+foreach pin [lsort -unique [eco_near_limits $report $eco_near_limit]] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net eq ""} {
+    set net [get_nets -quiet -of_objects [get_ports -quiet $pin]]
+  }
+  if {$net eq ""} {
+    error "eco: no net found for pin $pin"
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] ne "CLOCK" && ![$db_net isSpecial]} {
+    dict set opened [$db_net getName] $db_net
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {![dict exists $opened [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "eco: [dict size $opened] nets at [expr {round($eco_near_limit * 100)}]% of a limit or more on extracted wire, buffered by length"
+if {[dict size $opened]} {
+  repair_design -max_wire_length $eco_wire_length -slew_margin $eco_wire_slew_margin -cap_margin $eco_wire_cap_margin
+}
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+# Fanout and what else the extraction shows
+# repair_design warns that the routed wires stand in for its estimate (EST-0027),
+# which is what is wanted here.
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 
@@ -67,7 +158,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $resized new buffers sized up for their wire"
+
+# Setup and hold
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Every port still meets its buffer.
+set ports [ports_meeting_logic]
+if {[llength $ports]} {
+  error "eco: ports meeting logic: [lmap bterm $ports { $bterm getName }]"
+}
+
 eco_legalize
 eco_reroute $eco_in $eco_out

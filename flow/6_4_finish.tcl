@@ -3,7 +3,7 @@
 source flow/load.tcl
 source flow/settings/floorplan.tcl
 
-read_db $build/6_3_eco_wires_4.odb
+read_db $build/6_3_eco_check.odb
 set ::clock_tree_built 1
 read_flow_sdc
 

@@ -1,5 +1,6 @@
 # Clock balancing on extracted parasitics, sourced by the ECO stage
-# Expects the routed database, both corners and their SPEF loaded. Arrivals
+# Expects the routed database, both corners and their SPEF loaded, and eco_out,
+# which names the buffers apart from an earlier round's. Arrivals
 # are the latest rising edges over the loaded corners.
 
 # The skew target leaves 0.15 ns of the 0.6 ns budget to the repairs and the
@@ -127,7 +128,7 @@ while {[llength $queue] > 0} {
     set added 0
     while {$low < $floor && $added < $balance_max_stages && $high + $step <= $latest} {
       set earlier $low
-      balance_insert $input clock_balance_buffer_${branches}_$added
+      balance_insert $input clock_balance_${eco_out}_${branches}_$added
       set input [balance_clock_input [balance_driver $input]]
       incr added
       lassign [balance_range [dict get $subtree $node]] low high

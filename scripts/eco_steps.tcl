@@ -1,4 +1,4 @@
-# Steps that every ECO round shares (flow/6_3_eco.tcl, flow/6_3_eco_wires.tcl)
+# Steps of an ECO round (flow/6_3_eco.tcl)
 #
 # A round reads a routed database with its extracted parasitics (eco_read),
 # notes every cell and net (eco_snapshot), makes its repairs, legalizes the
