@@ -3,11 +3,13 @@
 # Every port but the clocks meets a buffer and nothing else, so that the block's
 # pins see one known cell whatever the logic behind them. buffer_ports skips
 # inputs under case analysis, and test_mode is one, so it gets its buffer from
-# insert_buffer. The buffers are kept from the repairs by dont_touch, since a
-# setup repair may otherwise remove one and leave its port on logic again.
+# insert_buffer. The nets between the ports and their buffers are dont_touch, so
+# that no repair removes a port buffer or puts another cell on a port's net. The
+# buffers themselves stay free: with a dont_touch buffer as a load, repair_design
+# stopped (RSZ-3006) on the register net that drives it.
 
-# Signal ports, clocks aside, whose net touches a cell other than a buffer, delay cell or diode
-proc ports_meeting_logic {} {
+# Signal ports, clocks aside
+proc signal_ports {} {
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -17,7 +19,18 @@ proc ports_meeting_logic {} {
   set ports {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} continue
+    if {$net ne "NULL" && ![$net isSpecial] && [$bterm getName] ni $clock_ports} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+# Signal ports whose net touches a cell other than a buffer, delay cell or diode
+proc ports_meeting_logic {} {
+  set ports {}
+  foreach bterm [signal_ports] {
+    set net [$bterm getNet]
     foreach iterm [$net getITerms] {
       if {![regexp {^sg13g2_(buf|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} {
         lappend ports $bterm
@@ -60,9 +73,11 @@ proc buffer_every_port {buffer_cell} {
   set count 0
   foreach inst [$block getInsts] {
     if {![dict exists $existing [$inst getName]]} {
-      $inst setDoNotTouch 1
       incr count
     }
+  }
+  foreach bterm [signal_ports] {
+    [$bterm getNet] setDoNotTouch 1
   }
   puts "port_buffers: $count buffers, $before ports met logic before ($inserted by insert_buffer)"
   return $count
