@@ -45,6 +45,15 @@ for {set pass 1} {$pass <= $route_repair_passes} {incr pass} {
 }
 
 # Antennas
+# Placement holds the nets between the ports and their buffers from the repairs
+# (dont_touch), and repair_antennas stops on such a net (ODB-0373 on scan_en), so they
+# are released first.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
 repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas -report_file $build/reports/global_route_antennas.txt

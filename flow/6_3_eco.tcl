@@ -67,6 +67,12 @@ proc eco_near_limits {report share} {
 }
 
 eco_read $eco_in
+
+# The nets between the ports and their buffers are held through the repairs, as in
+# placement, and released before the antenna repair, which stops on a dont_touch net.
+foreach bterm [signal_ports] {
+  [$bterm getNet] setDoNotTouch 1
+}
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_count $eco_near_count -digits 4 -no_line_splits
 set report [sta::redirect_string_end]
@@ -167,6 +173,9 @@ repair_timing -hold -hold_margin $eco_hold_margin
 set ports [ports_meeting_logic]
 if {[llength $ports]} {
   error "eco: ports meeting logic: [lmap bterm $ports { $bterm getName }]"
+}
+foreach bterm [signal_ports] {
+  [$bterm getNet] setDoNotTouch 0
 }
 
 eco_legalize
