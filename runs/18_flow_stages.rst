@@ -9,7 +9,8 @@ the SRAM outputs, global routing repairs with margins measured on run 17, and th
 repair round and one check round.
 
 The build started from run 17's synthesis (``1_synth.v`` and its stamp, copied). Every later stage
-ran from the committed scripts by ``make`` at eight threads (``THREADS=8 ROUTE_THREADS=8``).
+ran from the committed scripts by ``make`` at eight threads (``THREADS=8 ROUTE_THREADS=8``). Two
+first tries stopped on errors and were mended before the stages that count (see Changes).
 
 Margins before routing
 ----------------------
@@ -125,7 +126,7 @@ Stages
 
 Placement buffered 484 ports (483 by ``buffer_ports``, ``test_mode`` by ``insert_buffer``), 154
 SRAM inputs on nets that reach several SRAMs and 144 SRAM outputs (``reports/place_sram_outputs.txt``;
-97 on run 17's final placement, since the placement right after global placement is rougher). The
+the same rule picks 97 on run 17's final placement). The
 clock tree stage came out as run 17's: 190 gates cloned into 1,031 more, 85 register groups, 182
 delay chains with 79 buffers removed and a target of 2.054 ns. Global routing left no overflow on
 any layer.
