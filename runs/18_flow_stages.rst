@@ -241,7 +241,7 @@ of those runs at fourteen threads):
      - see below
      - 2,323, 2,267, 2,233, 1,209, 1,763, 1,296 and 100, each with an extraction of about 130
    * - ECO repair round
-     - not finished
+     - stopped after about 1,600
      - 
    * - ECO check round, final, fill, views
      - not run
@@ -250,14 +250,19 @@ of those runs at fourteen threads):
 What was not run or not checked
 -------------------------------
 
-The session ended while the ECO repair round was in its detailed routing, so this run has no
-extraction after the ECO, no check round, no final database, fill, views or sign-off run, and no
-figures of setup, hold or electrical pins after the ECO. Whether the check round passes its input on
-unchanged, as it should, is therefore open. So is the whole ``make signoff`` time: from the times
-above at eight threads the flow to the ECO takes about 2.5 hours; with one ECO round of about 40
-minutes at eight threads, a check round of about 5, the final stages of about 20 and the sign-off
-command's 75 minutes it would come to about 4.5 hours at eight threads, and less at the Makefile's
-fourteen routing threads, but none of that was measured. ``make ci-flow`` was not run on this
+The ECO repair round was stopped at the session's end, about 27 minutes in, during the third
+iteration of its detailed routing. The router's first two iterations over the whole die had left
+5,013 and then 4,078 violations for the 176 rerouted nets, so it was some way from done. This run
+therefore has no extraction after the ECO, no check round, no final database, fill, views or
+sign-off run, and no figures of setup, hold or electrical pins after the ECO. Whether the check
+round passes its input on unchanged, as it should, is open. So is the time of a whole ``make
+signoff``, which was not measured. From the times above, synthesis to the first extraction takes
+about 2.4 hours at eight threads. With an ECO round of about 45 minutes, a check round of about 7,
+the final stages, fill, views and clock report of about 25 and the sign-off command's 75 minutes,
+it comes to about five hours at eight threads. Scaled by run 17's routing at the Makefile's
+fourteen routing threads (3,520 s against 5,565 s here), it comes to about four hours, with no
+margin under the aim.
+``make ci-flow`` was not run on this
 placement, since the flow held all eight threads.
 
 The detailed routing stage took 5,565 s at eight threads: 3,050 s for the main pass and 1,156 and
