@@ -1,5 +1,6 @@
 # Clock balancing on extracted parasitics, sourced by the ECO stage
-# Expects the routed database, both corners and their SPEF loaded. Arrivals
+# Expects the routed database, both corners and their SPEF loaded, and eco_out,
+# which names the buffers apart from an earlier round's. Arrivals
 # are the latest rising edges over the loaded corners.
 
 # The skew target leaves 0.15 ns of the 0.6 ns budget to the repairs and the
@@ -9,19 +10,6 @@ set balance_max_stages 4
 set balance_skew_target 0.45
 set balance_slew_limit 0.2
 set balance_step 0.12
-
-proc balance_sinks {} {
-  set sinks {}
-  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} continue
-    if {![get_property $pin is_register_clock] && \
-        [lsearch -exact {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} [get_property $pin lib_pin_name]] < 0} continue
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 0 || [get_full_name [lindex $clocks 0]] ne "clk"} continue
-    lappend sinks $pin
-  }
-  return $sinks
-}
 
 proc balance_arrival {pin} {
   return [get_property $pin arrival_max_rise]
@@ -72,7 +60,8 @@ proc balance_range {pins} {
   return [list $low $high]
 }
 
-set sinks [balance_sinks]
+source scripts/clock_sinks.tcl
+set sinks [clock_sinks clk]
 if {[llength $sinks] == 0} {
   error "balance_clock: no clk sinks found"
 }
@@ -139,7 +128,7 @@ while {[llength $queue] > 0} {
     set added 0
     while {$low < $floor && $added < $balance_max_stages && $high + $step <= $latest} {
       set earlier $low
-      balance_insert $input clock_balance_buffer_${branches}_$added
+      balance_insert $input clock_balance_${eco_out}_${branches}_$added
       set input [balance_clock_input [balance_driver $input]]
       incr added
       lassign [balance_range [dict get $subtree $node]] low high
