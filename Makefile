@@ -176,8 +176,15 @@ $(BUILD)/6_filled.gds: $(STAMPS)/6_fill
 cts: $(BUILD)/5_cts.odb
 global_route: $(BUILD)/6_1_global_route.odb
 route: $(BUILD)/6_2_route.odb
+# Cells of the final database by origin, for the README's breakdown
+$(STAMPS)/cell_breakdown: $(BUILD)/6_final.odb scripts/cell_breakdown.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/reports/cell_breakdown.txt: $(STAMPS)/cell_breakdown
+	$(call run,cell_breakdown,BREAKDOWN_DB=$(BUILD)/6_final.odb BREAKDOWN_REPORT=$@ $(OPENROAD) scripts/cell_breakdown.tcl,$@)
+
 eco: $(BUILD)/6_3_eco_check.odb
-final: $(BUILD)/6_final.odb $(BUILD)/6_filled.gds
+final: $(BUILD)/6_final.odb $(BUILD)/6_filled.gds $(BUILD)/reports/cell_breakdown.txt
 
 # Clock insertion delay and skew at each corner, on the final extraction.
 # Each corner runs even when another misses its budgets.

@@ -1077,27 +1077,33 @@ the sinks, both with the 5% derates of the constraints. The script also reports 
 arrivals at the SRAM clock pins, and it fails when a budget is missed or when it finds no sink. The
 measured figures of the routed design are in the runs table.
 
-Repair on the routed design
-===========================
+Repair before and after routing
+===============================
 
-The router lengthens some nets well beyond the placement estimate. On run 10 the register read
-multiplexer of the control unit has a ``sg13g2_nand3_1`` (``_32115_``) whose one load is 590 um
-away, and its routed net carries 303 fF with 4.1 ns of slew, where global routing had timed the
-path at -0.37 ns. The ECO stage therefore repairs on extracted parasitics, in three rounds with
-an extraction before each. The first two run ``flow/6_3_eco.tcl``: clock balance, repair of slew,
-capacitance and fanout, setup and hold repair, and a reroute of every net on a changed cell. The
-repairs time the nets that they create without wire, so the second round sees the first round's
-buffers extracted.
+Every signal port except ``clk`` and ``pclk`` meets a buffer (``sg13g2_buf_4``) and nothing else.
+Placement inserts these buffers after scan stitching and holds the net between each port and its
+buffer from the repairs. Placement also buffers, at the pin edge, every SRAM output whose estimated
+load is above 54% of the 64 fF limit, because the extracted load of these nets came out up to 1.49
+times the placement estimate (95th percentile, run 17).
 
-``repair_design`` buffers a net by its own estimate of the wire, and on that estimate a long or
-detoured routed net can look fine, so it leaves such a net alone although STA finds it over the
-limit on the extracted wire. The third round (``flow/6_3_eco_wires.tcl``) therefore buffers the
-nets that STA still finds over a slew or capacitance limit, with a buffer at least every 200 um and
-20% margin on both limits, while every other net is held untouched. It then repairs setup and hold,
-and it does no clock balance. Every placed cell that the round neither adds nor resizes is locked
-while the new cells are legalized, so only the nets on new or resized cells are rerouted. On run 10
-the round was run without the lock, and legalization moved the drivers of other long nets of the
-same multiplexer by 4 to 16 um, whose rerouted wires then broke their limits.
+The global-route estimate falls short of the extraction, most on long and detoured nets. On run 17's
+routed netlist the extraction added 15% of the slew limit and 16% of the capacitance limit at the
+90th percentile, over the pins at half their limit or more. Over the endpoints within 0.5 ns of
+failing, setup lost 0.056 ns and hold 0.068 ns at the 95th percentile. Global routing therefore
+repairs slew and capacitance to 80% of each limit, setup to 0.05 ns and hold to 0.07 ns. For
+example, the register read multiplexer of the control unit has a ``sg13g2_nand3_1`` (``_32115_``)
+whose one load is 590 um away. On run 10 its routed net carried 303 fF with 4.1 ns of slew, where
+global routing had timed the path at -0.37 ns.
+
+The ECO stage repairs on extracted parasitics in one round (``flow/6_3_eco.tcl``). It balances the
+clock and buffers every net at 95% of a slew or capacitance limit or more, with a buffer at least
+every 200 um and 20% margin, while every other net is held, because ``repair_design`` buffers a net
+by its own estimate of the wire and leaves a long routed net alone although STA finds it near the
+limit on the extracted wire. It then repairs fanout, setup and hold. Only the new and resized cells
+are legalized, and only the nets on them, or whose pins changed, are rerouted. On run 10 the round
+was run without that lock, and legalization moved the drivers of other long nets by 4 to 16 um,
+whose rerouted wires then broke their limits. A second round on its extraction checks the result
+and passes the database on unchanged when it finds nothing to mend.
 
 Power grid
 ==========

@@ -107,8 +107,13 @@ Open:
   208.0 (four inside bank X under its top-edge input pins, one `sg13g2_nand4_1`), and one inside
   bank Y at 253.7, under its `A_ADDR[2]` and `A_BIST_ADDR[3]` pins. The sign-off antenna check and
   the kit's own deck pass them. No diode was added (runs/17_near_limits.rst).
-- The port buffers and the SRAM output buffers come from ECO rounds on the routed database, where
-  they are legalized into free sites near their pins; the placement stages insert neither.
+- The port buffers and the SRAM output buffers are now placed by the placement stage, with repair
+  margins derived from run 17's estimate against its extraction, and the ECO stage is one repair
+  round and one check round (run 18, on run 17's synthesis). Run 18's first extraction found 2 nets
+  at 95% of a limit against run 17's 55, but it was stopped inside its ECO round, so the ECO, its
+  check round and the time of a whole `make signoff` with this flow are not measured. Detailed
+  routing still passes over the whole die in every routing step, and its two antenna passes took 36
+  of its 93 minutes at 8 threads.
 - The extra DRC rules are left out of the configuration, as a release of over 10,000 cells leaves
   them out, because they take 3.5 hours on this die. They ran clean on run 07's unfilled layout only.
 - The density rules were not run in the configuration. On a trial of the fill on run 09's layout the
@@ -129,8 +134,6 @@ Open:
   can see it, and the tool could not prove it harmless. The bars pass: 30 of 30 drawn mutants and
   19 of 20 in control logic caught, with 99.8% of lines and 99.8% of branches covered
   (`signoff run --only design,bench,mutants,coverage` on the RTL of commit dc6a4d3).
-- Each ECO round reruns the router's first passes and an antenna pass over the whole die, so a
-  round of 4 nets took 2,267 s (run 15).
 - The planned hand-drawn clock trunk is replaced by the tree builder's root segment from the
   south-centre pin (review rows P1 and P2, run 05).
 
@@ -157,11 +160,11 @@ when the content of its inputs changes:
 |---|---|
 | `make synth` | Yosys synthesis |
 | `make floorplan`, `make pdn` | macros, pins, scan replacement, power grid |
-| `make place` | global placement with scan stitching, a buffer per SRAM at its pin edge on nets shared by several SRAMs, buffering of wires over 400 um, shared ties, setup repair |
+| `make place` | global placement with scan stitching, a buffer at every port and at each SRAM output above 54% of its capacitance limit, a buffer per SRAM at its pin edge on nets shared by several SRAMs, buffering of wires over 400 um, shared ties, setup repair |
 | `make cts` | clock gate clones, clock tree, setup and hold repair |
-| `make global_route`, `make route` | global routing with two passes of repair and antennas, fillers, detailed routing |
-| `make eco` | seven ECO rounds on extracted parasitics: two with clock balance and repair, two that buffer by length the nets at 95% of a slew or capacitance limit or above, one that buffers every port and the SRAM outputs above 80% of their capacitance limit, and two more by length, the last one checking the sixth's reroute; every round legalizes with unchanged cells locked, reroutes the nets that changed, and passes its input on when nothing changed |
-| `make final` | final database, netlists, DEF, GDS, layout picture, final extraction, the kit's fill in `6_filled.gds` |
+| `make global_route`, `make route` | global routing with two passes of repair to 80% of every slew and capacitance limit, 0.05 ns of setup and 0.07 ns of hold, antennas, fillers, detailed routing |
+| `make eco` | two ECO rounds on extracted parasitics (`flow/6_3_eco.tcl`): a repair round with clock balance, buffering by length of the nets at 95% of a slew or capacitance limit or above, and fanout, setup and hold repair, then a check round that passes its input on when nothing needs mending; a round legalizes with unchanged cells locked and reroutes the nets that changed |
+| `make final` | final database, netlists, DEF, GDS, layout picture, final extraction, the kit's fill in `6_filled.gds`, and the cell breakdown (`scripts/cell_breakdown.tcl`) |
 | `make views` | abstract LEF, Liberty at slow and fast, netlists, SPEF, SDC and GDS in `build/views/` |
 | `make clock-report` | insertion delay and skew at the slow, typical and fast corners (`scripts/clock_report.tcl`) |
 | `make signoff` | all of the above, `signoff run` on the whole design, and the project's own scripts (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
