@@ -180,3 +180,23 @@ file.
      - 0 router markers, antennas 0
      - 2323.20 x 1538.46
      - 38,932
+   * - :doc:`18 <18_flow_stages>`
+     - commit a347604's synthesis (run 17's), flow of commit 54bdeb5
+     - first ECO round, stopped in its routing
+     - -0.668 (first extraction)
+     - -0.940
+     - -0.058
+     - 0
+     - 0 router markers, antennas 0
+     - 2323.20 x 1538.46
+     - 38,932
+   * - :doc:`19 <19_slot_rtl_placement>`
+     - pruner slots, commit dc6a4d3, flow of commit 54bdeb5
+     - global route (in progress at the record)
+     - -0.134 (clock tree)
+     - -0.141
+     - 0.078
+     - -
+     - -
+     - 2323.20 x 1538.46
+     - 41,363
