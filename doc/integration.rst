@@ -4,10 +4,17 @@ Gunnlod-SPB integration notes
 
 Gunnlod-SPB is a flat hard macro in IHP SG13G2, and the chip carries four instances, one per group
 of 512 double-sided modules. Each instance takes its clusters from the deserializer on the west
-edge, sends space points to the trigger formatter on the east edge, and has its APB, BIST and scan
-pins on the south edge. The block is a 3:2 rectangle whose size is fixed at RTL freeze from the
-synthesis. The outline was fixed at RTL freeze (run 07): the die is 2,343.36 x 1,561.14 um around a
-core of 2,323.20 x 1,538.46 um.
+edge, sends space points to the trigger formatter on the east edge, and has its clock, reset, APB,
+BIST and scan pins on the south edge. The die is 2,343.36 x 1,561.14 um around a core of
+2,323.20 x 1,538.46 um, an outline fixed at RTL freeze (run 07). The block draws on Metal1 to
+TopMetal1, and TopMetal2 belongs to the chip.
+
+The figures in these notes come from run 17, the last layout that signed off, and run 17 was built
+from the RTL before the pruner slots. The pruner-slot change left the top-level ports as they were,
+but it adds 2,425 logic cells and 345 flops, and its clean run has not been made yet. Its views will
+therefore have other clock figures, chain lengths and timing arcs (the pins are placed by the
+floorplan script, which did not change), and they replace
+run 17's views once that run has signed off.
 
 Hand-off views
 ==============
@@ -33,7 +40,7 @@ folder of the build area. The GDS view is the filled one.
      - outline, signal pins, the TopMetal1 supply straps as ``VDD`` and ``VSS`` pins, and
        obstructions on Metal1 to TopMetal1 over the whole block
    * - Liberty, slow
-     - timing model at 1.08 V and 125 C, with the clock insertion delay in the port arcs
+     - timing model at 1.08 V and 125 C, with the clock tree's delay inside the port arcs
    * - Liberty, fast
      - timing model at 1.32 V, with the cells at -40 C and the SRAMs at -55 C, the nearest corner
        for which the kit ships SRAM models
@@ -45,40 +52,86 @@ folder of the build area. The GDS view is the filled one.
        routed design
 
 Each Liberty model is written in a session that loads its own corner alone, because with both
-corners loaded every model gets the slow corner's clock-to-output. The inputs of the models carry
-no driving cell, since the chip times its own drivers. ``VDD`` and ``VSS`` are supply pins, and the
-area is that of the die. The committed constraints find their clock reference in the tool (see
-Clocks), so the SDC views are written with that reference pin filled in, which is what other tools
-read.
+corners loaded every model gets the slow corner's clock-to-output. ``VDD`` and ``VSS`` are supply
+pins, and the area is that of the die. The committed constraints find their clock reference in the
+tool (see Clocks), so the SDC views are written with that reference pin filled in, which is what
+other tools read. What the models contain, and what they leave out, is described under Timing
+models.
 
-The models have one arc for each output, taken from its latest path, and they carry the 5% early
-and late derates of the block's constraints. A hold check at the chip against the fast model is
-therefore optimistic by the spread between the earliest and latest paths to an output, so the chip
-should keep that much extra hold margin on the block's outputs, or time them flat with the block's
-netlist and SPEF.
+Pins
+====
 
-The views are released after a sign-off run. The README says whether that run passed and lists
-what is still open.
+Every signal pin is a rectangle on the die edge, centred on a routing track of its layer. The stream
+pins sit beside the logic strips that they serve, and the south pins are spread unevenly along the
+whole edge. The positions must therefore be taken from the LEF, and the table gives only the counts,
+spans and spacings read from run 17's abstract LEF.
+
+.. list-table:: Pins of run 17 by edge
+   :header-rows: 1
+   :widths: 10 38 8 10 16 18
+
+   * - edge
+     - pins
+     - count
+     - layer
+     - pin size (um)
+     - closest spacing
+   * - west
+     - stereo stream at y = 387.7 to 429.7 um, axial stream at y = 1,258.7 to 1,292.3 um
+     - 68
+     - Metal3
+     - 0.72 x 0.20
+     - 0.84 um, every second 0.42 um track
+   * - east
+     - space points at y = 805.1 to 883.3 um
+     - 66
+     - Metal3
+     - 0.72 x 0.20
+     - 0.84 um, every second 0.42 um track
+   * - south
+     - ``clk`` at x = 1,167.8 um and ``rst_n`` beside it, APB, BIST and scan from x = 20.6 to
+       2,322.7 um
+     - 358
+     - Metal2
+     - 0.20 x 0.72 (``clk``, ``rst_n`` and the scan pins 0.20 x 1.00)
+     - 0.48 um, adjacent tracks
+   * - north
+     - none
+     - 0
+     -
+     -
+     -
+
+The 492 signal pins and the two supply pins make the 494 pins of the LEF macro. Because the LEF
+obstructs Metal1 to TopMetal1 over the whole block, the chip reaches the signal pins from outside
+the outline on their own layer.
 
 Supply
 ======
 
-The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``, which run north to south
-across the whole block. Their width and pitch are in the specification (Power grid), and the
-abstract LEF gives them as pins. Nothing of the block is drawn on TopMetal2. The chip feeds the
-block by crossing these straps with TopMetal2 straps running east to west:
+The block's supply pins are its TopMetal1 straps, which run north to south over the whole height of
+the die. In run 17's LEF there are 31 ``VDD`` and 31 ``VSS`` straps, each 2.2 um wide, with 75.6 um
+between straps of one net. The first ``VSS`` strap starts at x = 22.58 um and the first ``VDD``
+strap at x = 60.38 um, and the two nets alternate 37.8 um apart. Below them the grid has Metal1
+rails along the rows and Metal5 straps over each SRAM that join its Metal4 supply pins
+(specification, Power grid). Nothing of the block is drawn on TopMetal2.
+
+The chip feeds the block by crossing these straps with its own TopMetal2 straps, running east to
+west. The block's IR analysis assumes this pattern:
 
 * every TopMetal2 strap is 10 um wide,
-* ``VDD`` and ``VSS`` straps alternate, 50 um apart, so each net has one strap every 100 um,
+* ``VDD`` and ``VSS`` straps alternate 50 um apart, so each net has one strap every 100 um,
+* the pattern is centred on the die with a ``VDD`` strap first from the south, whose centre is then
+  5.57 um above the south edge,
 * a TopVia2 array joins every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net.
 
-The block's own IR analysis assumes this pattern and feeds each net at these crossings, one feed
-point at every crossing of two straps of the same net. The block's place in the chip is not fixed,
-so the pattern is centred on the die, with a ``VDD`` strap first from the south. If the chip's
-straps fall elsewhere, the feed points move and the analysis must be repeated with them. The limit
-of 3% per rail covers the drop from the crossings to the cells. The chip's drop from its pads to
-the crossings adds to it, so the chip must keep that drop within its own share of the chip's
-budget.
+That gives 496 feed points per net, one at every crossing. On run 17 the static drop from these
+points was 1.48 mV (0.12%) on ``VDD`` and 1.84 mV (0.15%) on ``VSS`` at 1.20 V, with 133 mW from
+the activity of the sustained workload (run 17 sign-off, ir check). The block's place in the chip
+is not fixed. If the chip's straps fall elsewhere, the feed points move and the analysis must be
+repeated with them. The limit of 3% per rail covers the drop from the crossings to the cells. The
+chip's drop from its pads to the crossings adds to it, so the chip must keep that drop within its
+own share of the chip's budget.
 
 Chip signals may cross the block only on TopMetal2, between the supply straps.
 
@@ -86,29 +139,90 @@ Clocks
 ======
 
 ``clk`` enters at the middle of the south edge. The same clock drives the deserializer and the
-formatter.
-The insertion delay from the ``clk`` pin to the block's sinks is at most 2.7 ns, with at most
-0.6 ns of skew, at every corner. The chip balances its clock to the neighbours against the block's
-pin plus this delay. ``scripts/clock_report.tcl`` measures the insertion delay and the skew over
-every ``clk`` sink, SRAM clock pins included, at the slow, typical and fast corners on the routed design
-with extracted parasitics, and the measured figures are given in the runs table. The Liberty models
-include the delay, so chip-level timing sees it. The block's own port budgets count from the mean
-arrival of ``clk`` at its registers (specification, Clock tree).
+formatter, and the chip balances its clock to the neighbours against the block's ``clk`` pin plus
+the insertion delay below. The limits are 2.7 ns of insertion delay and 0.6 ns of skew at every
+corner. ``make clock-report`` (``scripts/clock_report.tcl``) measures them over every ``clk`` sink,
+SRAM clock pins included, on the final database with the extracted parasitics of each corner.
 
-``pclk`` is asynchronous to ``clk`` and needs no balancing. In the ``shift`` mode both clocks run at
-25 MHz.
+.. list-table:: ``clk`` arrival at the sinks, run 17 (RTL before the pruner slots)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner
+     - insertion delay, latest sink (ns)
+     - earliest sink (ns)
+     - skew (ns)
+     - SRAM clock pins (ns)
+   * - slow
+     - 2.228
+     - 1.791
+     - 0.437
+     - 1.988 to 2.057
+   * - typical
+     - 1.423
+     - 1.142
+     - 0.280
+     - 1.255 to 1.298
+   * - fast
+     - 0.966
+     - 0.769
+     - 0.197
+     - 0.841 to 0.891
+
+These figures include the 5% derates of the block's constraints and the ``sg13g2_buf_4`` that the
+constraints place in front of every input, ``clk`` included. That driver adds 0.24 ns at the slow
+corner, because it drives the 0.124 pF of the ``clk`` pin. The Liberty models carry neither, so
+their clock-tree arcs are smaller. For the rising edge from the ``clk`` pin to the sinks, the slow
+model gives 1.439 ns (minimum) to 1.893 ns (maximum) and the fast model 0.637 to 0.853 ns. An STA of
+run 17's final database over the same sinks, without the driver and without the derates, gives the
+same four figures, and without the driver but with the derates it gives 1.988 ns at slow and
+0.896 ns at fast for the latest sink.
+
+The block's port budgets count from the mean arrival of ``clk`` at its registers (specification,
+Clock tree). The SDC view names the register nearest that mean at the slow corner
+(``u_stereo_buffer.g_desc[25].value[3]_reg``), which ``clk`` reaches at 1.73 ns early and 1.98 ns
+late in run 17, with the driver and the derates. At the fast corner the register nearest the mean is
+reached at 0.73 and 0.85 ns.
+
+``pclk`` is asynchronous to ``clk`` and needs no balancing. Its tree takes 0.637 to 0.715 ns in the
+slow model. In the ``shift`` mode both clocks run at 25 MHz.
 
 Resets
 ======
 
-* ``rst_n`` must be held low for at least 4 ``clk`` cycles with ``clk`` running. It is synchronized
-  inside, so its edges need no timing relation to ``clk``, and the reset takes effect on the third
-  ``clk`` edge that sees it.
-* ``presetn`` clears the APB side as soon as it falls and is released through a synchronizer. It
-  should be held low for at least 2 ``pclk`` cycles.
-* Either reset may be applied alone. What each does is in the interface specification (Resets).
+Each clock domain has its own reset, and either can be applied alone. When both are applied, each
+domain behaves as it does alone (interface specification, Resets).
 
-In functional operation ``test_mode``, ``scan_en`` and ``bist_en`` must be held at 0.
+.. list-table:: Reset sequences
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - reset
+     - asserts
+     - releases
+     - the chip must
+   * - ``rst_n`` (``clk``)
+     - just after the third ``clk`` edge that samples it low
+     - just after the third ``clk`` edge that samples it high
+     - hold it low for at least 4 ``clk`` cycles with ``clk`` running
+   * - ``presetn`` (``pclk``)
+     - at once, asynchronously
+     - two ``pclk`` edges after it rises
+     - hold it low for at least 2 ``pclk`` cycles, and run ``pclk`` for the release
+
+``rst_n`` enters a synchronizer, so its edges need no timing relation to ``clk``. The block's
+constraints bound its wire to the first flop to one ``clk`` period and that of ``presetn`` to one
+``pclk`` period, and neither has a hold check. After the core reset the stream readies stay low
+until software sets ``CTRL.ENABLE``, and APB accesses end with PSLVERR until the core's ready has
+crossed into the APB domain, about three ``clk`` and two ``pclk`` cycles after the release. The
+tables keep their contents through both resets. At power-up the chip holds both resets low while the
+clocks start, ``rst_n`` for at least 4 ``clk`` cycles once ``clk`` runs, because the core reset
+asserts only on ``clk`` edges. Either reset can then be released first, and software loads the
+tables and thresholds and sets ENABLE.
+
+In functional operation ``test_mode``, ``scan_en`` and ``bist_en`` must be held at 0. With
+``test_mode`` at 1 the flops take their asynchronous resets straight from ``rst_n`` and
+``presetn``, and the tester controls them without a clock.
 
 Neighbours
 ==========
@@ -126,10 +240,251 @@ issue and, when its buffers fill, drops ``axial_ready`` and ``stereo_ready``.
 
 The port budgets that the neighbours must meet are in the interface specification (Ports).
 
+Timing models
+=============
+
+The models were written with the ``func`` constraints but without their driving cells, because the
+chip times its own drivers. We compared a few ports of every interface with the block's own STA at
+the same corner. That STA is OpenROAD on run 17's final database, with the kit's cell and SRAM
+Liberty files of the corner, the corner's SPEF and ``constraints/func.sdc``, and ``report_checks``
+from or to each port. For an input the STA column gives the same quantity as the model's constraint,
+the time before (setup) or after (hold) the edge of its clock at the pin at which data must arrive.
+For an output it gives the arrival at the pin, the latest at slow and the earliest at fast. The
+model column takes the larger of the rise and fall values, at the 20 fF load of the constraints for
+outputs.
+
+.. list-table:: Run 17's models against the block's STA, slow corner (RTL before the pruner slots)
+   :header-rows: 1
+   :widths: 22 28 16 16 18
+
+   * - port
+     - arc
+     - Liberty (ns)
+     - STA (ns)
+     - difference (ns)
+   * - ``axial_valid``
+     - setup to ``clk``
+     - 0.201
+     - 0.410
+     - +0.209
+   * - ``axial_ready``
+     - ``clk`` to output
+     - 2.524
+     - 2.866
+     - +0.342
+   * - ``point_ready``
+     - setup to ``clk``
+     - 2.354
+     - 2.727
+     - +0.373
+   * - ``point_valid``
+     - ``clk`` to output
+     - 2.976
+     - 3.354
+     - +0.378
+   * - ``paddr[2]``
+     - setup to ``pclk``
+     - 0.394
+     - 1.021
+     - +0.627
+   * - ``prdata[0]``
+     - ``pclk`` to output
+     - 1.385
+     - 1.564
+     - +0.178
+   * - ``bist_en``
+     - setup to ``clk``
+     - 0.920
+     - 1.159
+     - +0.239
+   * - ``bist_dout[0]``
+     - ``clk`` to output
+     - 2.253
+     - 2.580
+     - +0.328
+   * - ``scan_in[0]``
+     - setup to ``clk``
+     - -0.491
+     - -0.307
+     - +0.184
+   * - ``scan_out[0]``
+     - ``clk`` to output
+     - 2.268
+     - 2.596
+     - +0.328
+
+.. list-table:: Run 17's models against the block's STA, fast corner (RTL before the pruner slots)
+   :header-rows: 1
+   :widths: 22 28 16 16 18
+
+   * - port
+     - arc
+     - Liberty (ns)
+     - STA (ns)
+     - difference (ns)
+   * - ``axial_valid``
+     - hold to ``clk``
+     - 0.331
+     - 0.475
+     - +0.144
+   * - ``axial_ready``
+     - ``clk`` to output, earliest
+     - 1.071
+     - 1.003
+     - -0.068
+   * - ``point_ready``
+     - hold to ``clk``
+     - 0.318
+     - 0.460
+     - +0.142
+   * - ``point_valid``
+     - ``clk`` to output, earliest
+     - 1.231
+     - 1.134
+     - -0.098
+   * - ``paddr[2]``
+     - hold to ``pclk``
+     - -0.076
+     - 0.031
+     - +0.107
+   * - ``prdata[0]``
+     - ``pclk`` to output, earliest
+     - 0.593
+     - 0.557
+     - -0.036
+   * - ``bist_en``
+     - hold to ``clk``
+     - 0.305
+     - 0.472
+     - +0.167
+   * - ``bist_dout[0]``
+     - ``clk`` to output, earliest
+     - 0.959
+     - 0.917
+     - -0.042
+   * - ``scan_in[0]``
+     - hold to ``clk``
+     - 0.342
+     - 0.498
+     - +0.156
+   * - ``scan_out[0]``
+     - ``clk`` to output, earliest
+     - 0.983
+     - 0.930
+     - -0.053
+
+In every row the block's STA is the more demanding of the two. The input rows and the slow output
+rows differ by three things that the models leave out. They carry no clock uncertainty (0.25 ns
+setup on ``clk``, 0.6 ns on ``pclk``, 0.05 ns hold), no 5% derate, and no driving cell, while the
+block's STA puts an ``sg13g2_buf_4`` in front of ``clk`` and of every data input. We checked this
+with two more sessions at each corner. With the constraints of the models
+(``constraints/views.sdc``) and the derates set to 1.0, the STA gave the model's setup or hold value
+plus the clock uncertainty, to the picosecond, at every compared input, and the latest arrival
+within 0.025 ns of the model at every compared output. The chip must therefore apply its own
+uncertainty and derate to the models, as it does to any cell.
+
+The fast output rows differ mainly because each output has a single arc, taken from its latest path,
+so the fast model also stands for the earliest path. Over all 182 outputs of run 17, the block's STA
+at the fast corner gives an earliest arrival 0.021 to 0.098 ns below the model's arc, the most on
+``point_valid``. A hold check at the chip against the fast model is optimistic by that much, so the
+chip should keep 0.1 ns of extra hold margin on the block's outputs, or time them flat with the
+block's netlist and SPEF.
+
+The models also leave out the following.
+
+* The fill is added after the extraction, and its coupling is in neither the SPEF nor the models.
+* Every setup and hold constraint is a single value, which does not change with the slew of the
+  chip's driver. The output arcs are tables over the load only.
+* Only the ``func`` mode is modelled. ``scan_en`` and ``test_mode`` are held at 0 there and have no
+  arcs, and the ``shift`` mode must be timed with its own SDC view on the netlist and SPEF.
+* ``paddr[1:0]`` and ``pprot`` have no arcs, because the block ignores them.
+* The SRAM timing inside the models is that of the kit's SRAM Liberty files as given (revision
+  1.0.0 for the two 512x32 macros, 1.0.4 for the 512x64), with the fast view at -55 C where the
+  cells are at -40 C. There is no typical model, since the flow times the slow and fast corners
+  only.
+
+Fill and density
+================
+
+The GDS view carries the kit's fill as listed under Hand-off views, and the LEF obstructs Metal1 to
+TopMetal1 over the whole block. The chip's own fill therefore cannot add anything inside the outline
+on those layers. The kit's density rules for the metals are global, at least 35% and at most 60% of
+the chip for each of Metal1 to Metal5. The kit's fill leaves the block well below that minimum, and
+the chip's fill and density check must take the block's figures into account.
+
+Density was not measured on run 17. On a trial of the kit's fill on run 09's layout (RTL before the
+pruner slots, same outline), the drc check with the kit's density rules turned on gave these
+figures over the block:
+
+.. list-table:: Density inside the block, kit's fill on run 09's layout
+   :header-rows: 1
+   :widths: 30 26 22 22
+
+   * - layer (rule)
+     - kit's limit
+     - without fill
+     - with fill
+   * - Activ (AFil.g)
+     - at least 35%
+     - 31.77%
+     - 34.08%
+   * - Metal1 (M1.j)
+     - at least 35%
+     - 28.49%
+     - 30.30%
+   * - Metal2 to Metal5 (M2.j to M5.j)
+     - at least 35%
+     - 11.49 to 19.79%
+     - 19.55 to 23.28%
+   * - TopMetal1 (TM1.c)
+     - at least 25%
+     - 5.82%
+     - 31.95%
+   * - TopMetal2 (TM2.c)
+     - at least 25%
+     - 0%
+     - 0%
+
+Each of the four instances covers 3.66 mm2, so the rest of the chip must be dense enough on Metal1
+to Metal5 to bring the whole chip to 35%. The block leaves TopMetal2 empty, and the chip's straps
+over it (10 um in every 50 um, 20%) stay below the 25% of TM2.c. The chip's fill must therefore also
+cover TopMetal2 over the block. The kit's window rule for Activ (at least 25% in any 800 x 800 um
+area) was not checked on windows inside the block.
+
 Test
 ====
 
-The chip connects the 17 scan chains (16 on ``clk``, one on ``pclk``) and the BIST port to its own
-test logic. A memory BIST controller must keep to the sequencing rules of the interface
-specification (SRAM BIST), and software reloads the tables after every BIST session. The chain
-lengths and the time of one load are given in the specification (Scan and test).
+Every flop is a scan flop on one of 17 chains, 16 on ``clk`` and one on ``pclk``. The chip connects
+``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` to its own test logic. In run 17 the scan
+shift simulation (``scripts/scan_shift.sh``) chained all 11,698 scan flops and shifted a pattern
+through every chain.
+
+.. list-table:: Scan chains of run 17 (RTL before the pruner slots)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 15
+     - ``clk``
+     - 725 (chains 3, 7, 11 and 15 have 726)
+   * - 16
+     - ``pclk``
+     - 94
+
+Shift runs at 25 MHz on both clocks with ``test_mode`` and ``scan_en`` at 1, and capture with
+``test_mode`` at 1 and ``scan_en`` at 0. ``scan_en`` enables every clock gate and holds every SRAM
+memory enable low, so a shift cannot write a table. One load of the longest chain takes 726 cycles
+of 40 ns, 29.04 us. The RTL with pruner slots has 12,043 flops at synthesis, and its ``clk`` chains
+are expected to grow by about 22 flops each.
+
+The SRAM BIST ports of all six macros are brought to pins on ``clk`` and run at speed. A memory BIST
+controller must keep to the sequencing of the interface specification (SRAM BIST). The core is held
+in reset while ``bist_en`` is high, so the streams stop and the modules and points in flight are
+lost. Operations sampled at the first three edges that see ``bist_en`` high, and from the first edge
+that sees it low, are ignored, and a read gives its word on ``bist_dout`` three edges after it is
+sampled. The block keeps the guard cycles that the SRAM datasheets require, so ``bist_en`` can
+change at any time, but the controller must raise it only with ``rst_n`` high and no APB access in
+progress. After a BIST session the tables hold test patterns, and software must reload them before
+it sets ENABLE.
