@@ -192,11 +192,11 @@ file.
      - 38,932
    * - :doc:`19 <19_slot_rtl_placement>`
      - pruner slots, commit dc6a4d3, flow of commit 54bdeb5
-     - global route (in progress at the record)
-     - -0.134 (clock tree)
-     - -0.141
-     - 0.078
-     - -
+     - global route
+     - -0.009
+     - -0.009
+     - 0.059
+     - 0
      - -
      - 2323.20 x 1538.46
      - 41,363
