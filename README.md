@@ -121,8 +121,10 @@ Open:
   which belongs to the chip, empty. They fail unfilled too. The kit's fill keeps 1.5 to 2 um off
   metal in batch mode, and denser fill needs a script of our own.
 - The fill is not in the extracted parasitics, so its coupling is left out of timing.
-- The layout of the RTL with pruner slots has not been through a clean `make signoff`. The next
-  run must rebuild it from an empty build folder.
+- The layout of the RTL with pruner slots has not been through a clean `make signoff`. Run 19 took
+  it from an empty build folder through global routing with run 18's flow: 56.1% utilization after
+  placement, no overflow, -0.009 ns of setup at slow and 0.059 ns of hold at fast. The next run must
+  rebuild it from an empty build folder through sign-off.
 - A head dropped by the module-number check takes one sequencer cycle of its own and does not overlap
   the stereo load. A probe of 1 x 3 modules each followed by two axial heads without a partner kept
   the streams moving in 19.99% of cycles, on the RTL before and after the pruner slots. The
