@@ -1,5 +1,5 @@
 Run 19: the RTL with pruner slots through placement, the clock tree and global routing
-=====================================================================================
+======================================================================================
 
 Run 19 is the first layout of the RTL with pruner slots and narrow lane banks (commit dc6a4d3),
 with the flow of run 18 (commit 54bdeb5). It was built from an empty build folder by ``make`` at four
