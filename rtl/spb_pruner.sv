@@ -50,39 +50,28 @@ module spb_pruner #(
   // Lane l of a row belongs to column c = f + l, or f + LANES + l in the second group, where f is the
   // module's first column. Lanes past the module's stereo count report 0, so no candidate falls past
   // column 15, and a check below holds that.
+  function automatic logic [31:0] to_columns(input logic [31:0] lanes, input logic group, input logic [3:0] first);
+    logic [31:0] moved;
+    moved = group ? lanes << LANES : lanes;
+    for (int b = 0; b < 4; b++) begin
+      if (first[b]) begin
+        moved = moved << (1 << b);
+      end
+    end
+    return moved;
+  endfunction
+
   logic [3:0]  rotation;
   logic [15:0] group_from;
 
   assign rotation = ({1'b0, cand_column} >= 5'(LANES)) ? 4'({1'b0, cand_column} - 5'(LANES)) : cand_column;
-
-  always_comb begin
-    group_from = 16'hffff;
-    if (cand_group) begin
-      group_from = group_from << LANES;
-    end
-    for (int b = 0; b < 4; b++) begin
-      if (cand_column[b]) begin
-        group_from = group_from << (1 << b);
-      end
-    end
-  end
+  assign group_from = 16'(to_columns(32'hffff, cand_group, cand_column));
 
   // Row bits
   logic [31:0] row_shifted;
   logic [15:0] row_bits;
 
-  always_comb begin
-    row_shifted = 32'(cand_bits);
-    if (cand_group) begin
-      row_shifted = row_shifted << LANES;
-    end
-    for (int b = 0; b < 4; b++) begin
-      if (cand_column[b]) begin
-        row_shifted = row_shifted << (1 << b);
-      end
-    end
-  end
-
+  assign row_shifted = to_columns(32'(cand_bits), cand_group, cand_column);
   assign row_bits = row_shifted[15:0];
 
   // The second group of a row always follows the first in the next cycle, so one register of the

@@ -207,6 +207,11 @@ module spb_sequencer #(
   assign stereo_rd_din = '0;
   assign stereo_rd_bm = '0;
 
+  // Banks of each kind are taken in turn, by the loader and again by the comparator.
+  function automatic logic [2:0] next_bank(input logic [2:0] bank, input logic [2:0] last);
+    return (bank == last) ? 3'd0 : bank + 3'd1;
+  endfunction
+
   // loader
   logic       bank_done;
   logic       narrow_done;
@@ -246,10 +251,10 @@ module spb_sequencer #(
         load_index <= load_index + 4'd1;
       end
       if (wide_take) begin
-        bank_next <= (bank_next == 2'd2) ? 2'd0 : bank_next + 2'd1;
+        bank_next <= 2'(next_bank(3'(bank_next), 3'd2));
       end
       if (narrow_take) begin
-        narrow_next <= (narrow_next == 3'(NARROW_BANKS - 1)) ? 3'd0 : narrow_next + 3'd1;
+        narrow_next <= next_bank(narrow_next, 3'(NARROW_BANKS - 1));
       end
       if (wide_take && !wide_done) begin
         banks_used <= banks_used + 2'd1;
@@ -507,9 +512,9 @@ module spb_sequencer #(
         compare_slot <= issue_slot;
         compare_bank <= issue_bank;
         if (issue_bank[3]) begin
-          compare_narrow_next <= (compare_narrow_next == 3'(NARROW_BANKS - 1)) ? 3'd0 : compare_narrow_next + 3'd1;
+          compare_narrow_next <= next_bank(compare_narrow_next, 3'(NARROW_BANKS - 1));
         end else begin
-          compare_wide_next <= (compare_wide_next == 2'd2) ? 2'd0 : compare_wide_next + 2'd1;
+          compare_wide_next <= 2'(next_bank(3'(compare_wide_next), 3'd2));
         end
       end
       axial_release <= retire_axial | (axial_issue & issue_last);
