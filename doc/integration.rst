@@ -11,7 +11,7 @@ TopMetal1, and TopMetal2 belongs to the chip.
 
 The figures in these notes come from run 17, the last layout that signed off, and run 17 was built
 from the RTL before the pruner slots. The pruner-slot change left the top-level ports as they were,
-but it adds 2,425 logic cells and 345 flops, and its clean run has not been made yet. Its views will
+but it adds 2,449 logic cells and 345 flops (commit bc5ee7b), and its clean run has not been made yet. Its views will
 therefore have other clock figures, chain lengths and timing arcs, and they replace run 17's views
 once that run has signed off. The pins are placed by the floorplan script, which did not change.
 

@@ -80,8 +80,8 @@ pair a cycle into the crossing and the rotation array, and the finished points l
 The lane and pruner figures come from the first synthesis. The others are still the plan's
 estimates, and together they fall short of the 37,933 cells that the whole design synthesized to.
 The pruner slots and narrow lane banks (Pruner slots and credits), added after the RTL freeze,
-took the synthesized design from 38,938 to 41,363 logic cells, from 11,698 to 12,043 flops and from
-822,537 to 858,522 um2 of cell area (4.4% more), which raises the utilization of the fixed core at
+took the synthesized design from 38,938 to 41,387 logic cells, from 11,698 to 12,043 flops and from
+822,537 to 858,608 um2 of cell area (4.4% more), which raises the utilization of the fixed core at
 the floorplan from 53.27% to 54.48%.
 
 Units

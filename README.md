@@ -25,10 +25,11 @@ loop and three lane banks turned over too slowly. The pruner now packs up to eig
 16 x 16 slot along its diagonal and takes a credit per slot, and modules with one or two stereo
 clusters use six two-entry lane banks (specification, Pruner slots and credits, Narrow lane banks).
 The change was written into the specification and the model first and reviewed (review rows S1 to
-S5), and then built in commits 82d209d to dc6a4d3. Both streams now measure 100. Synthesis went from
-38,938 to 41,363 logic cells, from 11,698 to 12,043 flops and from 822,537 to 858,522 um2 of cell
-area (4.4% more), which leaves a utilization of 54.48% at the floorplan of the unchanged outline
-against 53.27% before (commit 367888f, `make synth floorplan`).
+S5), and then built in commits 82d209d to dc6a4d3 and tidied in bc5ee7b. Both streams now measure
+100. Synthesis went from 38,938 to 41,387 logic cells, from 11,698 to 12,043 flops and from 822,537
+to 858,608 um2 of cell area (4.4% more), which leaves a utilization of 54.48% at the floorplan of
+the unchanged outline against 53.27% before, 805 um2 under the floorplan check's 54.5% (commit
+bc5ee7b, `make synth floorplan`).
 
 ## Targets and results
 
@@ -52,13 +53,13 @@ from the bench on this commit. Every miss of a whole sign-off run stands in `sig
 | routing, antennas, LVS | clean | 0 router markers, no antenna violation, LVS 12 of 12 on the filled GDS. A stricter antenna deck, outside sign-off, lists 6 gates over its ratio (below) | run 17 sign-off |
 | DRC, main rules | clean | 0 markers in the front-end, back-end and well rules on the filled GDS; extra rules and density not run (below) | run 17 sign-off |
 | DRC, extra rules | clean | 0 markers in all six parts, 13,653 s, on run 07's unfilled final layout | run 07 whole sign-off run |
-| size | about 32,000 cells | 41,363 logic cells at synthesis, LANES = 8 (38,938 before the pruner slots); 62,283 cells in run 17's final database without fillers (breakdown below) | synthesis of commit dc6a4d3, run 17 |
+| size | about 32,000 cells | 41,387 logic cells at synthesis, LANES = 8 (38,938 before the pruner slots); 62,283 cells in run 17's final database without fillers (breakdown below) | synthesis of commit bc5ee7b, run 17 |
 | utilization and outline | 53%, 3:2 | 54.4% at placement (53.4% without the pin buffers and length buffering), die 2343.36 x 1561.14 um | run 15 |
 | throughput, sustained workload | 99 points per 100 cycles | 100 | run 17 sign-off, bench run test=workload |
 | throughput, alternating 8 x 8 / 1 x 1 modules | one cycle per axial cluster | 100 points per 100 cycles | run 17 sign-off, bench run test=pruner |
-| throughput, stream of 1 x 1 modules | 99 points per 100 cycles | 100 (31.27 before the pruner slots) | bench run test=pruner, commit dc6a4d3 |
-| throughput, stream of 1 x 1 to 4 x 4 modules | 99 points per 100 cycles | 100 (60.54 before) | bench run test=pruner, commit dc6a4d3 |
-| pace of the input streams with empty modules, dropped modules, 2 x 2 modules, 1 x 3 and 3 x 1 modules | 98% of cycles | 100 each (88.80, 90.23, 27.78 and 26.47 before) | bench run test=pruner, commit dc6a4d3 |
+| throughput, stream of 1 x 1 modules | 99 points per 100 cycles | 100 (31.27 before the pruner slots) | bench run test=pruner, commit bc5ee7b |
+| throughput, stream of 1 x 1 to 4 x 4 modules | 99 points per 100 cycles | 100 (60.54 before) | bench run test=pruner, commit bc5ee7b |
+| pace of the input streams with empty modules, dropped modules, 2 x 2 modules, 1 x 3 and 3 x 1 modules | 98% of cycles | 100 each (88.80, 90.23, 27.78 and 26.47 before) | bench run test=pruner, commit bc5ee7b |
 | bench, gate simulation, mutants, coverage | 90% lines and branches | bench 16 of 16 items, gate simulation 24 of 24, mutants 2 of 2 items, coverage 3 of 3 items | run 17 sign-off |
 | equivalence | netlist against synthesis, and against the RTL | equiv 6 of 6 and rtl 6 of 6 pass | run 17 sign-off |
 | power | from the workload's activity | 133.3 mW over the workload's point window | run 17 sign-off |
@@ -99,7 +100,7 @@ the power grid and its IR drop; routing, antennas, LVS and DRC's main rules; the
 `rtl` check, passing since the synthesis fixes; setup and hold in both modes at every corner, and
 the clock budgets at every corner, a buffer at every port, and every pin within its slew,
 capacitance and fanout limits (run 17, on the RTL before the pruner slots); the throughput of
-short modules (bench, commit dc6a4d3).
+short modules (bench, commit bc5ee7b).
 
 Open:
 - A stricter copy of the kit's antenna deck, which does not count a diode that only a higher metal
@@ -129,13 +130,14 @@ Open:
   the stereo load. A probe of 1 x 3 modules each followed by two axial heads without a partner kept
   the streams moving in 19.99% of cycles, on the RTL before and after the pruner slots. The
   specification states no rate for dropped heads, and no bench run holds one.
-- One mutant survives on the RTL with pruner slots: the reset of `u_sequencer.row_first`, the
-  module-start flag of the row pipeline, removed. Every reader of the flag that we traced (the
+- On the RTL of commit dc6a4d3 one drawn mutant survived: the reset of `u_sequencer.row_first`,
+  the module-start flag of the row pipeline, removed. Every reader of the flag that we traced (the
   candidate register and, in the pruner, the row registers, the record enables and the module
   count) also needs the row's valid bit, which keeps its reset, so no bench run has been found that
-  can see it, and the tool could not prove it harmless. The bars pass: 30 of 30 drawn mutants and
-  19 of 20 in control logic caught, with 99.8% of lines and 99.8% of branches covered
-  (`signoff run --only design,bench,mutants,coverage` on the RTL of commit dc6a4d3).
+  can see it, and the tool could not prove it harmless. Commit bc5ee7b's draw does not contain it
+  and caught 30 of 30 drawn mutants and 20 of 20 in control logic, with 99.8% of lines and 99.7% of
+  branches covered (`signoff run --only lock,design,bench,mutants,coverage`), so the weakness stands
+  untested rather than mended.
 - The planned hand-drawn clock trunk is replaced by the tree builder's root segment from the
   south-centre pin (review rows P1 and P2, run 05).
 
