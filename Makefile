@@ -204,8 +204,14 @@ clock-report-%: $(BUILD)/6_final.odb
 VIEWS ?= build/views
 export VIEWS
 
-views: $(addprefix $(VIEWS)/gunnlod_spb,.gds .lef .v _power.v _slow.lib _fast.lib _slow.spef _fast.spef \
+views: $(VIEWS)/read_record.txt
+
+VIEW_FILES := $(addprefix $(VIEWS)/gunnlod_spb,.gds .lef .v _power.v _slow.lib _fast.lib _slow.spef _fast.spef \
 	_func.sdc _shift.sdc)
+
+# Each view read once into a fresh tool session, for the release record
+$(VIEWS)/read_record.txt: $(VIEW_FILES) scripts/read_views.sh
+	$(call run,read_views,scripts/read_views.sh $(VIEWS),$@)
 
 $(STAMPS)/9_views: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef flow/9_views.tcl \
 		flow/settings/design.tcl constraints/func.sdc constraints/shift.sdc constraints/views.sdc FORCE

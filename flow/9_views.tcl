@@ -32,11 +32,14 @@ if {$corner eq "" && $mode eq ""} {
   # TopMetal1 straps stay as the VDD and VSS pins.
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
-  # Netlists without fill, decap and antenna cells
+  # Netlists without fill and decap cells
+  # Antenna diodes stay: each loads its net, and the SPEF's resistor networks
+  # pass through their pins, so a netlist without them leaves those nets
+  # partly unannotated when it is read with the SPEF.
   set physical_only {}
   foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
-      if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
         lappend physical_only [$master getName]
       }
     }
