@@ -34,7 +34,7 @@ proc cell_class {name master} {
     sg13g2_dlygate* { return hold }
   }
   switch -glob -- $name {
-    clkbuf_* - clkload* - clock_balance_buffer_* - register_clock_buffer_* - delaybuf_* { return tree }
+    clkbuf_* - clkload* - clock_balance_* - register_clock_buffer_* - delaybuf_* { return tree }
     input* - output* - port_buf_* { return port }
     sram_pin_buf_* - sram_out_buf_* { return sram_buf }
     hold* { return hold }
