@@ -9,11 +9,8 @@ BIST and scan pins on the south edge. The die is 2,343.36 x 1,561.14 um around a
 2,323.20 x 1,538.46 um, an outline fixed at RTL freeze (run 07). The block draws on Metal1 to
 TopMetal1, and TopMetal2 belongs to the chip.
 
-The figures in these notes come from run 17, the last layout that signed off, and run 17 was built
-from the RTL before the pruner slots. The pruner-slot change left the top-level ports as they were,
-but it adds 2,449 logic cells and 345 flops (commit bc5ee7b), and its clean run has not been made yet. Its views will
-therefore have other clock figures, chain lengths and timing arcs, and they replace run 17's views
-once that run has signed off. The pins are placed by the floorplan script, which did not change.
+The figures in these notes come from run 20, the release run of the RTL with pruner slots, made by
+``make signoff`` from an empty build folder. Where a figure is older, its run is named.
 
 Hand-off views
 ==============
@@ -34,7 +31,9 @@ folder of the build area. The GDS view is the filled one.
        and the kit's fill shapes in the top cell (Activ and GatPoly clear of every cell, Metal1 to
        Metal4 clear of the SRAMs, Metal5 and TopMetal1 over the whole block, none on TopMetal2)
    * - netlist
-     - Verilog after scan stitching and any ECO, with the scan ports connected
+     - Verilog after scan stitching and the ECO, with the scan ports connected, one file without
+       and one with supply pins. Fill and decap cells are left out and the antenna diodes kept,
+       because the SPEF's networks run through the diodes' pins
    * - abstract LEF
      - outline, signal pins, the TopMetal1 supply straps as ``VDD`` and ``VSS`` pins, and
        obstructions on Metal1 to TopMetal1 over the whole block
@@ -57,15 +56,27 @@ tool (see Clocks), so the SDC views are written with that reference pin filled i
 other tools read. What the models contain, and what they leave out, is described under Timing
 models.
 
+``make views`` ends by reading each view once into a fresh tool session
+(``scripts/read_views.sh``): the LEF and both Liberty files into OpenROAD, each Liberty file with
+the netlist, its corner's SPEF and the ``func`` SDC into OpenSTA, the netlist with supply pins and
+the ``shift`` SDC into OpenSTA, and the GDS into KLayout. It stops if a read fails or finds less than
+the view must hold, and writes the read lines to ``read_record.txt`` in the views folder. On run 20,
+OpenROAD read a ``BLOCK`` of 2,343.360 x 1,561.140 um with 492 signal and 2 supply pins on Metal2,
+Metal3 and TopMetal1 and obstructions on Metal1 to TopMetal1, OpenSTA linked 66,271 instances and
+annotated every net from both SPEF files (763 drivers without parasitics, each an unconnected
+output or an unread input), and KLayout found the single top cell ``gunnlod_spb`` of the die's size
+with no shape on TopMetal2.
+
 Pins
 ====
 
 Every signal pin is a rectangle on the die edge, centred on a routing track of its layer. The stream
 pins sit beside the logic strips that they serve, and the south pins are spread unevenly along the
 whole edge. The positions must therefore be taken from the LEF, and the table gives only the counts,
-spans and spacings read from run 17's abstract LEF.
+spans and spacings read from run 20's abstract LEF. The pin placer follows the placed logic, so the
+positions move from run to run.
 
-.. list-table:: Pins of run 17 by edge
+.. list-table:: Pins of run 20 by edge
    :header-rows: 1
    :widths: 10 38 8 10 16 18
 
@@ -76,13 +87,13 @@ spans and spacings read from run 17's abstract LEF.
      - pin size (um)
      - closest spacing
    * - west
-     - stereo stream at y = 387.7 to 429.7 um, axial stream at y = 1,258.7 to 1,292.3 um
+     - stereo stream at y = 381.8 to 409.5 um, axial stream at y = 1,242.8 to 1,289.0 um
      - 68
      - Metal3
      - 0.72 x 0.20
      - 0.84 um, every second 0.42 um track
    * - east
-     - space points at y = 805.1 to 883.3 um
+     - space points at y = 805.1 to 859.7 um
      - 66
      - Metal3
      - 0.72 x 0.20
@@ -109,7 +120,7 @@ Supply
 ======
 
 The block's supply pins are its TopMetal1 straps, which run north to south over the whole height of
-the die. In run 17's LEF there are 31 ``VDD`` and 31 ``VSS`` straps, each 2.2 um wide, with 75.6 um
+the die. In run 20's LEF, as in run 17's, there are 31 ``VDD`` and 31 ``VSS`` straps, each 2.2 um wide, with 75.6 um
 between straps of one net. The first ``VSS`` strap starts at x = 22.58 um and the first ``VDD``
 strap at x = 60.38 um, and the two nets alternate 37.8 um apart. Below them the grid has Metal1
 rails along the rows and Metal5 straps over each SRAM that join its Metal4 supply pins
@@ -143,7 +154,7 @@ the insertion delay below. The limits are 2.7 ns of insertion delay and 0.6 ns o
 corner. ``make clock-report`` (``scripts/clock_report.tcl``) measures them over every ``clk`` sink,
 SRAM clock pins included, on the final database with the extracted parasitics of each corner.
 
-.. list-table:: ``clk`` arrival at the sinks, run 17 (RTL before the pruner slots)
+.. list-table:: ``clk`` arrival at the sinks, run 20
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -153,37 +164,34 @@ SRAM clock pins included, on the final database with the extracted parasitics of
      - skew (ns)
      - SRAM clock pins (ns)
    * - slow
-     - 2.228
-     - 1.791
-     - 0.437
-     - 1.988 to 2.057
+     - 2.161
+     - 1.731
+     - 0.430
+     - 1.917 to 2.095
    * - typical
-     - 1.423
-     - 1.142
-     - 0.280
-     - 1.255 to 1.298
+     - 1.372
+     - 1.109
+     - 0.263
+     - 1.204 to 1.327
    * - fast
-     - 0.966
-     - 0.769
-     - 0.197
-     - 0.841 to 0.891
+     - 0.924
+     - 0.755
+     - 0.169
+     - 0.815 to 0.901
 
 These figures include the 5% derates of the block's constraints and the ``sg13g2_buf_4`` that the
 constraints place in front of every input, ``clk`` included. That driver adds 0.24 ns at the slow
 corner, because it drives the 0.124 pF of the ``clk`` pin. The Liberty models carry neither, so
 their clock-tree arcs are smaller. For the rising edge from the ``clk`` pin to the sinks, the slow
-model gives 1.439 ns (minimum) to 1.893 ns (maximum) and the fast model 0.637 to 0.853 ns. An STA of
-run 17's final database over the same sinks, without the driver and without the derates, gives the
-same four figures, and without the driver but with the derates it gives 1.988 ns at slow and
-0.896 ns at fast for the latest sink.
+model gives 1.378 ns (minimum) to 1.832 ns (maximum) and the fast model 0.623 to 0.813 ns. On run 17,
+an STA of the final database over the same sinks without the driver and without the derates gave
+the model's four figures exactly. That comparison was not repeated on run 20.
 
 The block's port budgets count from the mean arrival of ``clk`` at its registers (specification,
 Clock tree). The SDC view names the register nearest that mean at the slow corner
-(``u_stereo_buffer.g_desc[25].value[3]_reg``), which ``clk`` reaches at 1.73 ns early and 1.98 ns
-late in run 17, with the driver and the derates. At the fast corner the register nearest the mean is
-reached at 0.73 and 0.85 ns.
+(``u_rotation.g_axis[2].u_multiplier_u.sum_q[14]_reg`` in run 20). It moves with every layout.
 
-``pclk`` is asynchronous to ``clk`` and needs no balancing. Its tree takes 0.637 to 0.715 ns in the
+``pclk`` is asynchronous to ``clk`` and needs no balancing. Its tree takes 0.629 to 0.690 ns in the
 slow model. In the ``shift`` mode both clocks run at 25 MHz.
 
 Resets
@@ -244,15 +252,15 @@ Timing models
 
 The models were written with the ``func`` constraints but without their driving cells, because the
 chip times its own drivers. We compared a few ports of every interface with the block's own STA at
-the same corner. That STA is OpenROAD on run 17's final database, with the kit's cell and SRAM
+the same corner. That STA is OpenROAD on run 20's final database, with the kit's cell and SRAM
 Liberty files of the corner, the corner's SPEF and ``constraints/func.sdc``, and ``report_checks``
 from or to each port. For an input the STA column gives the same quantity as the model's constraint,
 the time before (setup) or after (hold) the edge of its clock at the pin at which data must arrive.
 For an output it gives the arrival at the pin, the latest at slow and the earliest at fast. The
 model column takes the larger of the rise and fall values, at the 20 fF load of the constraints for
-outputs.
+outputs. ``scripts/model_compare.tcl`` makes both tables from a run's final database and views.
 
-.. list-table:: Run 17's models against the block's STA, slow corner (RTL before the pruner slots)
+.. list-table:: Run 20's models against the block's STA, slow corner
    :header-rows: 1
    :widths: 22 28 16 16 18
 
@@ -263,56 +271,56 @@ outputs.
      - difference (ns)
    * - ``axial_valid``
      - setup to ``clk``
-     - 0.201
-     - 0.410
-     - +0.209
+     - -0.009
+     - 0.208
+     - +0.217
    * - ``axial_ready``
      - ``clk`` to output
-     - 2.524
-     - 2.866
-     - +0.342
+     - 2.532
+     - 2.872
+     - +0.339
    * - ``point_ready``
      - setup to ``clk``
-     - 2.354
-     - 2.727
-     - +0.373
+     - 2.459
+     - 2.800
+     - +0.341
    * - ``point_valid``
      - ``clk`` to output
-     - 2.976
-     - 3.354
-     - +0.378
+     - 2.858
+     - 3.226
+     - +0.368
    * - ``paddr[2]``
      - setup to ``pclk``
-     - 0.394
-     - 1.021
-     - +0.627
+     - 0.442
+     - 1.064
+     - +0.622
    * - ``prdata[0]``
      - ``pclk`` to output
-     - 1.385
-     - 1.564
-     - +0.178
+     - 1.256
+     - 1.428
+     - +0.172
    * - ``bist_en``
      - setup to ``clk``
-     - 0.920
-     - 1.159
-     - +0.239
+     - 1.039
+     - 1.329
+     - +0.290
    * - ``bist_dout[0]``
      - ``clk`` to output
-     - 2.253
-     - 2.580
-     - +0.328
+     - 2.327
+     - 2.661
+     - +0.334
    * - ``scan_in[0]``
      - setup to ``clk``
-     - -0.491
-     - -0.307
-     - +0.184
+     - -0.319
+     - -0.148
+     - +0.170
    * - ``scan_out[0]``
      - ``clk`` to output
-     - 2.268
-     - 2.596
-     - +0.328
+     - 2.190
+     - 2.511
+     - +0.321
 
-.. list-table:: Run 17's models against the block's STA, fast corner (RTL before the pruner slots)
+.. list-table:: Run 20's models against the block's STA, fast corner
    :header-rows: 1
    :widths: 22 28 16 16 18
 
@@ -323,69 +331,69 @@ outputs.
      - difference (ns)
    * - ``axial_valid``
      - hold to ``clk``
-     - 0.331
-     - 0.475
-     - +0.144
+     - 0.484
+     - 0.639
+     - +0.155
    * - ``axial_ready``
      - ``clk`` to output, earliest
-     - 1.071
-     - 1.003
-     - -0.068
+     - 1.078
+     - 1.009
+     - -0.069
    * - ``point_ready``
      - hold to ``clk``
-     - 0.318
-     - 0.460
-     - +0.142
+     - 0.244
+     - 0.408
+     - +0.165
    * - ``point_valid``
      - ``clk`` to output, earliest
-     - 1.231
-     - 1.134
-     - -0.098
+     - 1.177
+     - 1.091
+     - -0.085
    * - ``paddr[2]``
      - hold to ``pclk``
-     - -0.076
-     - 0.031
-     - +0.107
+     - -0.100
+     - 0.011
+     - +0.111
    * - ``prdata[0]``
      - ``pclk`` to output, earliest
-     - 0.593
-     - 0.557
-     - -0.036
+     - 0.540
+     - 0.515
+     - -0.025
    * - ``bist_en``
      - hold to ``clk``
-     - 0.305
-     - 0.472
-     - +0.167
+     - 0.346
+     - 0.504
+     - +0.158
    * - ``bist_dout[0]``
      - ``clk`` to output, earliest
-     - 0.959
-     - 0.917
-     - -0.042
+     - 1.029
+     - 0.982
+     - -0.047
    * - ``scan_in[0]``
      - hold to ``clk``
-     - 0.342
-     - 0.498
-     - +0.156
+     - 0.278
+     - 0.441
+     - +0.163
    * - ``scan_out[0]``
      - ``clk`` to output, earliest
-     - 0.983
-     - 0.930
-     - -0.053
+     - 0.963
+     - 0.917
+     - -0.045
 
 In every row the block's STA is the more demanding of the two. The input rows and the slow output
 rows differ by three things that the models leave out. They carry no clock uncertainty (0.25 ns
 setup on ``clk``, 0.6 ns on ``pclk``, 0.05 ns hold), no 5% derate, and no driving cell, while the
 block's STA puts an ``sg13g2_buf_4`` in front of ``clk`` and of every data input. We checked this
-with two more sessions at each corner. With the constraints of the models
+on run 17 with two more sessions at each corner. With the constraints of the models
 (``constraints/views.sdc``) and the derates set to 1.0, the STA gave the model's setup or hold value
 plus the clock uncertainty, to the picosecond, at every compared input, and the latest arrival
 within 0.025 ns of the model at every compared output. The chip must therefore apply its own
 uncertainty and derate to the models, as it does to any cell.
 
 The fast output rows differ mainly because each output has a single arc, taken from its latest path,
-so the fast model also stands for the earliest path. Over all 182 outputs of run 17, the block's STA
-at the fast corner gives an earliest arrival 0.021 to 0.098 ns below the model's arc, the most on
-``point_valid``. A hold check at the chip against the fast model is optimistic by that much, so the
+so the fast model also stands for the earliest path. Over all 182 outputs of run 20, the block's STA
+at the fast corner gives an earliest arrival 0.019 to 0.085 ns below the model's arc, the most on
+``point_valid`` (0.021 to 0.098 ns on run 17). A hold check at the chip against the fast model is optimistic by that much, so the
 chip should keep 0.1 ns of extra hold margin on the block's outputs, or time them flat with the
 block's netlist and SPEF.
 
