@@ -135,9 +135,9 @@ west. The block's IR analysis assumes this pattern:
   5.57 um above the south edge,
 * a TopVia2 array joins every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net.
 
-That gives 496 feed points per net, one at every crossing. On run 17 the static drop from these
-points was 1.48 mV (0.12%) on ``VDD`` and 1.84 mV (0.15%) on ``VSS`` at 1.20 V, with 133 mW from
-the activity of the sustained workload (run 17 sign-off, ir check). The block's place in the chip
+That gives 496 feed points per net, one at every crossing. On run 20 the static drop from these
+points was 1.59 mV (0.13%) on ``VDD`` and 1.80 mV (0.15%) on ``VSS`` at 1.20 V, with 137 mW from
+the activity of the sustained workload (run 20 sign-off, ir check). The block's place in the chip
 is not fixed. If the chip's straps fall elsewhere, the feed points move and the analysis must be
 repeated with them. The limit of 3% per rail covers the drop from the crossings to the cells. The
 chip's drop from its pads to the crossings adds to it, so the chip must keep that drop within its
@@ -419,7 +419,7 @@ on those layers. The kit's density rules for the metals are global, at least 35%
 the chip for each of Metal1 to Metal5. The kit's fill leaves the block well below that minimum, and
 the chip's fill and density check must take the block's figures into account.
 
-Density was not measured on run 17. On a trial of the kit's fill on run 09's layout (RTL before the
+Density was not measured on run 17 or run 20. On a trial of the kit's fill on run 09's layout (RTL before the
 pruner slots, same outline), the drc check with the kit's density rules turned on gave these
 figures over the block:
 
@@ -462,11 +462,11 @@ Test
 ====
 
 Every flop is a scan flop on one of 17 chains, 16 on ``clk`` and one on ``pclk``. The chip connects
-``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` to its own test logic. In run 17 the scan
-shift simulation (``scripts/scan_shift.sh``) chained all 11,698 scan flops and shifted a pattern
+``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` to its own test logic. In run 20 the scan
+shift simulation (``scripts/scan_shift.sh``) chained all 12,043 scan flops and shifted a pattern
 through every chain.
 
-.. list-table:: Scan chains of run 17 (RTL before the pruner slots)
+.. list-table:: Scan chains of run 20
    :header-rows: 1
    :widths: 20 20 60
 
@@ -475,16 +475,15 @@ through every chain.
      - flops per chain
    * - 0 to 15
      - ``clk``
-     - 725 (chains 3, 7, 11 and 15 have 726)
+     - 747 (chains 0, 5 and 10 have 746)
    * - 16
      - ``pclk``
      - 94
 
 Shift runs at 25 MHz on both clocks with ``test_mode`` and ``scan_en`` at 1, and capture with
 ``test_mode`` at 1 and ``scan_en`` at 0. ``scan_en`` enables every clock gate and holds every SRAM
-memory enable low, so a shift cannot write a table. One load of the longest chain takes 726 cycles
-of 40 ns, 29.04 us. The RTL with pruner slots has 12,043 flops at synthesis, and its ``clk`` chains
-are expected to grow by about 22 flops each.
+memory enable low, so a shift cannot write a table. One load of the longest chain takes 747 cycles
+of 40 ns, 29.88 us.
 
 The SRAM BIST ports of all six macros are brought to pins on ``clk`` and run at speed. A memory BIST
 controller must keep to the sequencing of the interface specification (SRAM BIST). The core is held

@@ -200,3 +200,13 @@ file.
      - -
      - 2323.20 x 1538.46
      - 41,363
+   * - :doc:`20 <20_clean_signoff>`
+     - pruner slots, commits 3922780 and bde12aa (release 1.0)
+     - sign-off, SIGNOFF PASS
+     - +0.064
+     - 0
+     - +0.042
+     - 0
+     - 0 router markers, antennas 0, DRC 0
+     - 2323.20 x 1538.46
+     - 41,381

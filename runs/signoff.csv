@@ -1,19 +1,25 @@
 name,figure,value
 gunnlod_spb,bench_alternating_rate_pct,100
+gunnlod_spb,bench_dropped_gap_stream_pct,100
+gunnlod_spb,bench_empty_gap_stream_pct,100
+gunnlod_spb,bench_narrow_bank_stream_pct,100
 gunnlod_spb,bench_point_rate_pct,100
-gunnlod_spb,bench_point_window_end_ns,40893.9
-gunnlod_spb,bench_point_window_start_ns,19605
+gunnlod_spb,bench_point_window_end_ns,40952.1
+gunnlod_spb,bench_point_window_start_ns,19663.2
 gunnlod_spb,bench_ready_use_pct,100
-gunnlod_spb,cell_area_um2,1.42987e+06
+gunnlod_spb,bench_single_cluster_rate_pct,100
+gunnlod_spb,bench_small_module_rate_pct,100
+gunnlod_spb,bench_wide_bank_stream_pct,100
+gunnlod_spb,cell_area_um2,1.50182e+06
 gunnlod_spb,core_area_um2,3.57415e+06
 gunnlod_spb,die_area_um2,3.65831e+06
-gunnlod_spb,excepted_endpoints,2168
+gunnlod_spb,excepted_endpoints,2292
 gunnlod_spb,exceptions,18
-gunnlod_spb,hold_slack_ns,0.044547
+gunnlod_spb,hold_slack_ns,0.041754
 gunnlod_spb,max_delays_ns,68.316
 gunnlod_spb,period_ns,8.316
-gunnlod_spb,power_mw,133.294
-gunnlod_spb,setup_slack_ns,0.053616
-gunnlod_spb,synth_cells,38938
-gunnlod_spb,timed_endpoints,52796
-gunnlod_spb,wire_length_um,5.53727e+06
+gunnlod_spb,power_mw,137.15
+gunnlod_spb,setup_slack_ns,0.064273
+gunnlod_spb,synth_cells,41387
+gunnlod_spb,timed_endpoints,54522
+gunnlod_spb,wire_length_um,5.7148e+06
