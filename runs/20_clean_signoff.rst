@@ -96,9 +96,9 @@ found two things to do:
 - Fanout. Sign-off and the constraints limit fanout to 8, and repair before routing brings every net
   to 8 or below. The antenna repair that follows adds diodes as loads. In the routed database of
   this run, 16 nets have more than 8 loads, and every one of them is within 8 without its diodes.
-  The repair round buffered 15 of them, and its own antenna repair added 17 diodes, which put 4 more
-  nets over. The check round buffered those and added 2 diodes, which left no net over the limit at
-  the end (an OpenROAD report of fanout, slew and capacitance violators on the final database at slow
+  The repair round buffered 15 of them, and its own antenna repair added 17 diodes. The check
+  round then found 4 more nets over the limit, most likely from those diodes (not traced), buffered
+  them and added 2 diodes, which left no net over the limit at the end (an OpenROAD report of fanout, slew and capacitance violators on the final database at slow
   lists none).
 - Hold at 0.020 ns at fast against the round's margin of 0.07 ns, on one endpoint.
 

@@ -106,7 +106,8 @@ sign-off goals (die area, the sustained workload, the stream of 1 x 1 modules an
 Open:
 - The ECO's check round was meant to pass its input on, but on run 20 it rerouted 13 nets for 36
   minutes. The antenna repair after the last repair before routing adds diodes as loads, which put
-  16 nets over the fanout limit of 8, and every round's own antenna repair puts a few more over.
+  16 nets over the fanout limit of 8, and the check round found 4 more, most likely from the repair
+  round's own diodes.
   Every ECO round reroutes only the nets that changed, but the router's first passes still go over
   the whole die, so a round costs 35 to 38 minutes at 14 threads. A fanout target of 7 before
   routing was not tried.
