@@ -51,7 +51,10 @@ folder of the build area. The GDS view is the filled one.
 
 Each Liberty model is written in a session that loads its own corner alone, because with both
 corners loaded every model gets the slow corner's clock-to-output. ``VDD`` and ``VSS`` are supply
-pins, and the area is that of the die. The committed constraints find their clock reference in the
+pins, the area is that of the die, and the leakage is that of the whole block at the corner from
+the power report on the final database and SPEF. On run 20's database that is 129.2 uW at slow and
+55.8 uW at fast. Release 1.0's Liberty files carry no leakage, because the views stage added it
+only after that release. The committed constraints find their clock reference in the
 tool (see Clocks), so the SDC views are written with that reference pin filled in, which is what
 other tools read. What the models contain, and what they leave out, is described under Timing
 models.

@@ -87,10 +87,19 @@ read_sdc constraints/views.sdc
 set liberty $views/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
 
-# Supply pins and area
+# Leakage of the whole block at this corner
+sta::redirect_string_begin
+report_power -digits 6
+set power_report [sta::redirect_string_end]
+if {![regexp -line {^Total\s+\S+\s+\S+\s+([0-9.eE+-]+)\s} $power_report -> leakage]} {
+  error "no total leakage in the power report:\n$power_report"
+}
+
+# Supply pins, area and leakage
 # write_timing_model lists VDD and VSS as signal inputs and gives the area of
-# the cells alone, without the semicolon. The supplies become pg_pin groups
-# at the corner's voltage, and the area becomes the die's.
+# the cells alone, without the semicolon, and no leakage. The supplies become
+# pg_pin groups at the corner's voltage, the area becomes the die's, and the
+# leakage from the power report follows the area.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -100,7 +109,10 @@ set text [read $file]
 close $file
 regexp {nom_voltage\s*:\s*([\d.]+)} $text -> voltage
 set edits [regsub {\n( *)nom_voltage[^\n]*\n} $text "&\\1voltage_map (VDD, $voltage);\n\\1voltage_map (VSS, 0.0);\n" text]
-incr edits [regsub {area : [\d.]+ *\n} $text [format "area : %.2f;\n" $area] text]
+if {![regexp {leakage_power_unit\s*:\s*1pW;} $text]} {
+  error "$liberty: the leakage unit is not 1pW"
+}
+incr edits [regsub {\n( *)area : [\d.]+ *\n} $text [format "\n\\1area : %.2f;\n\\1cell_leakage_power : %.1f;\n" $area [expr {$leakage * 1e12}]] text]
 foreach {pin type} {VDD primary_power VSS primary_ground} {
   incr edits [regsub "pin\\(\"$pin\"\\) \\{\[^\}\]*\\}" $text \
     "pg_pin(\"$pin\") {\n      voltage_name : $pin;\n      pg_type : $type;\n    }" text]

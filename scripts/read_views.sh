@@ -78,6 +78,15 @@ puts "READ_END openroad"
 TCL
 session openroad openroad -exit -no_init -threads 1 "$reads/openroad.tcl"
 
+# Leakage, which write_timing_model leaves out and the views stage adds
+for corner in slow fast; do
+  leakage=$(sed -n 's/^ *cell_leakage_power : \([0-9.eE+-]*\);$/\1/p' "$views/${design}_$corner.lib")
+  if [ "$(printf '%s\n' "$leakage" | grep -c .)" != 1 ]; then
+    echo "read_views: ${design}_$corner.lib has no single cell_leakage_power" >&2; exit 1
+  fi
+  echo "READ Liberty $corner cell_leakage_power $leakage pW" >> "$reads/openroad.log"
+done
+
 # OpenSTA: each corner in a session of its own, with the kit's Liberty, the
 # netlist, that corner's SPEF and the functional mode's SDC
 for corner in slow fast; do

@@ -104,6 +104,9 @@ sign-off goals (die area, the sustained workload, the stream of 1 x 1 modules an
 1 x 1 to 4 x 4 modules) are met, and `signoff/pending` is empty.
 
 Open:
+- Release 1.0's Liberty views carry no leakage. The views stage now adds it (129.2 uW at slow and
+  55.8 uW at fast on run 20's final database, where it is the only changed line), but no
+  `make signoff` has been run at a commit with this change.
 - The ECO's check round was meant to pass its input on, but on run 20 it rerouted 13 nets for 36
   minutes. The antenna repair after the last repair before routing adds diodes as loads, which put
   16 nets over the fanout limit of 8, and the check round found 4 more, most likely from the repair
