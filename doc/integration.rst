@@ -53,8 +53,7 @@ Each Liberty model is written in a session that loads its own corner alone, beca
 corners loaded every model gets the slow corner's clock-to-output. ``VDD`` and ``VSS`` are supply
 pins, the area is that of the die, and the leakage is that of the whole block at the corner from
 the power report on the final database and SPEF. On run 20's database that is 129.2 uW at slow and
-55.8 uW at fast. Release 1.0's Liberty files carry no leakage, because the views stage added it
-only after that release. The committed constraints find their clock reference in the
+55.8 uW at fast. The committed constraints find their clock reference in the
 tool (see Clocks), so the SDC views are written with that reference pin filled in, which is what
 other tools read. What the models contain, and what they leave out, is described under Timing
 models.

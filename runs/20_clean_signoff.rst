@@ -16,6 +16,14 @@ buffers with the clock tree, and ``make signoff`` was then started again in the 
 commit. Since every stage's stamp holds the hash of its inputs, it reran only the breakdown, the
 views and what follows them; no layout stage ran again.
 
+Commit ad4bb89 then added the block's leakage to the Liberty views, and ``make signoff`` was run a
+third time in the same clone (without ``--record``, so that the record check compared the figures
+with the renewed ``runs/signoff.csv``). It reran the views, the clock reports, the sign-off command
+and the project's own scripts, and gave
+``SIGNOFF PASS gunnlod_spb: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the record
+check among the passes, with the project's own scripts passing after it. Apart from the two Liberty
+files, every view came out identical to the second make's.
+
 Stages
 ------
 

@@ -201,7 +201,7 @@ file.
      - 2323.20 x 1538.46
      - 41,363
    * - :doc:`20 <20_clean_signoff>`
-     - pruner slots, commits 3922780 and bde12aa (release 1.0)
+     - pruner slots, commits 3922780, bde12aa and ad4bb89 (release 1.0)
      - sign-off, SIGNOFF PASS
      - +0.064
      - 0

@@ -34,9 +34,12 @@ bc5ee7b, `make synth floorplan`).
 
 ## Targets and results
 
-Release 1.0 (commit bde12aa) is signed off by run 20, a `make signoff` from an empty build folder:
-`SIGNOFF PASS gunnlod_spb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`,
-with the project's own scripts passing after it (runs/20_clean_signoff.rst). The figures below are
+Release 1.0 (commit ad4bb89) is signed off by run 20, a `make signoff` from an empty build folder,
+resumed after a fix to the cell breakdown (bde12aa) and run once more in the same build folder after
+the Liberty views gained the leakage (ad4bb89). The last make gave
+`SIGNOFF PASS gunnlod_spb: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
+with the project's own scripts passing after it, and the one before it the same with the record
+renewed (runs/20_clean_signoff.rst). The figures below are
 run 20's unless a row names another run.
 
 | target | specification | measured | source |
@@ -104,9 +107,6 @@ sign-off goals (die area, the sustained workload, the stream of 1 x 1 modules an
 1 x 1 to 4 x 4 modules) are met, and `signoff/pending` is empty.
 
 Open:
-- Release 1.0's Liberty views carry no leakage. The views stage now adds it (129.2 uW at slow and
-  55.8 uW at fast on run 20's final database, where it is the only changed line), but no
-  `make signoff` has been run at a commit with this change.
 - The ECO's check round was meant to pass its input on, but on run 20 it rerouted 13 nets for 36
   minutes. The antenna repair after the last repair before routing adds diodes as loads, which put
   16 nets over the fanout limit of 8, and the check round found 4 more, most likely from the repair
