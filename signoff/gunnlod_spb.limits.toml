@@ -92,3 +92,8 @@ min = 99
 [[goal]]
 figure = "die_area_um2"
 max = 3658400
+
+# Release 1.1 on: the block carries its own fill, since the chip's fill cannot enter its
+# obstructions, and the kit's density rules are run on its GDS. TopMetal2 belongs to the chip.
+[decks]
+density = true
