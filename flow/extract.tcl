@@ -16,12 +16,24 @@ set_propagated_clock [all_clocks]
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/$name.spef
+
+# The writer stamps the time of the run, so the header's date is emptied to let a
+# rebuild give the same file.
 set source [open $build/$name.spef]
 set text [read $source]
 close $source
+if {![regsub -line {^\*DATE ".*"$} $text {*DATE ""} text]} {
+  error "extract: no *DATE line in $build/$name.spef"
+}
+set plain [open $build/$name.spef w]
+puts -nonewline $plain $text
+close $plain
 foreach corner $corners {
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale($corner) PF" scaled_text]} {
+    error "extract: no *C_UNIT 1 PF line in $build/$name.spef"
+  }
   set scaled [open $build/${name}_$corner.spef w]
-  puts -nonewline $scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale($corner) PF"]
+  puts -nonewline $scaled $scaled_text
   close $scaled
   read_spef -corner $corner $build/${name}_$corner.spef
 }

@@ -63,7 +63,10 @@ def main():
     if missing:
         sys.exit("stream_gds: no layout for " + ", ".join(sorted(missing)))
 
-    layout.write(gds_file)
+    # Without time stamps, a rebuild gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(gds_file, save_options)
     print(f"stream_gds: {gds_file}, {layout.cells()} cells")
 
 
