@@ -19,11 +19,15 @@ set classes {
   port       "port buffers"
   hold       "hold delay cells"
   tie        "tie cells"
+  spare      "spare gates and their ties"
   diode      "antenna diodes"
   filler     "fillers (not counted)"
 }
 
 proc cell_class {name master} {
+  if {[string match spare_* $name]} {
+    return spare
+  }
   switch -glob -- $master {
     RM_IHPSG13_* { return sram }
     sg13g2_fill_* - sg13g2_decap_* { return filler }

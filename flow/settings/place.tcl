@@ -38,3 +38,16 @@ set max_repair_buffer_percent 20
 # Tie cells, shared after global placement within the fanout limit
 set tie_max_loads 8
 set tie_max_span 40.0
+
+# Spare cells for metal-only ECOs
+# One group of these gates is placed in every spare_pitch square whose rows are at
+# least spare_min_density full of cells after global placement. Their inputs are
+# tied low, at most tie_max_loads to a tie. No flops: every flop must sit on a scan
+# chain, and the chains are stitched before the spares exist.
+set spare_pitch 170.0
+set spare_min_density 0.15
+set spare_cells {
+  sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nand3_1
+  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_mux2_1 sg13g2_xor2_1
+}
+set spare_tie sg13g2_tielo
