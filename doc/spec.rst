@@ -1105,6 +1105,94 @@ was run without that lock, and legalization moved the drivers of other long nets
 whose rerouted wires then broke their limits. A second round on its extraction checks the result
 and passes the database on unchanged when it finds nothing to mend.
 
+Spare gates
+===========
+
+Placement adds spare gates for metal-only ECOs right after global placement and tie sharing
+(``scripts/spare_cells.tcl``). The core is divided into squares of 170 um, centred on it, and every
+square whose rows are at least 15% full of cells gets one group of spares. The group sits in one
+row at the centre of the square, or at the centroid of the square's cells where the centre has no
+free row (SRAM outlines, their keep-outs and the pin bands). Every group holds the same ten gates,
+with every input tied low and every output open.
+
+.. list-table:: Gates of a spare group
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - master
+     - function
+     - inputs
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - inverter, buffer
+     - ``A``
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``
+     - NAND, NOR, XOR
+     - ``A``, ``B``
+   * - ``sg13g2_nand3_1``
+     - three-input NAND
+     - ``A``, ``B``, ``C``
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - AND-OR and OR-AND, inverted
+     - ``A1``, ``A2``, ``B1``
+   * - ``sg13g2_a22oi_1``
+     - two-by-two AND-OR, inverted
+     - ``A1``, ``A2``, ``B1``, ``B2``
+   * - ``sg13g2_mux2_1``
+     - multiplexer
+     - ``A0``, ``A1``, ``S``
+
+The 24 inputs of a group share three ``sg13g2_tielo`` cells, at most eight loads each, because
+the Liberty fanout limit of 8 binds tie nets too. On run 20's global placement this gave 102
+groups, that is 1,020 gates and 306 ties of 12,585 um2, or 1.07% of the cell area, with at least
+one group over the cells of every unit. The gates and their ties are dont_touch, so no repair
+resizes, buffers or removes them. Legalization still moves them, so a group can spread over a few
+neighbouring rows.
+
+There are no spare flops. Every flop must be a scan flop on a chain (see Scan and test), and the
+chains are stitched before the spares exist. With one tied spare scan flop added, the chain trace
+gives ``flops scan 12044 plain 0 chained 12043``, which fails the scan shift check, and a plain flop
+fails it as well. A spare flop could not be dont_touch either, because the clock tree builder stops
+on a dont_touch flop. A fix that needs a new flop is therefore not a metal-only ECO here.
+
+Names and report
+----------------
+
+A group is named after its square, counted in columns from the west and rows from the south
+starting at 0 (``x07_y03`` is the eighth column and the fourth row). Its gates are
+``spare_<group>_<cell>``, for example ``spare_x07_y03_mux2_1``, its ties are
+``spare_<group>_tie_0`` to ``_2`` and the tie nets are ``spare_<group>_tie_net_0`` to ``_2``. The
+group list is kept in the database as the block property ``spare_groups``.
+
+``make final`` writes ``reports/spare_cells.txt`` from the final database. It lists every spare
+with its master, the lower left corner of the cell in um, its orientation and the tie net on each
+input. For example, this line is from the clock tree database of a placement trial on run 20's
+global placement::
+
+  spare                        master                   x         y orient tied inputs (pin=net)
+  spare_x07_y03_nand2_1        sg13g2_nand2_1     1246.56    525.42 R0     A=spare_x07_y03_tie_net_0 B=spare_x07_y03_tie_net_0
+
+The report fails when a spare of a recorded group is missing, is not placed, has an open input or
+one that no tie drives, or drives a net. A spare that an ECO has taken is named in the block
+property ``spare_used`` (space separated), and the report then lists it as used and checks it no
+further.
+
+Using a spare
+-------------
+
+An ECO script on the final database takes the nearest free gate of the right function from the
+report and does the following:
+
+#. clears dont_touch on the gate,
+#. disconnects the inputs that it needs from their tie net and connects them and the output to the
+   new nets, leaving unused inputs tied,
+#. adds the gate to ``spare_used``,
+#. routes the changed nets with the detailed router in incremental mode, on Metal2 to Metal5.
+
+Only the wiring changes, so the cell placement, the fillers and the base layers stay as they are.
+The cut tie connection is a short wire inside the group. A tie whose last load has been cut stays in
+place with an open output. Note that the new nets see no placement repair, so the ECO must check
+slew, capacitance and timing on extracted parasitics like any other routed change.
+
 Power grid
 ==========
 

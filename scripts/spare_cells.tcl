@@ -1,4 +1,5 @@
 # Spare gates for metal-only ECOs, in groups at a regular pitch over the placed logic
+# Sourced after share_ties.tcl, which destroys every tie cell and stops on a dont_touch one (ODB-0362).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -59,7 +60,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Free row length of each tile, keep-outs and density bands left out
+# Rows, and the density bands beyond the pin-edge keep-outs
 set row_boxes {}
 foreach row_object [$block getRows] {
   lappend row_boxes [list [$row_object getBBox] [$row_object getOrient] [$row_object getSpacing]]
@@ -183,9 +184,8 @@ if {[llength $groups] == 0 || [llength $bare] > 0} {
   error "spare_cells: no spare group over [expr {[llength $groups] ? $bare : {the logic}}]"
 }
 
-# Supplies, then hold
-# Every later stage keeps its hands off the gates (dont_touch). Their supply pins are joined
-# first, because a dont_touch instance takes no new connection.
+# Supplies, then dont_touch
+# The supply pins are joined first, because odb refuses a new connection on a dont_touch instance (ODB-0369).
 global_connect
 foreach inst $spare_insts {
   $inst setDoNotTouch 1

@@ -13,8 +13,16 @@ if {$property eq "NULL"} {
 }
 set groups [$property getValue]
 
+# Spares that an ECO has taken are listed by that ECO in spare_used.
+set used {}
+set property [odb::dbStringProperty_find $block spare_used]
+if {$property ne "NULL"} {
+  set used [$property getValue]
+}
+
 set faults {}
-set count 0
+set free 0
+set taken 0
 set report [open $env(SPARE_REPORT) w]
 puts $report "Spare gates in [llength $groups] groups of [llength $spare_cells], inputs tied low"
 puts $report "Location is the lower left corner of the cell in um."
@@ -33,6 +41,14 @@ foreach group $groups {
     }
     if {![$inst isPlaced]} {
       lappend faults "$name is not placed"
+    }
+    set box [$inst getBBox]
+    set location [format "%-28s %-16s %9.2f %9.2f %-6s" $name $master_name \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
+    if {$name in $used} {
+      puts $report "$location used by an ECO"
+      incr taken
+      continue
     }
     set inputs {}
     foreach iterm [$inst getITerms] {
@@ -60,10 +76,8 @@ foreach group $groups {
       }
       lappend inputs "$pin=[$net getName]"
     }
-    set box [$inst getBBox]
-    puts $report [format "%-28s %-16s %9.2f %9.2f %-6s %s" $name $master_name \
-      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient] [join $inputs " "]]
-    incr count
+    puts $report "$location [join $inputs { }]"
+    incr free
   }
 }
 if {[llength $faults] > 0} {
@@ -75,7 +89,7 @@ if {[llength $faults] > 0} {
 }
 close $report
 
-puts "spare_report: $count spares in [llength $groups] groups, [llength $faults] faults"
+puts "spare_report: $free free and $taken used spares in [llength $groups] groups, [llength $faults] faults"
 if {[llength $faults] > 0} {
   error "spare_report: [lindex $faults 0] (and [expr {[llength $faults] - 1}] more faults)"
 }
