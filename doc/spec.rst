@@ -1172,7 +1172,8 @@ global placement::
   spare_x07_y03_nand2_1        sg13g2_nand2_1     1246.56    525.42 R0     A=spare_x07_y03_tie_net_0 B=spare_x07_y03_tie_net_0
 
 The report fails when a spare of a recorded group is missing, is not placed, has an open input or
-one that no tie drives, or drives a net. A spare that an ECO has taken is named in the block
+one that no tie drives, or drives a net. It then lists the faults in its log and leaves no report,
+so that make cannot take it for a good one. A spare that an ECO has taken is named in the block
 property ``spare_used`` (space separated), and the report then lists it as used and checks it no
 further.
 

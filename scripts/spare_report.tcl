@@ -80,16 +80,14 @@ foreach group $groups {
     incr free
   }
 }
-if {[llength $faults] > 0} {
-  puts $report ""
-  puts $report "Faults"
-  foreach fault $faults {
-    puts $report $fault
-  }
-}
 close $report
 
+# A failed report is removed, so that make cannot take it for a good one.
 puts "spare_report: $free free and $taken used spares in [llength $groups] groups, [llength $faults] faults"
 if {[llength $faults] > 0} {
-  error "spare_report: [lindex $faults 0] (and [expr {[llength $faults] - 1}] more faults)"
+  foreach fault $faults {
+    puts "spare_report: $fault"
+  }
+  file delete $env(SPARE_REPORT)
+  error "spare_report: [llength $faults] faults in the spares of $env(SPARE_DB)"
 }
