@@ -97,7 +97,7 @@ $(BUILD)/4_1_global_place.odb: $(STAMPS)/4_1_global_place
 	$(call run,4_1_global_place,$(OPENROAD) flow/4_1_global_place.tcl,$@)
 
 # Detailed placement and setup repair
-$(STAMPS)/4_place: $(BUILD)/4_1_global_place.odb flow/4_2_detail_place.tcl scripts/share_ties.tcl scripts/location_groups.tcl flow/load.tcl flow/parasitics.tcl flow/layout_image.py \
+$(STAMPS)/4_place: $(BUILD)/4_1_global_place.odb flow/4_2_detail_place.tcl scripts/share_ties.tcl scripts/spare_cells.tcl scripts/location_groups.tcl flow/load.tcl flow/parasitics.tcl flow/layout_image.py \
 		constraints/func.sdc flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/place.tcl FORCE
 	$(call stamp)
 
@@ -139,24 +139,32 @@ eco_inputs := flow/route.tcl scripts/eco_steps.tcl scripts/balance_clock.tcl scr
 	scripts/port_buffers.tcl flow/extract.tcl flow/load.tcl flow/parasitics.tcl constraints/func.sdc \
 	flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/route.tcl
 
-# eco_round: round number, input database, output database, script. A round with nothing
+# eco_round: round number, input database, output database, script, role. A round with nothing
 # to change copies its input, date and all (Tcl's file copy), so the copy is touched: on run
 # 17 it stood older than its stamp, and make ran the seventh round again at each call.
 define eco_round
 $$(STAMPS)/$(3): $$(BUILD)/$(2).odb $(4) $$(eco_inputs) FORCE
-	$$(call stamp)
+	$$(call stamp,ECO_ROLE=$(5))
 
 $$(BUILD)/$(3).odb: $$(STAMPS)/$(3)
 	$$(call run,6_3_extract_$(1),EXTRACT_DB=$$(BUILD)/$(2).odb EXTRACT_NAME=$(2) $$(OPENROAD) flow/extract.tcl,$$(BUILD)/$(2)_slow.spef)
-	$$(call run,6_3_eco_$(1),ECO_IN=$(2) ECO_OUT=$(3) $$(OPENROAD_ROUTE) $(4),$$@)
+	$$(call run,6_3_eco_$(1),ECO_IN=$(2) ECO_OUT=$(3) ECO_ROLE=$(5) $$(OPENROAD_ROUTE) $(4),$$@)
 	@touch $$@
 endef
 
-$(eval $(call eco_round,1,6_2_route,6_3_eco,flow/6_3_eco.tcl))
-$(eval $(call eco_round,2,6_3_eco,6_3_eco_check,flow/6_3_eco.tcl))
+$(eval $(call eco_round,1,6_2_route,6_3_eco,flow/6_3_eco.tcl,repair))
+$(eval $(call eco_round,2,6_3_eco,6_3_eco_check,flow/6_3_eco.tcl,check))
+
+# Metal fill in the database, after the last routing change
+$(STAMPS)/6_4_fill: $(BUILD)/6_3_eco_check.odb flow/6_4_fill.tcl flow/settings/fill.json flow/load.tcl \
+		flow/settings/design.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/6_4_fill.odb: $(STAMPS)/6_4_fill
+	$(call run,6_4_fill,$(OPENROAD) flow/6_4_fill.tcl,$@)
 
 # Final database, netlist, DEF, picture and GDS
-$(STAMPS)/6_final: $(BUILD)/6_3_eco_check.odb flow/6_4_finish.tcl flow/extract.tcl flow/stream_gds.py flow/layout_image.py flow/load.tcl flow/parasitics.tcl \
+$(STAMPS)/6_final: $(BUILD)/6_4_fill.odb flow/6_4_finish.tcl flow/extract.tcl flow/stream_gds.py flow/layout_image.py flow/load.tcl flow/parasitics.tcl \
 		flow/settings/design.tcl FORCE
 	$(call stamp)
 
@@ -183,8 +191,15 @@ $(STAMPS)/cell_breakdown: $(BUILD)/6_final.odb scripts/cell_breakdown.tcl FORCE
 $(BUILD)/reports/cell_breakdown.txt: $(STAMPS)/cell_breakdown
 	$(call run,cell_breakdown,BREAKDOWN_DB=$(BUILD)/6_final.odb BREAKDOWN_REPORT=$@ $(OPENROAD) scripts/cell_breakdown.tcl,$@)
 
+# Spare gates of the final database, for metal-only ECOs
+$(STAMPS)/spare_cells: $(BUILD)/6_final.odb scripts/spare_report.tcl flow/settings/place.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/reports/spare_cells.txt: $(STAMPS)/spare_cells
+	$(call run,spare_report,SPARE_DB=$(BUILD)/6_final.odb SPARE_REPORT=$@ $(OPENROAD) scripts/spare_report.tcl,$@)
+
 eco: $(BUILD)/6_3_eco_check.odb
-final: $(BUILD)/6_final.odb $(BUILD)/6_filled.gds $(BUILD)/reports/cell_breakdown.txt
+final: $(BUILD)/6_final.odb $(BUILD)/6_filled.gds $(BUILD)/reports/cell_breakdown.txt $(BUILD)/reports/spare_cells.txt
 
 # Clock insertion delay and skew at each corner, on the final extraction.
 # Each corner runs even when another misses its budgets.

@@ -11,6 +11,7 @@ read_db $build/4_1_global_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source scripts/share_ties.tcl
+source scripts/spare_cells.tcl
 
 read_flow_sdc
 set_wire_parasitics
