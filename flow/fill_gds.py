@@ -1,4 +1,4 @@
-"""Add the kit's Activ, GatPoly, Metal1 to Metal5 and TopMetal1 fill to the top cell of a streamed GDS."""
+"""Add the kit's Activ and GatPoly fill to the top cell of a streamed GDS."""
 
 # PDK=ihp-sg13g2 klayout -zz -r flow/fill_gds.py -rd output=FILLED.gds INPUT.gds
 
@@ -35,12 +35,8 @@ def kit_fill(part):
 um = int(1 / layout.dbu)
 ring = pya.Region(die.enlarged(3 * um, 3 * um)) - pya.Region(die.enlarged(-3 * um, -3 * um))
 cells = pya.Region()
-macros = pya.Region()
 for instance in top.each_inst():
-    name = instance.cell.name
-    if name.startswith("RM_IHPSG13"):
-        macros.insert(instance.bbox())
-    if not name.startswith("VIA_"):
+    if not instance.cell.name.startswith("VIA_"):
         cells.insert(instance.bbox())
 
 # Activ and GatPoly
@@ -59,16 +55,9 @@ for instance in scratch.each_inst():
     top.insert(instance.cell_inst)
 layout.delete_cell(scratch.cell_index())
 
-# Metals
-# Metal fill stays off the SRAMs up to Metal4, the layers that their abstracts block. TopMetal2
-# belongs to the chip and stays empty.
-marker_layers = [marker(top, (39, 0), ring), marker(top, (134, 23), pya.Region(die))]
-for number in (8, 10, 30, 50):
-    marker_layers.append(marker(top, (number, 23), macros))
-kit_fill("Metal")
-kit_fill("TopMetal")
-for index in marker_layers:
-    top.shapes(index).clear()
-
-layout.write(output)
+# Metal fill is in the database (flow/6_4_fill.tcl). The time stamps are left out, so that the same
+# layout gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
 print(f"fill_gds: {output}")
