@@ -25,12 +25,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+set margin [expr {$dbu * 1}]
 set removed 0
 set kept 0
 foreach fill [$block getFills] {
   set rect [$fill getRect]
-  set layer [[$fill getTechLayer] getName]
-  set margin [expr {int(($layer eq "TopMetal1" ? 3.5 : 1.0) * $dbu)}]
   set inside 0
   foreach box $macros {
     if {[$rect xMax] + $margin > [$box xMin] && [$rect xMin] - $margin < [$box xMax] &&
