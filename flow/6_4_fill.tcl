@@ -1,4 +1,4 @@
-# Metal fill in the database
+# Fill: wider fillers, and metal fill in the database
 
 source flow/load.tcl
 source flow/settings/fill.tcl
