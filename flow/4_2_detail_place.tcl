@@ -77,5 +77,5 @@ puts [exec cat $build/reports/place_area.txt]
 
 # Picture
 write_def $build/4_place.def
-exec $::env(PYTHON_EXE) flow/layout_image.py $build/4_place.def $build/reports/place.png \
+exec -ignorestderr $::env(PYTHON_EXE) flow/layout_image.py $build/4_place.def $build/reports/place.png \
   $tech_lef $stdcell_lef {*}$sram_lefs

@@ -3,7 +3,7 @@
 source flow/load.tcl
 source flow/settings/floorplan.tcl
 
-read_db $build/6_3_eco_check.odb
+read_db $build/6_4_fill.odb
 set ::clock_tree_built 1
 read_flow_sdc
 
@@ -39,5 +39,5 @@ set report [open $build/reports/final_area.txt w]
 puts $report [format "cells %d (fillers aside: %d), cell area %.0f um2" $cells $fillers $cell_area]
 close $report
 
-exec $::env(PYTHON_EXE) flow/layout_image.py $build/6_final.def $build/reports/final.png \
+exec -ignorestderr $::env(PYTHON_EXE) flow/layout_image.py $build/6_final.def $build/reports/final.png \
   $tech_lef $stdcell_lef {*}$sram_lefs

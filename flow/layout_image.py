@@ -21,7 +21,7 @@ view.set_config("text-visible", "false")
 view.load_layout(def_file, options, True)
 view.max_hier()
 
-# Cell and SRAM outlines, signal wires, the supply straps and the pins
+# Cell and SRAM outlines, signal wires, metal fill, the supply straps and the pins
 layout = view.cellview(0).layout()
 numbers = {}
 for index in layout.layer_indexes():
@@ -32,6 +32,7 @@ for name, colour, dither in [
     ("OUTLINE", 0x4a7fb5, 1),
     ("Metal3", 0x7fbf7f, 1),
     ("Metal4", 0xbf9fdf, 1),
+    ("Metal3.FILL", 0x9a9a9a, 2),
     ("Metal5", 0xc08040, 8),
     ("TopMetal1", 0xd04040, 8),
     ("Metal2.PIN", 0x000000, 0),

@@ -60,6 +60,15 @@ def main():
             target.copy_tree(lib_cell)
             missing.discard(lib_cell.name)
     missing = {name for name in missing if not name.startswith("VIA_")}
+
+    # The reader puts the DEF's fill in a cell of its own, which goes into the top cell.
+    fill_cell = layout.cell(top + "_DEF_FILL")
+    if fill_cell is not None:
+        for instance in list(layout.cell(top).each_inst()):
+            if instance.cell_index == fill_cell.cell_index():
+                instance.flatten()
+        missing.discard(fill_cell.name)
+        layout.delete_cell(fill_cell.cell_index())
     if missing:
         sys.exit("stream_gds: no layout for " + ", ".join(sorted(missing)))
 
