@@ -136,8 +136,8 @@ $(BUILD)/6_2_route.odb: $(STAMPS)/6_2_route
 # round's extraction, which reroutes nothing and passes its input on when it finds
 # nothing to mend.
 eco_inputs := flow/route.tcl scripts/eco_steps.tcl scripts/balance_clock.tcl scripts/clock_sinks.tcl \
-	scripts/port_buffers.tcl flow/extract.tcl flow/load.tcl flow/parasitics.tcl constraints/func.sdc \
-	flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/route.tcl
+	scripts/port_buffers.tcl flow/extract.tcl flow/fill.tcl flow/load.tcl flow/parasitics.tcl constraints/func.sdc \
+	flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/route.tcl flow/settings/fill.tcl flow/settings/fill.json
 
 # eco_round: round number, input database, output database, script, role. A round with nothing
 # to change copies its input, date and all (Tcl's file copy), so the copy is touched: on run
@@ -147,8 +147,8 @@ $$(STAMPS)/$(3): $$(BUILD)/$(2).odb $(4) $$(eco_inputs) FORCE
 	$$(call stamp,ECO_ROLE=$(5))
 
 $$(BUILD)/$(3).odb: $$(STAMPS)/$(3)
-	$$(call run,6_3_extract_$(1),EXTRACT_DB=$$(BUILD)/$(2).odb EXTRACT_NAME=$(2) $$(OPENROAD) flow/extract.tcl,$$(BUILD)/$(2)_slow.spef)
-	$$(call run,6_3_eco_$(1),ECO_IN=$(2) ECO_OUT=$(3) ECO_ROLE=$(5) $$(OPENROAD_ROUTE) $(4),$$@)
+	$$(call run,6_3_extract_$(1),FILL_CORNERS=1 EXTRACT_DB=$$(BUILD)/$(2).odb EXTRACT_NAME=$(2) $$(OPENROAD) flow/extract.tcl,$$(BUILD)/$(2)_slow_fill.spef)
+	$$(call run,6_3_eco_$(1),FILL_CORNERS=1 ECO_IN=$(2) ECO_OUT=$(3) ECO_ROLE=$(5) $$(OPENROAD_ROUTE) $(4),$$@)
 	@touch $$@
 endef
 
@@ -156,8 +156,8 @@ $(eval $(call eco_round,1,6_2_route,6_3_eco,flow/6_3_eco.tcl,repair))
 $(eval $(call eco_round,2,6_3_eco,6_3_eco_check,flow/6_3_eco.tcl,check))
 
 # Metal fill in the database, after the last routing change
-$(STAMPS)/6_4_fill: $(BUILD)/6_3_eco_check.odb flow/6_4_fill.tcl flow/settings/fill.json flow/load.tcl \
-		flow/settings/design.tcl FORCE
+$(STAMPS)/6_4_fill: $(BUILD)/6_3_eco_check.odb flow/6_4_fill.tcl flow/fill.tcl flow/settings/fill.tcl flow/settings/fill.json flow/parasitics.tcl \
+		flow/load.tcl flow/settings/design.tcl FORCE
 	$(call stamp)
 
 $(BUILD)/6_4_fill.odb: $(STAMPS)/6_4_fill
@@ -198,8 +198,22 @@ $(STAMPS)/spare_cells: $(BUILD)/6_final.odb scripts/spare_report.tcl flow/settin
 $(BUILD)/reports/spare_cells.txt: $(STAMPS)/spare_cells
 	$(call run,spare_report,SPARE_DB=$(BUILD)/6_final.odb SPARE_REPORT=$@ $(OPENROAD) scripts/spare_report.tcl,$@)
 
+# Fill's effect on timing, with the fill extracted as drawn and as grounded metal
+$(STAMPS)/fill_timing: $(BUILD)/6_final.odb scripts/fill_timing.tcl scripts/fill_timing.py flow/load.tcl flow/parasitics.tcl \
+		flow/settings/design.tcl flow/settings/route.tcl constraints/func.sdc FORCE
+	$(call stamp)
+
+$(BUILD)/reports/fill_timing.txt: $(STAMPS)/fill_timing
+	@rm -rf $(BUILD)/fill_timing
+	$(call run,fill_timing_drawn,FILL_STEP=drawn FILL_DB=$(BUILD)/6_final.odb FILL_OUT=$(BUILD)/fill_timing \
+		$(OPENROAD) scripts/fill_timing.tcl,$(BUILD)/fill_timing/drawn_min.tsv)
+	$(call run,fill_timing_grounded,FILL_STEP=grounded FILL_DB=$(BUILD)/6_final.odb FILL_OUT=$(BUILD)/fill_timing \
+		$(OPENROAD) scripts/fill_timing.tcl,$(BUILD)/fill_timing/grounded_min.tsv)
+	$(call run,fill_timing_report,$(PYTHON_EXE) scripts/fill_timing.py $(BUILD)/fill_timing $@,$@)
+
 eco: $(BUILD)/6_3_eco_check.odb
-final: $(BUILD)/6_final.odb $(BUILD)/6_filled.gds $(BUILD)/reports/cell_breakdown.txt $(BUILD)/reports/spare_cells.txt
+final: $(BUILD)/6_final.odb $(BUILD)/6_filled.gds $(BUILD)/reports/cell_breakdown.txt $(BUILD)/reports/spare_cells.txt \
+	$(BUILD)/reports/fill_timing.txt
 
 # Clock insertion delay and skew at each corner, on the final extraction.
 # Each corner runs even when another misses its budgets.

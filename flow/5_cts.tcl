@@ -180,6 +180,46 @@ foreach depth [lsort -unique -integer [lmap item $chains {lindex $item 0}]] {
 puts [format "delay chains: %d, %d buffers removed, target %.3f ns from %d sinks behind none" \
   [llength $chains] $removed $delay_target [llength $unpadded]]
 
+# Early SRAM clocks
+# An SRAM read spends most of the cycle inside the macro. On run 20 the delay chains clocked the
+# axial SRAM 0.31 ns after its output registers, while its address and data inputs had 1.0 ns to
+# spare. So the clock pins of the SRAMs named in the settings move up their delay chain, to the
+# chain net whose arrival is nearest to sram_clock_advance before their own.
+set advanced 0
+foreach pin [get_pins -of_objects [get_cells $early_sram_clocks] -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] ni {A_CLK B_CLK}} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set arrival [get_property $pin arrival_max_rise]
+  set sram_arrival([get_full_name $pin]) $arrival
+  set best ""
+  set best_error 1e9
+  set net [$iterm getNet]
+  while {[set driver [driver_inst $net]] ne "NULL"} {
+    set input [clock_input $driver]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+    set upstream [driver_inst $net]
+    if {$upstream eq "NULL" || ![is_delay_buffer $upstream]} break
+    if {[llength [net_loads $net]] >= $flow_max_fanout} continue
+    set error [expr {abs($arrival - $sram_clock_advance - \
+      [get_property [get_pins [$upstream getName]/X] arrival_max_rise])}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best ne ""} {
+    $iterm disconnect
+    $iterm connect $best
+    incr advanced
+  }
+}
+estimate_parasitics -placement
+puts "early SRAM clocks: $advanced pins moved up their delay chains"
+foreach {name arrival} [array get sram_arrival] {
+  puts [format "  %s from %.3f to %.3f ns" $name $arrival [get_property [get_pins $name] arrival_max_rise]]
+}
+
 # Constraints again with the tree built
 # Port budgets count from the clock's mean arrival, which only the built tree gives.
 set ::clock_tree_built 1

@@ -2,7 +2,7 @@
 # The Makefile runs this script twice: a repair round on the first extraction and
 # a check round on the repair round's extraction, which passes its input on when
 # it finds nothing to mend. ECO_IN names the routed database that a round starts
-# from and ECO_OUT the one that it writes.
+# from, ECO_OUT the one that it writes, and ECO_ROLE the round (repair or check).
 
 source flow/load.tcl
 source flow/settings/floorplan.tcl
@@ -14,6 +14,18 @@ source scripts/port_buffers.tcl
 
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
+set eco_role $::env(ECO_ROLE)
+if {$eco_role ni {repair check}} {
+  error "eco: unknown role $eco_role"
+}
+
+# Margins and fanout of the round
+# The repair round aims at the flow's fanout target and at margins above the check round's, so
+# that its own reroute and antenna diodes leave the check round nothing to mend. The check round
+# holds the SDC's fanout limit and the margins that cover the fill.
+set setup_margin $eco_setup_margin($eco_role)
+set hold_margin $eco_hold_margin($eco_role)
+set fanout_target [expr {$eco_role eq "repair"}]
 
 # Longest wire that a buffered net keeps, and the margins that it is buffered to, since
 # its new wires are rerouted and extracted only after this round
@@ -66,7 +78,7 @@ proc eco_near_limits {report share} {
   return $pins
 }
 
-eco_read $eco_in
+eco_read $eco_in $fanout_target
 
 # The nets between the ports and their buffers are held through the repairs, as in
 # placement, and released before the antenna repair, which stops on a dont_touch net.
@@ -129,7 +141,7 @@ foreach net $held {
 # repair_design warns that the routed wires stand in for its estimate (EST-0027),
 # which is what is wanted here.
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # New buffers sized for their wire
 # The repairs see no wire on the nets that they create, because the extracted
@@ -166,8 +178,8 @@ foreach inst [$block getInsts] {
 puts "eco: $resized new buffers sized up for their wire"
 
 # Setup and hold
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
 
 # Every port still meets its buffer.
 set ports [ports_meeting_logic]

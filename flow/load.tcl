@@ -23,9 +23,13 @@ foreach corner $corners {
 # repair buffers its net (case analysis would hide it) and hold repair after
 # the clock tree sees the shift paths. Paths from scan_en itself are dropped
 # here: it is 0 in the functional mode, and the shift mode times it at 40 ns.
-proc read_flow_sdc {} {
-  global flow_sdc
+# The repairs aim below the SDC's fanout limit unless the limit itself is asked for.
+proc read_flow_sdc {{fanout_target 1}} {
+  global flow_sdc flow_max_fanout
   read_sdc $flow_sdc
+  if {$fanout_target} {
+    set_max_fanout $flow_max_fanout [current_design]
+  }
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
 }

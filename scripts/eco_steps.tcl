@@ -9,11 +9,11 @@
 # and _30156_ moved by 4 to 16 um, and their rerouted nets came out over their
 # limits (3.9 ns of slew against 2.5). So only new and resized cells move.
 
-proc eco_read {eco_in} {
+proc eco_read {eco_in fanout_target} {
   global build corners route_layer_min route_layer_max dont_use_repair
   read_db $build/$eco_in.odb
   set ::clock_tree_built 1
-  read_flow_sdc
+  read_flow_sdc $fanout_target
   set_propagated_clock [all_clocks]
   set_wire_parasitics
   set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer_min-$route_layer_max

@@ -21,6 +21,10 @@ set buffer_distance 400
 # arrivals of the sinks behind no delay buffer
 set delay_trim_quantile 0.5
 
+# Early SRAM clocks, for the SRAMs whose reads bind setup
+set early_sram_clocks {u_axial_sram.u_macro u_overlap_sram.u_macro}
+set sram_clock_advance 0.3
+
 # Setup repair
 # Legalization after repair cost a clock gate enable 8 ps (u_pruner clone
 # GATE pins), so setup is repaired here with a little margin.

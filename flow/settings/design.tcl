@@ -23,8 +23,27 @@ set stdcell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_libs(slow) [lmap master $sram_masters { string cat $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]
 set sram_libs(fast) [lmap master $sram_masters { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]
 
+# Corners with a trial fill
+# The metal fill is drawn after the ECO rounds, and extraction does not see it. So with
+# FILL_CORNERS=1 each corner is timed a second time, on an extraction with a trial fill
+# drawn as grounded metal, and the repairs meet both.
+set fill_corners {}
+if {[info exists ::env(FILL_CORNERS)] && $::env(FILL_CORNERS)} {
+  foreach corner $corners {
+    set stdcell_lib(${corner}_fill) $stdcell_lib($corner)
+    set sram_libs(${corner}_fill) $sram_libs($corner)
+    lappend fill_corners ${corner}_fill
+  }
+  lappend corners {*}$fill_corners
+}
+
 # Mode used by the flow
 set flow_sdc constraints/func.sdc
+
+# Fanout target of the repairs
+# One below the SDC's limit of 8, because antenna repair adds its diodes as loads after the last
+# repair. On run 20 the diodes took 16 routed nets over 8, and the ECO check round had to reroute.
+set flow_max_fanout 7
 
 # Cells kept out of synthesis and repair
 # Clock gates come only from the RTL wrapper, and scan flops are swapped in
