@@ -12,8 +12,9 @@ and measured in a simulation of the whole block. Its fix, pruner slots that carr
 and narrow lane banks, changed the architecture after the RTL freeze, so it was reviewed in the
 same way by a reviewer who had no part in it, working cases through the changed sections of the
 specification. Rows S1 to S5 are that review's findings. Rows P1 and P2 cover the clock tree as built, which replaced the plan's hand-drawn trunk
-and added clones of the clock gates. Every fix is now part of the specification and the interface
-specification.
+and added clones of the clock gates. Rows L1 to L6 are faults of release 1.0's layout and flow that
+the work on the block's own fill, the spare gates and the single ECO round found. Every fix is now
+part of the specification, the interface specification or the flow.
 
 The bench runs are named by their plusargs. Timing and layout items are covered by the placed-run
 timing report or by the floorplan check in CI, and clock items by ``scripts/clock_report.tcl``.
@@ -282,3 +283,54 @@ timing report or by the floorplan check in CI, and clock items by ``scripts/cloc
        north to the centre of the sinks in the trunk's place, so the whole tree is balanced as one.
      - run 05 (2.578 ns of insertion delay and 0.551 ns of skew at the slow corner on estimated
        wiring), ``scripts/clock_report.tcl`` on the routed design
+   * - L1
+     - The block's abstract obstructs Metal1 to TopMetal1, so the chip's fill cannot enter it, and
+       the kit's fill in the GDS left run 20's layout at 34.89% Activ, 31.28% Metal1 and 19.18 to
+       23.51% Metal2 to Metal5 against the kit's 35%, with 800 um windows down to 10.8% against
+       25% (the drc check with the density rules: AFil.g, M1.j to M5.j and 10 to 15 windows of
+       each of M2Fil.h to M5Fil.h failed).
+     - serious
+     - A fill stage of its own after the last routing change: wider filler cells for Activ and
+       GatPoly, and metal fill in the database by ``density_fill`` off the SRAMs, Metal1 to
+       TopMetal1. TopMetal2 belongs to the chip and stays empty, the one pending row.
+     - the drc check with the kit's density rules on run 21 (all but TM2.c pass),
+       ``scripts/density_report.py``
+   * - L2
+     - Neither the flow's extraction nor the sign-off's sees fill in the database, so the fill's
+       coupling was in no timing. Drawn as grounded metal on run 20's layout, the fill took the
+       worst setup endpoint from +0.064 to +0.028 ns in the sign-off's own timing, and single
+       endpoints within 0.2 ns of the worst lost up to 0.27 ns, mostly clock gate enables.
+     - serious
+     - The ECO rounds time a trial fill drawn as grounded metal in two corners of their own beside
+       slow and fast, and the repairs before routing hold 0.1 ns of setup and 0.015 ns of hold for
+       it. ``make final`` times the final layout with its fill drawn and grounded.
+     - the fill timing report of ``make final`` (``scripts/fill_timing.tcl``) and the sign-off's
+       timing of the grounded fill on run 21 (+0.070 ns setup, +0.031 ns hold)
+   * - L3
+     - The GDS stream stopped on the DEF's fill, which KLayout's reader puts in a cell of its own
+       with no layout behind it.
+     - minor
+     - The stream folds that cell into the top cell.
+     - lvs and drc on run 21's GDS
+   * - L4
+     - The antenna repair after the last repair before routing adds diodes as loads. On run 20 it
+       put 16 routed nets over the fanout limit of 8, the ECO repair round buffered 15 of them, and
+       its own reroute and diodes left 4 more, so the check round rerouted for 36 minutes.
+     - minor
+     - The repairs before routing and the ECO repair round aim at a fanout of 7, and the check
+       round holds the SDC's limit of 8 with no timing margin of its own.
+     - the ECO check round of run 21, which found no net over the fanout limit (it still rerouted
+       47 nets for hold, an open item)
+   * - L5
+     - The tree builder's delay chains clocked the axial SRAM 0.31 ns after its output registers,
+       so its reads bound setup at +0.064 ns while its inputs had 1.0 ns to spare.
+     - minor
+     - After the tree is built, the clock pins of the axial and overlap SRAMs move up their delay
+       chains by about 0.3 ns.
+     - sign-off setup at slow on run 21 (+0.153 ns, a bank Z read), the clock reports
+   * - L6
+     - The SPEF and GDS views carried the date of the run, so a rebuild could not reproduce the
+       release's hashes.
+     - minor
+     - The SPEF's date line is emptied and the GDS is written without time stamps.
+     - two streams of run 20's final DEF gave the same SHA-256

@@ -9,14 +9,15 @@ BIST and scan pins on the south edge. The die is 2,343.36 x 1,561.14 um around a
 2,323.20 x 1,538.46 um, an outline fixed at RTL freeze (run 07). The block draws on Metal1 to
 TopMetal1, and TopMetal2 belongs to the chip.
 
-The figures in these notes come from run 20, the release run of the RTL with pruner slots, made by
-``make signoff`` from an empty build folder. Where a figure is older, its run is named.
+The figures in these notes come from run 20, the release run of release 1.0, made by ``make
+signoff`` from an empty build folder, except the fill, density and spare gates, which come from run
+21, the release run of release 1.1. Where a figure is older, its run is named.
 
 Hand-off views
 ==============
 
 Every view is written from the final routed database. ``make final`` writes the GDS to
-``build/flow/6_final.gds``, the same layout with the kit's fill to ``build/flow/6_filled.gds``, and
+``build/flow/6_final.gds``, the same layout with the kit's Activ and GatPoly fill to ``build/flow/6_filled.gds``, and
 the netlist to ``build/flow/6_final.v``, and ``make views`` writes the other views into a views
 folder of the build area. The GDS view is the filled one.
 
@@ -28,8 +29,9 @@ folder of the build area. The GDS view is the filled one.
      - contents
    * - GDS
      - complete layout with the kit's standard cells and SRAMs merged in, filler cells included,
-       and the kit's fill shapes in the top cell (Activ and GatPoly clear of every cell, Metal1 to
-       Metal4 clear of the SRAMs, Metal5 and TopMetal1 over the whole block, none on TopMetal2)
+       the block's metal fill on Metal1 to TopMetal1 clear of the SRAMs, and the kit's Activ and
+       GatPoly fill clear of every cell, all in the top cell, none on TopMetal2 (see Fill and
+       density)
    * - netlist
      - Verilog after scan stitching and the ECO, with the scan ports connected, one file without
        and one with supply pins. Fill and decap cells are left out and the antenna diodes kept,
@@ -401,7 +403,8 @@ block's netlist and SPEF.
 
 The models also leave out the following.
 
-* The fill is added after the extraction, and its coupling is in neither the SPEF nor the models.
+* Extraction does not see the fill, so its coupling is in neither the SPEF nor the models (see Fill
+  and density for the bound on it).
 * Every setup and hold constraint is a single value, which does not change with the slew of the
   chip's driver. The output arcs are tables over the load only.
 * Only the ``func`` mode is modelled. ``scan_en`` and ``test_mode`` are held at 0 there and have no
@@ -415,50 +418,104 @@ The models also leave out the following.
 Fill and density
 ================
 
-The GDS view carries the kit's fill as listed under Hand-off views, and the LEF obstructs Metal1 to
-TopMetal1 over the whole block. The chip's own fill therefore cannot add anything inside the outline
-on those layers. The kit's density rules for the metals are global, at least 35% and at most 60% of
-the chip for each of Metal1 to Metal5. The kit's fill leaves the block well below that minimum, and
-the chip's fill and density check must take the block's figures into account.
+The block carries its own fill, because its abstract obstructs Metal1 to TopMetal1 over the whole
+outline and the chip's fill cannot enter it. The fill stage runs after the last routing change. It
+replaces the 0.96 um filler cells with wider ones where they fit (``sg13g2_fill_8`` and
+``sg13g2_fill_4`` hold more Activ and GatPoly under the same Metal1 rails), and draws metal fill into
+the database with OpenROAD's ``density_fill``. Metal1 to Metal5 get squares and bars of 1 to 5 um
+at 0.42 um from any other shape, and TopMetal1 gets 5 to 10 um shapes at 3 um, within the kit's
+fill rules. Every fill shape within 1 um of an SRAM is removed again, and TopMetal2 is left to the
+chip. The GDS stream then adds the kit's Activ and GatPoly fill outside the standard cells, 1.5 um
+clear of each. The fill is therefore in the database, the DEF and the GDS alike, and LVS and the
+router's checks see it.
 
-Density was not measured on run 17 or run 20. On a trial of the kit's fill on run 09's layout (RTL before the
-pruner slots, same outline), the drc check with the kit's density rules turned on gave these
-figures over the block:
-
-.. list-table:: Density inside the block, kit's fill on run 09's layout
+.. list-table:: Density of run 21's GDS, in percent
    :header-rows: 1
-   :widths: 30 26 22 22
+   :widths: 16 22 14 16 16
 
-   * - layer (rule)
-     - kit's limit
-     - without fill
-     - with fill
-   * - Activ (AFil.g)
-     - at least 35%
-     - 31.77%
-     - 34.08%
-   * - Metal1 (M1.j)
-     - at least 35%
-     - 28.49%
-     - 30.30%
-   * - Metal2 to Metal5 (M2.j to M5.j)
-     - at least 35%
-     - 11.49 to 19.79%
-     - 19.55 to 23.28%
-   * - TopMetal1 (TM1.c)
-     - at least 25%
-     - 5.82%
-     - 31.95%
-   * - TopMetal2 (TM2.c)
-     - at least 25%
-     - 0%
-     - 0%
+   * - layer
+     - kit's limits, global / window
+     - global
+     - thinnest window
+     - densest window
+   * - Activ
+     - 35 to 55 / 25 to 65
+     - 36.75
+     - 34.89
+     - 39.02
+   * - GatPoly
+     - at least 15
+     - 22.36
+     - 21.05
+     - 25.03
+   * - Metal1
+     - 35 to 60 / 25 to 75
+     - 44.97
+     - 43.29
+     - 48.04
+   * - Metal2
+     - 35 to 60 / 25 to 75
+     - 36.30
+     - 31.12
+     - 39.82
+   * - Metal3
+     - 35 to 60 / 25 to 75
+     - 37.77
+     - 31.13
+     - 40.75
+   * - Metal4
+     - 35 to 60 / 25 to 75
+     - 45.24
+     - 34.40
+     - 51.80
+   * - Metal5
+     - 35 to 60 / 25 to 75
+     - 43.29
+     - 30.15
+     - 56.12
+   * - TopMetal1
+     - 25 to 70
+     - 40.61
+     - 27.84
+     - 53.42
+   * - TopMetal2
+     - 25 to 70
+     - 0
+     - 0
+     - 0
 
-Each of the four instances covers 3.66 mm2, so the rest of the chip must be dense enough on Metal1
-to Metal5 to bring the whole chip to 35%. The block leaves TopMetal2 empty, and the chip's straps
-over it (10 um in every 50 um, 20%) stay below the 25% of TM2.c. The chip's fill must therefore also
-cover TopMetal2 over the block. The kit's window rule for Activ (at least 25% in any 800 x 800 um
-area) was not checked on windows inside the block.
+Before the block had its own fill, run 20's layout with the kit's fill stood at 34.89% Activ, 31.28%
+Metal1 and 19.18 to 23.51% on Metal2 to Metal5, with windows down to 10.81% on Metal2 (run record
+21).
+
+The windows are 800 x 800 um on a 100 um grid from the block's lower left corner
+(``scripts/density_report.py``), a finer grid than the kit's deck, which steps by 400 um. Every
+density rule of the kit passes on the block alone except TM2.c, the global TopMetal2 minimum, which
+stands in the pending list because TopMetal2 belongs to the chip.
+
+The chip must still do two things. It must bring TopMetal2 over the block to the kit's 25%. Its
+straps there (10 um in every 50 um) give 20%, so its TopMetal2 fill must also cover the block.
+And the windows that straddle the block's edge hold part of the block and part of the chip, so the
+chip's part must keep them within the window limits. The block's own thinnest windows are listed
+above.
+
+The fill is not extracted. OpenRCX, in the flow and in the sign-off, leaves fill shapes out, so the
+SPEF views and the models are those of the layout without fill. Drawn as grounded metal, which
+overstates the coupling of floating fill, the fill
+added 11.5% to the net capacitance of run 21 (95th percentile of nets 30%). The sign-off's own
+timing of a copy of the final database with the fill drawn so gave +0.070 ns of setup at slow and
++0.031 ns of hold at fast, against +0.153 and +0.030 ns without it, so both stay met. The ECO rounds time a trial
+fill drawn that way beside the plain extraction, so the repairs cover it path by path.
+
+Spare gates
+===========
+
+The block carries 100 groups of spare gates for metal-only ECOs, one in each 170 um square of the
+core that holds logic, each with an inverter, a buffer, NAND2, NOR2, NAND3, AOI21, OAI21, AOI22, a
+2:1 mux and an XOR2, their inputs tied low through three tie cells and their outputs open. They add
+12,338 um2. ``reports/spare_cells.txt`` of the build lists every spare with its master, location,
+orientation and tie nets, and the specification (Spare gates) describes how an ECO takes one.
+There are no spare flops, since every flop must sit on a scan chain.
 
 Test
 ====

@@ -1142,9 +1142,9 @@ with every input tied low and every output open.
      - ``A0``, ``A1``, ``S``
 
 The 24 inputs of a group share three ``sg13g2_tielo`` cells, at most eight loads each, because
-the Liberty fanout limit of 8 binds tie nets too. On run 20's global placement this gave 102
-groups, that is 1,020 gates and 306 ties of 12,585 um2, or 1.07% of the cell area, with at least
-one group over the cells of every unit. The gates and their ties are dont_touch, so no repair
+the Liberty fanout limit of 8 binds tie nets too. On run 21 this gave 100 groups, that is 1,000
+gates and 300 ties of 12,338 um2, 0.8% of the final standard cell area, with at least one group
+over the cells of every unit. The gates and their ties are dont_touch, so no repair
 resizes, buffers or removes them. Legalization still moves them, so a group can spread over a few
 neighbouring rows.
 

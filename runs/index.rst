@@ -210,3 +210,13 @@ file.
      - 0 router markers, antennas 0, DRC 0
      - 2323.20 x 1538.46
      - 41,381
+   * - :doc:`21 <21_release_1_1>`
+     - pruner slots, commit cb5f1ae (release 1.1): own fill, spare gates, early SRAM clocks
+     - sign-off, SIGNOFF OPEN (TM2.c pending)
+     - +0.153
+     - 0
+     - +0.030
+     - 0
+     - 0 router markers, antennas 0, DRC 0 but TM2.c
+     - 2323.20 x 1538.46
+     - 41,381

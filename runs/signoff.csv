@@ -10,16 +10,16 @@ gunnlod_spb,bench_ready_use_pct,100
 gunnlod_spb,bench_single_cluster_rate_pct,100
 gunnlod_spb,bench_small_module_rate_pct,100
 gunnlod_spb,bench_wide_bank_stream_pct,100
-gunnlod_spb,cell_area_um2,1.50182e+06
+gunnlod_spb,cell_area_um2,1.52849e+06
 gunnlod_spb,core_area_um2,3.57415e+06
 gunnlod_spb,die_area_um2,3.65831e+06
-gunnlod_spb,excepted_endpoints,2292
+gunnlod_spb,excepted_endpoints,2298
 gunnlod_spb,exceptions,18
-gunnlod_spb,hold_slack_ns,0.041754
+gunnlod_spb,hold_slack_ns,0.029526
 gunnlod_spb,max_delays_ns,68.316
 gunnlod_spb,period_ns,8.316
-gunnlod_spb,power_mw,137.15
-gunnlod_spb,setup_slack_ns,0.064273
+gunnlod_spb,power_mw,137.704
+gunnlod_spb,setup_slack_ns,0.152479
 gunnlod_spb,synth_cells,41387
-gunnlod_spb,timed_endpoints,54522
-gunnlod_spb,wire_length_um,5.7148e+06
+gunnlod_spb,timed_endpoints,54466
+gunnlod_spb,wire_length_um,5.70492e+06

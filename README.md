@@ -6,12 +6,12 @@ each module, removes ghost pairs, and turns each surviving pair into a global (x
 trigger formatter. It is one flat hard macro, `gunnlod_spb`, in IHP SG13G2, with a 120.24 MHz core
 clock, a 50 MHz APB4 control port, six SRAM macros and full scan.
 
-![Routed layout of run 20, release 1.0](runs/img/layout_run20.png)
+![Routed and filled layout of run 21, release 1.1 (Metal3 fill in grey)](runs/img/layout_run21.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the interface [doc/interface.rst](doc/interface.rst),
 the review table [doc/design_review.rst](doc/design_review.rst) and the integration notes
-[doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/index.rst), and release 1.0
-is described in [RELEASE.rst](RELEASE.rst).
+[doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/index.rst), and releases
+1.0 and 1.1 are described in [RELEASE.rst](RELEASE.rst).
 
 ## RTL freeze, the change after it, and outline
 
@@ -34,99 +34,116 @@ bc5ee7b, `make synth floorplan`).
 
 ## Targets and results
 
-Release 1.0 (commit ad4bb89) is signed off by run 20, a `make signoff` from an empty build folder,
-resumed after a fix to the cell breakdown (bde12aa) and run once more in the same build folder after
-the Liberty views gained the leakage (ad4bb89). The last make gave
-`SIGNOFF PASS gunnlod_spb: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
-with the project's own scripts passing after it, and the one before it the same with the record
-renewed (runs/20_clean_signoff.rst). The figures below are
-run 20's unless a row names another run.
+Release 1.1 (commit cb5f1ae) is signed off by run 21, a `make signoff` from an empty build folder
+(runs/21_release_1_1.rst). The sign-off command gave
+`SIGNOFF OPEN gunnlod_spb (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record`.
+This is not SIGNOFF PASS. The one open item is the kit's global TopMetal2 density rule (TM2.c, 0%
+against 25%), which stands in `signoff/pending` because TopMetal2 belongs to the chip and the block
+leaves it empty. Every other check passed, every other density rule included, and the project's own
+scripts passed after it. The make was stopped after the clock reports, and the sign-off command and
+the own scripts were run by hand with the make's commands, the sign-off command started as soon as
+the filled GDS existed (run record). Release 1.0 (commit ad4bb89, run 20) gave SIGNOFF PASS before
+the density rules were part of the limits. The figures below are run 21's unless a row names another
+run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow corner | 8.316 ns | met, WNS +0.064 ns (axial stream buffer read into its output register). Run 17: +0.054 ns | run 20 sign-off |
-| hold, every corner and mode | met | met, worst +0.042 ns at fast (func), BIST byte mask into bank Z | run 20 sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | met: no pin over. Worst at slow: slew 0.546 ns against 0.595 (an overlap table BIST input), capacitance 50.85 fF against 64 (bank Y `A_DOUT[8]`) | run 20 sign-off |
-| a buffer or pad at every digital port | sign-off's electrical check | met: 484 port buffers, placed at placement | run 20 sign-off |
-| clock insertion delay | at most 2.7 ns | 2.161 ns slow, 1.372 ns typical, 0.924 ns fast | `make clock-report`, run 20 |
-| clock skew | at most 0.6 ns | 0.430 ns slow, 0.263 ns typical, 0.169 ns fast | `make clock-report`, run 20 |
-| clock-pin slew | at most 150 ps at typical | clocks check passes (16 of 16 items), 59.6 ps | run 20 sign-off |
-| static IR drop | 3% per rail | 0.13% VDD (1.59 mV), 0.15% VSS (1.80 mV), fed at the 496 TopMetal2 crossings of each rail | run 20 sign-off |
-| routing, antennas, LVS | clean | 0 router markers, no antenna violation, LVS 12 of 12 on the filled GDS. A stricter antenna deck, outside sign-off, listed 6 gates over its ratio on run 17 (below) | run 20 sign-off |
-| DRC, main rules | clean | 0 markers in the front-end, back-end and well rules on the filled GDS; extra rules and density not run (below) | run 20 sign-off |
+| core clock, setup at slow corner | 8.316 ns | met, WNS +0.153 ns (bank Z read into its output register). Run 20: +0.064 ns | run 21 sign-off |
+| hold, every corner and mode | met | met, worst +0.030 ns at fast, a scan input in the axial buffer | run 21 sign-off |
+| setup and hold with the fill drawn as grounded metal | met (statement of work, Layers) | setup +0.070 ns at slow, hold +0.031 ns at fast, by the sign-off's own timing of a copy of the final database with its fill drawn as `VSS` wires | `signoff run --only slack,electrical` on that copy, run 21 |
+| slew, capacitance, fanout | Liberty and SDC limits | met: no pin over. Worst at slow: slew 0.538 ns against 0.595 (an overlap table BIST input), capacitance 52.37 fF against 64 (bank Y `A_DOUT[2]`) | run 21 sign-off |
+| a buffer or pad at every digital port | sign-off's electrical check | met: 484 port buffers, placed at placement | run 21 sign-off |
+| clock insertion delay | at most 2.7 ns | 2.268 ns slow, 1.473 ns typical, 1.022 ns fast | `make clock-report`, run 21 |
+| clock skew | at most 0.6 ns | 0.489 ns slow, 0.343 ns typical, 0.256 ns fast, with the axial and overlap SRAMs clocked early on purpose | `make clock-report`, run 21 |
+| clock-pin slew | at most 150 ps at typical | clocks check passes (16 of 16 items), 55.0 ps | run 21 sign-off |
+| static IR drop | 3% per rail | 0.20% VDD (2.34 mV), 0.17% VSS (2.01 mV), fed at the 496 TopMetal2 crossings of each rail | run 21 sign-off |
+| routing, antennas, LVS | clean | 0 router markers, no antenna violation, no short to the fill, LVS 12 of 12 on the filled GDS. A stricter antenna deck, outside sign-off, listed 6 gates over its ratio on run 17 (below) | run 21 sign-off |
+| DRC, main rules | clean | 0 markers in the front-end, back-end and well rules on the filled GDS; extra rules not run (below) | run 21 sign-off |
+| DRC, density | the kit's rules | every rule met but TM2.c (pending). Global Activ 36.75% (at least 35), GatPoly 22.36% (15), Metal1 to Metal5 36.30 to 45.24% (35 to 60), TopMetal1 40.61% (25 to 70); thinnest 800 um window 30.15% on Metal5 to 43.29% on Metal1 (at least 25) | run 21 sign-off, `scripts/density_report.py` |
 | DRC, extra rules | clean | 0 markers in all six parts, 13,653 s, on run 07's unfilled final layout | run 07 whole sign-off run |
-| size | about 32,000 cells | 41,387 cells at synthesis (41,381 logic cells), LANES = 8; 66,265 cells in the final database without fillers (breakdown below) | run 20 |
-| utilization and outline | 53%, 3:2 | 54.5% at the floorplan, 56.0% after placement, die 2343.36 x 1561.14 um (3,658,313 um2, goal at most 3,658,400) | run 20 |
-| throughput, sustained workload | 99 points per 100 cycles | 100 | run 20 sign-off, bench run test=workload |
-| throughput, alternating 8 x 8 / 1 x 1 modules | one cycle per axial cluster | 100 points per 100 cycles | run 20 sign-off, bench run test=pruner |
-| throughput, stream of 1 x 1 modules | 99 points per 100 cycles | 100 (31.27 before the pruner slots) | run 20 sign-off, goal bench_single_cluster_rate_pct |
-| throughput, stream of 1 x 1 to 4 x 4 modules | 99 points per 100 cycles | 100 (60.54 before) | run 20 sign-off, goal bench_small_module_rate_pct |
-| pace of the input streams with empty modules, dropped modules, 2 x 2 modules, 1 x 3 and 3 x 1 modules | 98% of cycles | 100 each (88.80, 90.23, 27.78 and 26.47 before) | run 20 sign-off, bench run test=pruner |
-| bench, gate simulation, mutants, coverage | 90% lines and branches | bench 16 of 16 items, gate simulation 24 of 24, mutants 100% of 30 and 100% of 20 in control logic, coverage 99.8% lines and 99.7% branches | run 20 sign-off |
-| equivalence | netlist against synthesis, and against the RTL | equiv 6 of 6 and rtl 7 of 7 pass (7 of 38,087 compare points rest on 20,000 random cycles) | run 20 sign-off |
-| power | from the workload's activity | 137.2 mW over the workload's point window (52.5 mW clock, 48.3 mW SRAMs) | run 20 sign-off |
-| rotation array latency | constant, at most 9 cycles | 7 | `make signoff`, run 20 |
-| scan shift, four-state reset | every chain, no unknown control output | 17 of 17 chains shift their pattern (12,043 scan flops); no required output unknown on the RTL or on run 20's netlist | `make signoff`, run 20 |
+| size | about 32,000 cells | 41,387 cells at synthesis (41,381 logic cells), LANES = 8; 68,986 cells in the final database without fillers (breakdown below) | run 21 |
+| utilization and outline | 53%, 3:2 | 54.5% at the floorplan, 56.4% after placement with the spare gates, 66.0% in the final database (sign-off's placement figure), die 2343.36 x 1561.14 um (3,658,313 um2, goal at most 3,658,400) | run 21 |
+| spare gates | for metal-only ECOs | 100 groups of ten gates with 300 ties, 12,338 um2: 1.2% of the area of the synthesized logic and flops, 0.8% of all standard cells | `reports/spare_cells.txt`, run 21 |
+| throughput, sustained workload | 99 points per 100 cycles | 100 | run 21 sign-off, bench run test=workload |
+| throughput, alternating 8 x 8 / 1 x 1 modules | one cycle per axial cluster | 100 points per 100 cycles | run 21 sign-off, bench run test=pruner |
+| throughput, stream of 1 x 1 modules | 99 points per 100 cycles | 100 (31.27 before the pruner slots) | run 21 sign-off, goal bench_single_cluster_rate_pct |
+| throughput, stream of 1 x 1 to 4 x 4 modules | 99 points per 100 cycles | 100 (60.54 before) | run 21 sign-off, goal bench_small_module_rate_pct |
+| pace of the input streams with empty modules, dropped modules, 2 x 2 modules, 1 x 3 and 3 x 1 modules | 98% of cycles | 100 each (88.80, 90.23, 27.78 and 26.47 before) | run 21 sign-off, bench run test=pruner |
+| bench, gate simulation, mutants, coverage | 90% lines and branches | bench 16 of 16 items, gate simulation 24 of 24, mutants 100% of 30 and 100% of 20 in control logic, coverage 99.8% lines and 99.7% branches | run 21 sign-off |
+| equivalence | netlist against synthesis, and against the RTL | equiv 6 of 6 and rtl 7 of 7 pass (7 of 38,087 compare points rest on 20,000 random cycles) | run 21 sign-off |
+| power | from the workload's activity | 137.7 mW over the workload's point window (53.0 mW clock, 48.3 mW SRAMs) | run 21 sign-off |
+| rotation array latency | constant, at most 9 cycles | 7 | run 21 |
+| scan shift, four-state reset | every chain, no unknown control output | 17 of 17 chains shift their pattern (12,043 scan flops); no required output unknown on the RTL or on run 21's netlist | run 21 |
 
 ### Cells of the final database
 
-The 66,265 standard cells of run 20's final database against the 41,387 of its synthesis, counted by
+The 68,986 standard cells of run 21's final database against the 41,387 of its synthesis, counted by
 `scripts/cell_breakdown.tcl` from the master and the name that each flow step gives its cells
-(`build/flow/reports/cell_breakdown.txt`). The flops became scan flops in place, and the clock
-tree, the repairs and the hold fixing added the rest.
+(`build/flow/reports/cell_breakdown.txt`). The flops became scan flops in place, and the spare
+gates, the clock tree, the repairs and the hold fixing added the rest.
 
 | class | cells | area (um2) |
 |---|---:|---:|
-| logic from synthesis | 29,074 | 262,186 |
-| scan flops | 12,043 | 765,020 |
+| logic from synthesis | 29,074 | 262,556 |
+| scan flops | 12,043 | 764,900 |
 | clock gates from synthesis | 264 | 8,143 |
-| clock gate clones | 1,125 | 34,700 |
-| clock tree buffers and dummy loads | 6,156 | 242,945 |
-| repair buffers (placement, tree, routing and ECO) | 12,271 | 128,124 |
-| SRAM pin and output buffers | 260 | 2,988 |
+| clock gate clones | 1,097 | 33,837 |
+| clock tree buffers and dummy loads | 6,238 | 242,959 |
+| repair buffers (placement, tree, routing and ECO) | 12,926 | 131,702 |
+| SRAM pin and output buffers | 284 | 3,331 |
 | port buffers | 484 | 7,025 |
-| hold delay cells | 1,959 | 31,988 |
-| tie cells | 2,421 | 17,571 |
+| hold delay cells | 2,622 | 42,816 |
+| tie cells | 2,446 | 17,752 |
+| spare gates and their ties | 1,300 | 12,338 |
 | antenna diodes | 208 | 1,132 |
-| standard cells without fillers | 66,265 | 1,501,822 |
+| standard cells without fillers | 68,986 | 1,528,492 |
 
 The tie cells hold the RESET_B pins of the scan flops that have no reset in the RTL, shared between
-nearby flops. The six SRAMs add 831,327 um2. Run 17, on the RTL before the pruner slots, had 62,283
-cells, with 196 port buffers, 11,042 repair buffers and 2,184 hold delay cells.
+nearby flops. The six SRAMs add 831,327 um2, and 105,134 filler cells fill the rest of the rows.
+Run 20 (release 1.0) had 66,265 cells, with no spare gates, 12,271 repair buffers and 1,959 hold
+delay cells.
 
 ## What is closed and what is open
 
 Closed: the full RTL at its real size, frozen, with one change after the freeze; the reference model
 and the self-checking bench with mutants and coverage in CI; constraints for the `func` and `shift`
 modes; the whole flow from an empty build folder to a filled GDS, the hand-off views and the
-sign-off command by one `make signoff` (run 20, release 1.0); the floorplan and fixed outline, the
-power grid and its IR drop; routing, antennas, LVS and DRC's main rules; the crossings; setup and
-hold in both modes at every corner, the clock budgets at every corner, a buffer at every port, and
-every pin within its slew, capacitance and fanout limits; the throughput of short modules. The
-sign-off goals (die area, the sustained workload, the stream of 1 x 1 modules and the stream of
-1 x 1 to 4 x 4 modules) are met, and `signoff/pending` is empty.
+sign-off command by `make signoff` (run 21, release 1.1); the floorplan and fixed outline, the
+power grid and its IR drop; routing, antennas, LVS, DRC's main rules and the kit's density rules
+but TM2.c; the crossings; setup and hold in both modes at every corner, with and without the fill
+drawn as grounded metal; the clock budgets at every corner, a buffer at every port, and every pin
+within its slew, capacitance and fanout limits; the throughput of short modules; spare gates with
+their report. The sign-off goals (die area, the sustained workload, the stream of 1 x 1 modules
+and the stream of 1 x 1 to 4 x 4 modules) are met.
 
 Open:
-- The ECO's check round was meant to pass its input on, but on run 20 it rerouted 13 nets for 36
-  minutes. The antenna repair after the last repair before routing adds diodes as loads, which put
-  16 nets over the fanout limit of 8, and the check round found 4 more, most likely from the repair
-  round's own diodes.
-  Every ECO round reroutes only the nets that changed, but the router's first passes still go over
-  the whole die, so a round costs 35 to 38 minutes at 14 threads. A fanout target of 7 before
-  routing was not tried.
+- The kit's global TopMetal2 density rule (TM2.c) fails at 0% against 25%, because TopMetal2
+  belongs to the chip and the block leaves it empty. It is the one row of `signoff/pending`, so the
+  verdict is SIGNOFF OPEN. The chip's straps and fill over the block must bring TopMetal2 up
+  (integration notes, Fill and density).
+- The density minimums pass with less margin than intended on two layers: Activ at 36.75% and
+  Metal2 at 36.30% against 35%. Metal2 fill already stands at the kit's least fill spacing, and
+  decap cells in place of fillers, which would add two to three points of Activ, were not tried.
+- The ECO's check round still did not pass its input on. The fanout target of 7 removed the cause
+  seen on run 20 (no net over the fanout limit in run 21's check round), but the repair round's
+  reroute took about 0.04 ns of hold from scan inputs near its new hold buffers (+0.028 ns in its
+  estimate, -0.014 ns at fast once rerouted and extracted), and one endpoint stood 0.029 ns short of
+  setup with the trial fill. The check round added 21 hold buffers, resized one cell and rerouted
+  47 nets in 2,002 s, and its result went to the fill stage without another check. The sign-off
+  found hold at +0.030 ns. This was one attempt, and a hold margin of 0.05 ns in the repair round
+  was not tried.
+- The fill's coupling is known only as a bound. Extraction does not see fill, and the bound comes
+  from drawing it as grounded metal: on run 21 the flow's own timing of that bound read -0.009 ns of
+  setup at slow on one endpoint (+0.115 ns without fill), and the sign-off's timing of it +0.070 ns.
+  Floating fill couples less, but no extraction of floating fill was made.
 - A stricter copy of the kit's antenna deck, which does not count a diode that only a higher metal
   joins, listed six gates over the cumulative ratio of 200 on run 17's filled GDS: five at 200.3 to
   208.0 (four inside bank X under its top-edge input pins, one `sg13g2_nand4_1`), and one inside
   bank Y at 253.7, under its `A_ADDR[2]` and `A_BIST_ADDR[3]` pins. The sign-off antenna check and
   the kit's own deck pass them. No diode was added (runs/17_near_limits.rst). The deck was not run
-  on run 20, and no modified copy of a kit deck is run any more.
+  on run 20 or run 21, and no modified copy of a kit deck is run any more.
 - The extra DRC rules are left out of the configuration, as a release of over 10,000 cells leaves
-  them out, because they take 3.5 hours on this die. They ran clean on run 07's unfilled layout only.
-- The density rules were not run in the configuration. On a trial of the fill on run 09's layout the
-  kit's fill left Activ at 34.1% and Metal1 to Metal5 at 19.6 to 30.3% against 35%, and TopMetal2,
-  which belongs to the chip, empty. They fail unfilled too. The kit's fill keeps 1.5 to 2 um off
-  metal in batch mode, and denser fill needs a script of our own.
-- The fill is not in the extracted parasitics, so its coupling is left out of timing.
+  them out, because they take 3.5 hours on this die. They ran clean on run 07's unfilled layout only, not on the filled layout of run 21.
 - A head dropped by the module-number check takes one sequencer cycle of its own and does not overlap
   the stereo load. A probe of 1 x 3 modules each followed by two axial heads without a partner kept
   the streams moving in 19.99% of cycles, on the RTL before and after the pruner slots. The
@@ -135,7 +152,7 @@ Open:
   the module-start flag of the row pipeline, removed. Every reader of the flag that we traced (the
   candidate register and, in the pruner, the row registers, the record enables and the module
   count) also needs the row's valid bit, which keeps its reset, so no bench run has been found that
-  can see it, and the tool could not prove it harmless. The draws of commit bc5ee7b and of run 20
+  can see it, and the tool could not prove it harmless. The draws of commit bc5ee7b and of runs 20 and 21
   do not contain it (30 of 30, and 20 of 20 in control logic), so the weakness stands untested
   rather than mended.
 - The planned hand-drawn clock trunk is replaced by the tree builder's root segment from the
@@ -164,11 +181,11 @@ when the content of its inputs changes:
 |---|---|
 | `make synth` | Yosys synthesis |
 | `make floorplan`, `make pdn` | macros, pins, scan replacement, power grid |
-| `make place` | global placement with scan stitching, a buffer at every port and at each SRAM output above 54% of its capacitance limit, a buffer per SRAM at its pin edge on nets shared by several SRAMs, buffering of wires over 400 um, shared ties, setup repair |
-| `make cts` | clock gate clones, clock tree, setup and hold repair |
-| `make global_route`, `make route` | global routing with two passes of repair to 80% of every slew and capacitance limit, 0.05 ns of setup and 0.07 ns of hold, antennas, fillers, detailed routing |
-| `make eco` | two ECO rounds on extracted parasitics (`flow/6_3_eco.tcl`): a repair round with clock balance, buffering by length of the nets at 95% of a slew or capacitance limit or above, and fanout, setup and hold repair, then a check round that passes its input on when nothing needs mending; a round legalizes with unchanged cells locked and reroutes the nets that changed |
-| `make final` | final database, netlists, DEF, GDS, layout picture, final extraction, the kit's fill in `6_filled.gds`, and the cell breakdown (`scripts/cell_breakdown.tcl`) |
+| `make place` | global placement with scan stitching, a buffer at every port and at each SRAM output above 54% of its capacitance limit, a buffer per SRAM at its pin edge on nets shared by several SRAMs, buffering of wires over 400 um, shared ties, spare gates (`scripts/spare_cells.tcl`), setup repair |
+| `make cts` | clock gate clones, clock tree, the axial and overlap SRAM clock pins moved about 0.3 ns up their delay chains, setup and hold repair |
+| `make global_route`, `make route` | global routing with two passes of repair to 80% of every slew and capacitance limit, a fanout of 7, 0.15 ns of setup and 0.085 ns of hold (0.1 and 0.015 of it for the fill), antennas, fillers, detailed routing |
+| `make eco` | two ECO rounds on extracted parasitics (`flow/6_3_eco.tcl`), each timing the slow and fast corners twice, without fill and with a trial fill drawn as grounded metal: a repair round with clock balance, buffering by length of the nets at 95% of a slew or capacitance limit or above, and repair to a fanout of 7, 0.01 ns of setup and 0.02 ns of hold, then a check round at the SDC's fanout of 8 and no margin, which passes its input on when nothing needs mending; a round legalizes with unchanged cells locked and reroutes the nets that changed |
+| `make final` | the fill stage (`flow/6_4_fill.tcl`: wider filler cells, metal fill in the database), final database, netlists, DEF, GDS, layout picture, final extraction, the kit's Activ and GatPoly fill in `6_filled.gds`, the cell breakdown (`scripts/cell_breakdown.tcl`), the spare report (`scripts/spare_report.tcl`) and the fill's effect on timing (`scripts/fill_timing.tcl`) |
 | `make views` | abstract LEF, Liberty at slow and fast, netlists, SPEF, SDC and GDS in `build/views/`, each read once into fresh OpenROAD, OpenSTA and KLayout sessions (`scripts/read_views.sh`, whose lines go to `build/views/read_record.txt`) |
 | `make clock-report` | insertion delay and skew at the slow, typical and fast corners (`scripts/clock_report.tcl`) |
 | `make signoff` | all of the above, `signoff run` on the whole design, and the project's own scripts (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
@@ -178,10 +195,12 @@ OpenROAD stages run at `THREADS` (8) threads, and detailed routing and the ECO r
 counts; whether results change with them was not tried.
 
 The project's own scripts cover what the sign-off command does not measure: the clock budgets
-(`scripts/clock_report.tcl`), the scan shift through all 17 chains (`scripts/scan_shift.sh`), the
+(`scripts/clock_report.tcl`), the fill's effect on timing (`scripts/fill_timing.tcl`, drawn against
+grounded fill, in `make final`), the spare gates (`scripts/spare_report.tcl`), the scan shift through all 17 chains (`scripts/scan_shift.sh`), the
 four-state reset check in Icarus on the RTL and on the final netlist (`scripts/four_state.sh`), and
 the rotation array's latency (`scripts/rotation_latency.sh`). Open items stand in `signoff/pending`.
 `scripts/model_compare.tcl` sets the Liberty models beside the block's own STA at one corner, for
-the integration notes.
+the integration notes, and `scripts/density_report.py` gives the density of a GDS by layer over the
+block and its thinnest and densest 800 um windows, run by hand on `build/flow/6_filled.gds`.
 The reference model's own checks run with `python3 model/spb_model.py`, and
 `python3 model/gen_cases.py --lanes 8` regenerates the bench cases in `tests/cases/`.
