@@ -34,7 +34,7 @@ bc5ee7b, `make synth floorplan`).
 
 ## Targets and results
 
-Release 1.1 (commit cb5f1ae) is signed off by run 21, a `make signoff` from an empty build folder
+Release 1.1 (commit cb5f1ae) was built and judged by run 21, a `make signoff` from an empty build folder
 (runs/21_release_1_1.rst). The sign-off command gave
 `SIGNOFF OPEN gunnlod_spb (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record`.
 This is not SIGNOFF PASS. The one open item is the kit's global TopMetal2 density rule (TM2.c, 0%
