@@ -287,7 +287,7 @@ timing report or by the floorplan check in CI, and clock items by ``scripts/cloc
      - The block's abstract obstructs Metal1 to TopMetal1, so the chip's fill cannot enter it, and
        the kit's fill in the GDS left run 20's layout at 34.89% Activ, 31.28% Metal1 and 19.18 to
        23.51% Metal2 to Metal5 against the kit's 35%, with 800 um windows down to 10.8% against
-       25% (the drc check with the density rules: AFil.g, M1.j to M5.j and 10 to 15 windows of
+       25% (the drc check with the density rules: AFil.g, M1.j to M5.j and 9 to 14 windows of
        each of M2Fil.h to M5Fil.h failed).
      - serious
      - A fill stage of its own after the last routing change: wider filler cells for Activ and

@@ -511,7 +511,7 @@ Spare gates
 ===========
 
 The block carries 100 groups of spare gates for metal-only ECOs, one in each 170 um square of the
-core that holds logic, each with an inverter, a buffer, NAND2, NOR2, NAND3, AOI21, OAI21, AOI22, a
+core whose rows are at least 15% full of cells, each with an inverter, a buffer, NAND2, NOR2, NAND3, AOI21, OAI21, AOI22, a
 2:1 mux and an XOR2, their inputs tied low through three tie cells and their outputs open. They add
 12,338 um2. ``reports/spare_cells.txt`` of the build lists every spare with its master, location,
 orientation and tie nets, and the specification (Spare gates) describes how an ECO takes one.

@@ -21,7 +21,7 @@ Before the run: density and fill timing on run 20
 
 The drc check with the kit's density rules on, run on run 20's layout without fill and with the
 kit's fill, failed the global minimum of Activ (AFil.g) and of Metal1 to Metal5 (M1.j to M5.j),
-and 10 to 15 of the 800 um windows of each of Metal2 to Metal5 (M2Fil.h to M5Fil.h, at least 25%).
+and 9 to 15 of the 800 um windows of each of Metal2 to Metal5 (M2Fil.h to M5Fil.h, at least 25%).
 Without fill, TopMetal1 (TM1.c) failed as well. ``scripts/density_report.py`` gives the figures:
 
 .. list-table:: Run 20's layout, density in percent (global / thinnest 800 um window)
