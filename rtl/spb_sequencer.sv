@@ -2,8 +2,9 @@
 //
 // The loader pairs the heads of the two descriptor FIFOs, drops the head that is behind, and copies
 // the stereo clusters of each paired module into a lane bank, one read a cycle on port B of the
-// stereo buffer. Modules with one or two stereo clusters take one of six two-entry banks and the
-// others one of three 16-entry banks, each kind in module order. The comparator then reads the axial
+// stereo buffer. Modules with one or two stereo clusters take one of LANES two-entry banks. The
+// others take one or two slots of LANES entries, one per group of LANES stereo clusters, from a
+// ring of LANES / 4 + 3 slots. Both kinds are taken in module order. The comparator then reads the axial
 // clusters one a cycle on port B of the axial buffer, A x ceil(S / LANES) rows per module, and each
 // row passes the overlap lookup and the lanes to become a candidate row for the pruner. Both engines
 // start the next module in the cycle after the last read of the previous one, so modules follow
@@ -24,7 +25,8 @@
 // module may start in the comparator when its load has at most four reads left, because its last
 // entry is then written by edge t+6 of the first row. A bank is free again at edge t+3 of the last
 // row, so the next load reads at t+4 and first writes at t+7, the edge at which the last row of the
-// old module is registered. Stereo and axial slots are released with the last read of a module,
+// old module is registered. A module's ring slots are freed together at that edge. Stereo and axial
+// slots are released with the last read of a module,
 // and empty or dropped modules release their slots in the same order through the two engines.
 module spb_sequencer #(
     parameter int LANES = 16,
@@ -107,21 +109,30 @@ module spb_sequencer #(
 );
 
   localparam int CREDITS = 4;
-  localparam int DEPTH = 4;
-  localparam int NARROW_BANKS = 6;
   localparam int SLOT_MODULES = 8;
 
-  // Bank numbers are {narrow, index}: wide banks 0 to 2, narrow banks 8 to 13.
+  // Lane banks and module queue, sized so that the loader can run LANES - 4 comparator cycles ahead
+  // even when every module ahead is 1 x 1, which a module of LANES stereo clusters needs.
+  localparam int RING_SLOTS = LANES / 4 + 3;
+  localparam int NARROW_BANKS = LANES;
+  localparam int DEPTH = (LANES > 12) ? 16 : ((LANES > 8) ? 8 : 4);
+  localparam int INDEX_BITS = $clog2(NARROW_BANKS);
+  localparam int BANK_BITS = INDEX_BITS + 1;
+  localparam int QUEUE_BITS = $clog2(DEPTH);
+  localparam int RING_BITS = $clog2(RING_SLOTS + 1);
+
+  // Bank numbers are {narrow, index}: ring slots 0 to RING_SLOTS - 1 and narrow banks.
 
   // loader state
   logic [3:0] load_left;
   logic [3:0] load_index;
+  logic [3:0] load_position;
   logic [4:0] load_slot;
-  logic [3:0] load_bank;
-  logic [1:0] bank_next;
-  logic [1:0] banks_used;
-  logic [2:0] narrow_next;
-  logic [2:0] narrow_used;
+  logic [BANK_BITS-1:0] load_bank;
+  logic [INDEX_BITS-1:0] ring_next;
+  logic [RING_BITS-1:0] ring_used;
+  logic [INDEX_BITS-1:0] narrow_next;
+  logic [INDEX_BITS:0] narrow_used;
 
   // module queue between loader and comparator
   // Banks of each kind are taken in module order, so the comparator follows them with pointers of
@@ -130,9 +141,9 @@ module spb_sequencer #(
   logic [4:0] queue_slot [DEPTH];
   logic [3:0] queue_last_row [DEPTH];
   logic [3:0] queue_last_column [DEPTH];
-  logic [1:0] queue_write;
-  logic [1:0] queue_read;
-  logic [2:0] queue_count;
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic [QUEUE_BITS:0]   queue_count;
 
   // row pipeline, stage k holds the row whose axial read address was loaded k edges ago
   logic [6:0] row_valid;
@@ -142,7 +153,8 @@ module spb_sequencer #(
   logic       row_group [7];
   logic       row_first [7];
   logic       row_last [7];
-  logic [3:0] row_bank [7];
+  logic [BANK_BITS-1:0] row_bank [7];
+  logic [BANK_BITS-1:0] row_read_bank;
 
   // head pairing
   logic [8:0] module_distance;
@@ -152,6 +164,8 @@ module spb_sequencer #(
   logic       stereo_behind;
   logic       heads_filled;
   logic       heads_narrow;
+  logic       heads_two_groups;
+  logic [RING_BITS-1:0] ring_need;
   logic       bank_free;
   logic       queue_free;
   logic       load_idle;
@@ -170,8 +184,10 @@ module spb_sequencer #(
   assign stereo_behind = module_distance[8];
   assign heads_filled = (axial_desc_count != 5'd0) & (stereo_desc_count != 5'd0);
   assign heads_narrow = stereo_desc_count <= 5'd2;
-  assign bank_free = heads_narrow ? (narrow_used != 3'(NARROW_BANKS)) : (banks_used != 2'd3);
-  assign queue_free = queue_count != 3'(DEPTH);
+  assign heads_two_groups = stereo_desc_count > 5'(LANES);
+  assign ring_need = heads_two_groups ? RING_BITS'(2) : RING_BITS'(1);
+  assign bank_free = heads_narrow ? (narrow_used != (INDEX_BITS + 1)'(NARROW_BANKS)) : ({1'b0, ring_used} + {1'b0, ring_need} <= (RING_BITS + 1)'(RING_SLOTS));
+  assign queue_free = queue_count != (QUEUE_BITS + 1)'(DEPTH);
   assign load_idle = load_left == 4'd0;
   assign decide = enable & load_idle & heads_valid;
   assign start_load = decide & heads_equal & heads_filled & bank_free & queue_free;
@@ -208,63 +224,73 @@ module spb_sequencer #(
   assign stereo_rd_bm = '0;
 
   // Banks of each kind are taken in turn, by the loader and again by the comparator.
-  function automatic logic [2:0] next_bank(input logic [2:0] bank, input logic [2:0] last);
-    return (bank == last) ? 3'd0 : bank + 3'd1;
+  function automatic logic [INDEX_BITS-1:0] next_bank(input logic [INDEX_BITS-1:0] bank, input int count);
+    return (bank == INDEX_BITS'(count - 1)) ? '0 : bank + 1'b1;
   endfunction
 
   // loader
   logic       bank_done;
   logic       narrow_done;
-  logic       wide_done;
+  logic       ring_done;
+  logic [RING_BITS-1:0] ring_freed;
   logic       narrow_take;
-  logic       wide_take;
-  logic [3:0] bank_take;
+  logic       ring_take;
+  logic [BANK_BITS-1:0] bank_take;
+  logic [INDEX_BITS-1:0] ring_after;
 
+  // The last row of a module of two groups reads its second slot, and both slots are freed with it.
   assign bank_done = row_valid[2] & row_last[2];
-  assign narrow_done = bank_done & row_bank[2][3];
-  assign wide_done = bank_done & ~row_bank[2][3];
+  assign narrow_done = bank_done & row_bank[2][INDEX_BITS];
+  assign ring_done = bank_done & ~row_bank[2][INDEX_BITS];
+  assign ring_freed = ring_done ? (row_group[2] ? RING_BITS'(2) : RING_BITS'(1)) : '0;
   assign narrow_take = start_load & heads_narrow;
-  assign wide_take = start_load & ~heads_narrow;
-  assign bank_take = heads_narrow ? {1'b1, narrow_next} : {2'b00, bank_next};
+  assign ring_take = start_load & ~heads_narrow;
+  assign bank_take = heads_narrow ? {1'b1, narrow_next} : {1'b0, ring_next};
+  assign ring_after = next_bank(ring_next, RING_SLOTS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_left <= 4'd0;
       load_index <= 4'd0;
+      load_position <= 4'd0;
       load_slot <= 5'd0;
-      load_bank <= 4'd0;
-      bank_next <= 2'd0;
-      banks_used <= 2'd0;
-      narrow_next <= 3'd0;
-      narrow_used <= 3'd0;
+      load_bank <= '0;
+      ring_next <= '0;
+      ring_used <= '0;
+      narrow_next <= '0;
+      narrow_used <= '0;
       stereo_release <= 1'b0;
       ev_module <= 1'b0;
       ev_mismatch <= 1'b0;
     end else begin
+      // a load of two groups moves on to the next ring slot after LANES entries
       if (start_load) begin
         load_left <= stereo_left[3:0];
         load_index <= 4'd1;
+        load_position <= 4'd1;
         load_slot <= stereo_desc_slot;
         load_bank <= bank_take;
       end else if (!load_idle) begin
         load_left <= load_left - 4'd1;
         load_index <= load_index + 4'd1;
+        if (load_position == 4'(LANES - 1)) begin
+          load_position <= 4'd0;
+          load_bank <= {1'b0, next_bank(load_bank[INDEX_BITS-1:0], RING_SLOTS)};
+        end else begin
+          load_position <= load_position + 4'd1;
+        end
       end
-      if (wide_take) begin
-        bank_next <= 2'(next_bank(3'(bank_next), 3'd2));
+      if (ring_take) begin
+        ring_next <= heads_two_groups ? next_bank(ring_after, RING_SLOTS) : ring_after;
       end
       if (narrow_take) begin
-        narrow_next <= next_bank(narrow_next, 3'(NARROW_BANKS - 1));
+        narrow_next <= next_bank(narrow_next, NARROW_BANKS);
       end
-      if (wide_take && !wide_done) begin
-        banks_used <= banks_used + 2'd1;
-      end else if (wide_done && !wide_take) begin
-        banks_used <= banks_used - 2'd1;
-      end
+      ring_used <= ring_used + (ring_take ? ring_need : '0) - ring_freed;
       if (narrow_take && !narrow_done) begin
-        narrow_used <= narrow_used + 3'd1;
+        narrow_used <= narrow_used + 1'b1;
       end else if (narrow_done && !narrow_take) begin
-        narrow_used <= narrow_used - 3'd1;
+        narrow_used <= narrow_used - 1'b1;
       end
       stereo_release <= (start_load & (stereo_left == 5'd0)) | (load_left == 4'd1) | retire_module | drop_stereo;
       ev_module <= start_load | retire_module;
@@ -274,14 +300,14 @@ module spb_sequencer #(
 
   // load pipeline and bank information
   logic [2:0] load_valid;
-  logic [3:0] load_stage_bank [3];
+  logic [BANK_BITS-1:0] load_stage_bank [3];
   logic [3:0] load_stage_index [3];
   logic [8:0] load_stage_module [3];
   logic [4:0] load_stage_count [3];
   logic       load_stage_overflow [3];
-  logic [8:0] bank_module [3];
-  logic [4:0] bank_count [3];
-  logic       bank_overflow [3];
+  logic [8:0] bank_module [RING_SLOTS];
+  logic [4:0] bank_count [RING_SLOTS];
+  logic       bank_overflow [RING_SLOTS];
   logic [8:0] narrow_module [NARROW_BANKS];
   logic       narrow_pair [NARROW_BANKS];
   logic       narrow_overflow [NARROW_BANKS];
@@ -296,7 +322,7 @@ module spb_sequencer #(
 
   always_ff @(posedge clk) begin
     load_stage_bank[0] <= start_load ? bank_take : load_bank;
-    load_stage_index[0] <= start_load ? 4'd0 : load_index;
+    load_stage_index[0] <= start_load ? 4'd0 : load_position;
     load_stage_module[0] <= axial_desc_module;
     load_stage_count[0] <= stereo_desc_count;
     load_stage_overflow[0] <= axial_desc_overflow | stereo_desc_overflow;
@@ -310,10 +336,11 @@ module spb_sequencer #(
   end
 
   // The module's information is written with its first bank entry, not at the start of the load,
-  // because the last rows of the bank's previous module read it until that edge.
-  for (genvar b = 0; b < 3; b++) begin : g_bank_info
+  // because the last rows of the bank's previous module read it until that edge. The second slot of
+  // a module of two groups gets a copy that no row reads.
+  for (genvar b = 0; b < RING_SLOTS; b++) begin : g_bank_info
     always_ff @(posedge clk) begin
-      if (load_valid[2] && (load_stage_index[2] == 4'd0) && (load_stage_bank[2] == 4'(b))) begin
+      if (load_valid[2] && (load_stage_index[2] == 4'd0) && (load_stage_bank[2] == BANK_BITS'(b))) begin
         bank_module[b] <= load_stage_module[2];
         bank_count[b] <= load_stage_count[2];
         bank_overflow[b] <= load_stage_overflow[2];
@@ -323,7 +350,7 @@ module spb_sequencer #(
 
   for (genvar b = 0; b < NARROW_BANKS; b++) begin : g_narrow_info
     always_ff @(posedge clk) begin
-      if (load_valid[2] && (load_stage_index[2] == 4'd0) && (load_stage_bank[2] == {1'b1, 3'(b)})) begin
+      if (load_valid[2] && (load_stage_index[2] == 4'd0) && (load_stage_bank[2] == {1'b1, INDEX_BITS'(b)})) begin
         narrow_module[b] <= load_stage_module[2];
         narrow_pair[b] <= load_stage_count[2][1];
         narrow_overflow[b] <= load_stage_overflow[2];
@@ -332,13 +359,46 @@ module spb_sequencer #(
   end
 
   // bank information of a row
-  function automatic logic [8:0] module_of(input logic [3:0] bank);
+  function automatic logic [8:0] module_of(input logic [BANK_BITS-1:0] bank);
     logic [8:0] number;
-    number = bank_module[bank[1:0]];
-    if (bank[3]) begin
-      number = narrow_module[bank[2:0]];
+    number = bank_module[0];
+    for (int b = 1; b < RING_SLOTS; b++) begin
+      if (bank[INDEX_BITS-1:0] == INDEX_BITS'(b)) begin
+        number = bank_module[b];
+      end
+    end
+    if (bank[INDEX_BITS]) begin
+      number = narrow_module[bank[INDEX_BITS-1:0]];
     end
     return number;
+  endfunction
+
+  function automatic logic [4:0] count_of(input logic [BANK_BITS-1:0] bank);
+    logic [4:0] count;
+    count = bank_count[0];
+    for (int b = 1; b < RING_SLOTS; b++) begin
+      if (bank[INDEX_BITS-1:0] == INDEX_BITS'(b)) begin
+        count = bank_count[b];
+      end
+    end
+    if (bank[INDEX_BITS]) begin
+      count = {3'd0, narrow_pair[bank[INDEX_BITS-1:0]], ~narrow_pair[bank[INDEX_BITS-1:0]]};
+    end
+    return count;
+  endfunction
+
+  function automatic logic overflow_of(input logic [BANK_BITS-1:0] bank);
+    logic overflow;
+    overflow = bank_overflow[0];
+    for (int b = 1; b < RING_SLOTS; b++) begin
+      if (bank[INDEX_BITS-1:0] == INDEX_BITS'(b)) begin
+        overflow = bank_overflow[b];
+      end
+    end
+    if (bank[INDEX_BITS]) begin
+      overflow = narrow_overflow[bank[INDEX_BITS-1:0]];
+    end
+    return overflow;
   endfunction
 
   logic [8:0] lookup_module;
@@ -348,8 +408,8 @@ module spb_sequencer #(
 
   assign lookup_module = module_of(row_bank[2]);
   assign row_module = module_of(row_bank[6]);
-  assign row_count = row_bank[6][3] ? {3'd0, narrow_pair[row_bank[6][2:0]], ~narrow_pair[row_bank[6][2:0]]} : bank_count[row_bank[6][1:0]];
-  assign row_overflow = row_bank[6][3] ? narrow_overflow[row_bank[6][2:0]] : bank_overflow[row_bank[6][1:0]];
+  assign row_count = count_of(row_bank[6]);
+  assign row_overflow = overflow_of(row_bank[6]);
 
   // module queue
   logic queue_pop;
@@ -365,20 +425,20 @@ module spb_sequencer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write <= 2'd0;
-      queue_read <= 2'd0;
-      queue_count <= 3'd0;
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue_write <= queue_write + 2'd1;
+        queue_write <= queue_write + 1'b1;
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= queue_read + 1'b1;
       end
       if (queue_push && !queue_pop) begin
-        queue_count <= queue_count + 3'd1;
+        queue_count <= queue_count + 1'b1;
       end else if (queue_pop && !queue_push) begin
-        queue_count <= queue_count - 3'd1;
+        queue_count <= queue_count - 1'b1;
       end
     end
   end
@@ -392,9 +452,9 @@ module spb_sequencer #(
   logic [3:0] compare_last_row;
   logic       compare_two_groups;
   logic [4:0] compare_slot;
-  logic [3:0] compare_bank;
-  logic [1:0] compare_wide_next;
-  logic [2:0] compare_narrow_next;
+  logic [BANK_BITS-1:0] compare_bank;
+  logic [INDEX_BITS-1:0] compare_ring_next;
+  logic [INDEX_BITS-1:0] compare_narrow_next;
   logic [2:0] credits;
 
   // open pruner slot
@@ -424,14 +484,14 @@ module spb_sequencer #(
   logic [3:0] issue_last_row;
   logic       issue_two_groups;
   logic [4:0] issue_slot;
-  logic [3:0] issue_bank;
+  logic [BANK_BITS-1:0] issue_bank;
   logic       issue_last;
 
   // With two or more queued modules the head is fully loaded. A single queued module may be the
   // one still loading.
-  assign queue_valid = queue_count != 3'd0;
+  assign queue_valid = queue_count != '0;
   assign head_compare = queue_compare[queue_read];
-  assign head_loaded = (queue_count >= 3'd2) | (load_left <= 4'd4);
+  assign head_loaded = (queue_count >= (QUEUE_BITS + 1)'(2)) | (load_left <= 4'd4);
   assign head_last_row = queue_last_row[queue_read];
   assign head_last_column = queue_last_column[queue_read];
   assign head_two_groups = {1'b0, head_last_column} >= 5'(LANES);
@@ -455,7 +515,7 @@ module spb_sequencer #(
   assign issue_last_row = compare_busy ? compare_last_row : head_last_row;
   assign issue_two_groups = compare_busy ? compare_two_groups : head_two_groups;
   assign issue_slot = compare_busy ? compare_slot : queue_slot[queue_read];
-  assign issue_bank = compare_busy ? compare_bank : ((head_last_column <= 4'd1) ? {1'b1, compare_narrow_next} : {2'b00, compare_wide_next});
+  assign issue_bank = compare_busy ? compare_bank : ((head_last_column <= 4'd1) ? {1'b1, compare_narrow_next} : {1'b0, compare_ring_next});
   assign issue_last = (issue_row == issue_last_row) & (issue_group == issue_two_groups);
 
   // axial reads
@@ -488,9 +548,9 @@ module spb_sequencer #(
       compare_last_row <= 4'd0;
       compare_two_groups <= 1'b0;
       compare_slot <= 5'd0;
-      compare_bank <= 4'd0;
-      compare_wide_next <= 2'd0;
-      compare_narrow_next <= 3'd0;
+      compare_bank <= '0;
+      compare_ring_next <= '0;
+      compare_narrow_next <= '0;
       axial_release <= 1'b0;
     end else begin
       compare_busy <= axial_issue & ~issue_last;
@@ -511,10 +571,12 @@ module spb_sequencer #(
         compare_two_groups <= issue_two_groups;
         compare_slot <= issue_slot;
         compare_bank <= issue_bank;
-        if (issue_bank[3]) begin
-          compare_narrow_next <= next_bank(compare_narrow_next, 3'(NARROW_BANKS - 1));
+        if (issue_bank[INDEX_BITS]) begin
+          compare_narrow_next <= next_bank(compare_narrow_next, NARROW_BANKS);
+        end else if (issue_two_groups) begin
+          compare_ring_next <= next_bank(next_bank(compare_ring_next, RING_SLOTS), RING_SLOTS);
         end else begin
-          compare_wide_next <= 2'(next_bank(3'(compare_wide_next), 3'd2));
+          compare_ring_next <= next_bank(compare_ring_next, RING_SLOTS);
         end
       end
       axial_release <= retire_axial | (axial_issue & issue_last);
@@ -557,8 +619,9 @@ module spb_sequencer #(
         row_group[k] <= 1'b0;
         row_first[k] <= 1'b0;
         row_last[k] <= 1'b0;
-        row_bank[k] <= 4'd0;
+        row_bank[k] <= '0;
       end
+      row_read_bank <= '0;
     end else begin
       row_valid <= {row_valid[5:0], axial_issue};
       row_close <= {row_close[5:0], slot_close};
@@ -575,6 +638,10 @@ module spb_sequencer #(
         row_first[k] <= row_first[k-1];
         row_last[k] <= row_last[k-1];
         row_bank[k] <= row_bank[k-1];
+      end
+      row_read_bank <= row_bank[5];
+      if (row_group[5] && !row_bank[5][INDEX_BITS]) begin
+        row_read_bank <= {1'b0, next_bank(row_bank[5][INDEX_BITS-1:0], RING_SLOTS)};
       end
     end
   end
@@ -622,7 +689,10 @@ module spb_sequencer #(
 
   // lanes
   spb_lanes #(
-      .LANES(LANES)
+      .LANES       (LANES),
+      .RING_SLOTS  (RING_SLOTS),
+      .NARROW_BANKS(NARROW_BANKS),
+      .INDEX_BITS  (INDEX_BITS)
   ) u_lanes (
       .clk               (clk),
       .rst_n             (rst_n),
@@ -632,7 +702,7 @@ module spb_sequencer #(
       .load_index        (load_stage_index[2]),
       .load_data         (stereo_rd_dout_q[19:0]),
       .row_valid         (row_valid[6]),
-      .row_bank          (row_bank[6]),
+      .row_bank          (row_read_bank),
       .row_group         (row_group[6]),
       .row_count         (row_count),
       .window_low        (window_low),
@@ -693,7 +763,7 @@ module spb_sequencer #(
   logic [5:0] check_columns;
   logic       check_no_fit;
   logic       check_idle_limit;
-  logic [3:0] check_bank [DEPTH];
+  logic [BANK_BITS-1:0] check_bank [DEPTH];
 
   always @(posedge clk) begin
     if (queue_push) begin
@@ -720,12 +790,12 @@ module spb_sequencer #(
       assert (credits <= 3'(CREDITS)) else $error("more pruner credits than slots");
       assert (!(prune_credit && (credits == 3'(CREDITS)))) else $error("pruner credit beyond the limit");
       assert (!(slot_new && (credits == 3'd0))) else $error("slot opened without a pruner credit");
-      assert (!(queue_push && (queue_count == 3'(DEPTH)))) else $error("module queue overflow");
+      assert (!(queue_push && (queue_count == (QUEUE_BITS + 1)'(DEPTH)))) else $error("module queue overflow");
       assert (!start_compare || (issue_bank == check_bank[queue_read])) else $error("comparator bank differs from the one loaded");
-      assert (!(wide_done && (banks_used == 2'd0))) else $error("lane bank freed twice");
-      assert (!(wide_take && (banks_used == 2'd3))) else $error("lane bank taken with none free");
-      assert (!(narrow_done && (narrow_used == 3'd0))) else $error("narrow lane bank freed twice");
-      assert (!(narrow_take && (narrow_used == 3'(NARROW_BANKS)))) else $error("narrow lane bank taken with none free");
+      assert (ring_used >= ring_freed) else $error("ring slot freed twice");
+      assert (!(ring_take && ({1'b0, ring_used} + {1'b0, ring_need} > (RING_BITS + 1)'(RING_SLOTS)))) else $error("ring slot taken with none free");
+      assert (!(narrow_done && (narrow_used == '0))) else $error("narrow lane bank freed twice");
+      assert (!(narrow_take && (narrow_used == (INDEX_BITS + 1)'(NARROW_BANKS)))) else $error("narrow lane bank taken with none free");
       assert (!slot_open || ((slot_rows <= 5'd16) && (slot_columns <= 5'd16) && (slot_modules >= 4'd1) && (slot_modules <= 4'(SLOT_MODULES)))) else $error("pruner slot beyond 16 rows, 16 columns or 8 modules");
       assert (!(start_compare && slot_open && (slot_joins == check_no_fit))) else $error("module joined a slot it does not fit, or left one it fits");
       assert (slot_close == ((start_compare && slot_open && check_no_fit) || check_idle_limit)) else $error("slot closed without a reason, or kept open past one");
