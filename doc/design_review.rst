@@ -102,7 +102,8 @@ timing report or by the floorplan check in CI, and clock items by ``scripts/cloc
      - PSLVERR during a core reset suggests that nothing changed, but the core may have done the
        access before the reset asserted.
      - minor
-     - The interface specification states that the outcome is unknown and software rewrites the
+     - The interface specification states that such an access ends with OKAY if the core had
+       carried it out, and otherwise with PSLVERR and an unknown outcome, so software rewrites the
        entry.
      - interface specification (Core reset alone), ``+test=core_reset`` (PSLVERR during the reset
        and in the first cycle after it)

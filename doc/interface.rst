@@ -235,7 +235,8 @@ is behind, judged by d = (stereo - axial) mod 512, is dropped alone and counts o
 head. Every pair counts one in ``MODULES``. A pair with no clusters on one side gives no points.
 
 A buffer holds 32 modules per side. While it is full, or the block is disabled, in reset or in BIST,
-the side's ready is low. A module whose words were partly received when the block was disabled stays
+the side's ready is low. When the buffer fills, up to two more words are taken into the input
+registers before the ready falls, and they wait there without loss. A module whose words were partly received when the block was disabled stays
 open and continues when the block is enabled again.
 
 Space points
@@ -458,10 +459,13 @@ APB
 
 The slave follows APB4 with any number of wait states. Each access is passed to the core domain and
 answered from there, so ``pready`` stays low for a few ``pclk`` cycles. With both clocks at their
-nominal rates and neither domain in reset, every access ends within 16 ``pclk`` cycles of its setup
-phase. The longest case waits for the previous access's acknowledge to fall (about three ``clk``
+nominal rates and neither domain in reset, ``pready`` is sampled high no later than the 16th ``pclk``
+edge after the edge that ends the setup phase. The longest case waits for the previous access's acknowledge to fall (about three ``clk``
 and two ``pclk`` cycles), crosses into the core (three ``clk`` cycles), reads a table (five ``clk``
 cycles) and crosses back (three ``pclk`` cycles).
+
+The block is specified at the nominal clock rates, except that ``pclk`` may run slower, and may stop
+while no access is in progress.
 
 * ``pstrb`` gives the byte enables of a write, for registers and tables alike. A byte whose strobe
   is 0 keeps its value.
@@ -491,7 +495,8 @@ cycles) and crosses back (three ``pclk`` cycles).
    * - any access while the core is in reset or not yet ready after it
      - nothing changes
    * - an access that is in progress when the core reset asserts
-     - unknown, software rewrites the entry
+     - ends with OKAY instead if the core had carried it out (a write is done, a read returns the
+       entry), otherwise unknown, and software rewrites the entry
 
 Register reads, including ``STATUS`` and the counters, are answered whenever the core is out of
 reset, and also during BIST. A ``CTRL`` write is accepted whenever the core is out of reset and not
@@ -520,7 +525,8 @@ block works normally, so stream words can still be taken in the cycles after ``r
 * ``axial_ready`` and ``stereo_ready`` are low and ``point_valid`` is low. No stream word is taken
   during the reset.
 * Every APB access ends with PSLVERR and changes nothing, except one that was in progress when the
-  reset asserted. Its outcome is unknown, so software rewrites that entry.
+  reset asserted. That access ends with OKAY if the core had carried it out (a read then returns
+  the entry), and otherwise with PSLVERR and an unknown outcome, so software rewrites that entry.
 * The tables keep their contents. A table write that meets the reset either completes or does not
   happen, and the neighbouring entries are not touched.
 
@@ -543,7 +549,9 @@ APB reset alone
 * The first access after the release waits, with ``pready`` low, until the core has finished any
   earlier request and dropped its acknowledge, and then completes normally.
 
-When both resets are asserted together, each domain behaves as described for it alone.
+When both resets are asserted together, each domain behaves as described for it alone. When both
+resets are released close together, the first access ends with PSLVERR and changes nothing, or waits
+and completes normally.
 
 Where requests meet
 ===================
@@ -587,7 +595,8 @@ Where requests meet
    * - an APB reset during an access
      - the access is done once or not at all, never twice
    * - a core reset during an access
-     - PSLVERR with unknown outcome (see Core reset alone)
+     - OKAY if the core had carried it out (a read then returns the entry), otherwise PSLVERR with
+       unknown outcome (see Core reset alone)
 
 SRAM BIST
 =========
@@ -595,7 +604,9 @@ SRAM BIST
 All BIST pins are on ``clk`` and are registered at the pins. A macro acts one edge later, its read
 data is registered beside it, and a registered multiplexer drives ``bist_dout``. A read sampled at
 edge n gives its word on ``bist_dout`` after edge n + 3. The 32-bit macros use bits [31:0] of
-``bist_din`` and ``bist_bm`` and return zeros in ``bist_dout[63:32]``.
+``bist_din`` and ``bist_bm`` and return zeros in ``bist_dout[63:32]``. In a bank word, the half with
+``paddr[2]`` = 0 is bits [31:0] of ``bist_din``, ``bist_bm`` and ``bist_dout``, and the half with
+``paddr[2]`` = 1 is bits [63:32].
 
 .. list-table:: BIST port numbers (bit k of ``bist_men``, ``bist_wen``, ``bist_ren``)
    :header-rows: 1
@@ -646,7 +657,9 @@ samples ``bist_en`` low.
 * ``BIST_EN`` falls at the macros after F + 2, and the core leaves reset after F + 3.
   ``STATUS.BIST_ACTIVE`` is high from E until F + 2.
 * ``bist_en`` can be raised again at any time, since the block keeps the guard cycles itself.
-* BIST needs ``rst_n`` high. While the core reset is asserted the BIST port is in reset too.
+* BIST needs ``rst_n`` high. While the core reset is asserted the BIST port is in reset too. An
+  operation sampled at the edge after which the core reset asserts, or later, is ignored. One
+  sampled before it acts.
 
 An operation acts only when ``bist_en`` was sampled high at its own edge and at the three edges
 before it. This keeps the BIST memory enables low in the cycle on each side of every ``BIST_EN``

@@ -721,7 +721,8 @@ until the core has finished the previous one and dropped its acknowledge, and be
 for the request to be seen low, a core reset cannot make it act twice on one request. The core ready
 synchronizer also resets to 1, so an access just after an APB reset waits behind the other two
 instead of being refused. Once the APB side sees the core not ready, an access that has not been
-launched ends with PSLVERR, and a launched one is abandoned with PSLVERR and an unknown outcome. The
+launched ends with PSLVERR. A launched one ends with OKAY if the core had carried it out, and is
+otherwise abandoned with PSLVERR and an unknown outcome. The
 held data is stable for at least the two synchronizer edges before it is used. The constraints
 therefore bound every path between the two clocks with a data-path-only maximum delay of one core
 period (8.316 ns) instead of cutting them.
