@@ -176,6 +176,7 @@ module spb_sequencer #(
   logic       drop_stereo;
   logic       load_issue;
   logic       queue_push;
+  logic       queue_pop;
 
   assign heads_valid = axial_desc_valid & stereo_desc_valid;
   assign module_distance = stereo_desc_module - axial_desc_module;
@@ -187,7 +188,9 @@ module spb_sequencer #(
   assign heads_two_groups = stereo_desc_count > 5'(LANES);
   assign ring_need = heads_two_groups ? RING_BITS'(2) : RING_BITS'(1);
   assign bank_free = heads_narrow ? (narrow_used != (INDEX_BITS + 1)'(NARROW_BANKS)) : ({1'b0, ring_used} + {1'b0, ring_need} <= (RING_BITS + 1)'(RING_SLOTS));
-  assign queue_free = queue_count != (QUEUE_BITS + 1)'(DEPTH);
+  // A full queue takes a module in the cycle in which the comparator takes its head, because the
+  // loader must keep the full LANES - 4 cycles ahead after a long module.
+  assign queue_free = (queue_count != (QUEUE_BITS + 1)'(DEPTH)) | queue_pop;
   assign load_idle = load_left == 4'd0;
   assign decide = enable & load_idle & heads_valid;
   assign start_load = decide & heads_equal & heads_filled & bank_free & queue_free;
@@ -412,8 +415,6 @@ module spb_sequencer #(
   assign row_overflow = overflow_of(row_bank[6]);
 
   // module queue
-  logic queue_pop;
-
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue_compare[queue_write] <= start_load;
@@ -790,7 +791,7 @@ module spb_sequencer #(
       assert (credits <= 3'(CREDITS)) else $error("more pruner credits than slots");
       assert (!(prune_credit && (credits == 3'(CREDITS)))) else $error("pruner credit beyond the limit");
       assert (!(slot_new && (credits == 3'd0))) else $error("slot opened without a pruner credit");
-      assert (!(queue_push && (queue_count == (QUEUE_BITS + 1)'(DEPTH)))) else $error("module queue overflow");
+      assert (!(queue_push && !queue_pop && (queue_count == (QUEUE_BITS + 1)'(DEPTH)))) else $error("module queue overflow");
       assert (!start_compare || (issue_bank == check_bank[queue_read])) else $error("comparator bank differs from the one loaded");
       assert (ring_used >= ring_freed) else $error("ring slot freed twice");
       assert (!(ring_take && ({1'b0, ring_used} + {1'b0, ring_need} > (RING_BITS + 1)'(RING_SLOTS)))) else $error("ring slot taken with none free");
