@@ -270,6 +270,20 @@ def stream_case(rng, sizes, modules, note):
     return case
 
 
+def owed_window(case, lanes):
+    """Comparator cycles owed by points 10% to 90% of an n x n stream, ceil(n / lanes) a point."""
+    owed = []
+    size = 0
+    for word in case.axial:
+        size += 1
+        if word >> 31 & 1:
+            owed += [-(-size // lanes)] * size
+            size = 0
+    first = len(owed) // 10
+    last = len(owed) - len(owed) // 10
+    return sum(owed[first + 1:last + 1])
+
+
 # Streams whose pace is measured on the inputs, without gaps and with point_ready high
 
 def one_by_three_module(rng):
@@ -736,7 +750,19 @@ def pruner_cases(rng, clusters):
     dropped = paced_case(rng, 866, "dropped", "1x1 modules, each followed by one module on each side alone")
     two = paced_case(rng, 1300, "two", "2x2 modules")
     three = paced_case(rng, 650, "three", "1x3 and 3x1 modules alternating")
-    return [case, alternating, single, mixed, packing, empty, dropped, two, three]
+
+    # Streams whose long modules tie up the 16-entry lane banks. The bench weighs each point by the
+    # comparator cycles its module owes, so both must keep the window over 2,000 owed cycles.
+    groups = -(-2600 // (clusters + 6))
+    lane_mix = stream_case(rng, [clusters, 3, 3], 3 * groups,
+                           f"{clusters}x{clusters} modules, each followed by two 3x3 modules")
+    assert owed_window(lane_mix, clusters) > 2000
+    # The sizes have their own seed, so that they are the same for every lane count.
+    uniform_sizes = random.Random(51).choices(range(1, 17), k=400)
+    assert set(uniform_sizes) == set(range(1, 17))
+    uniform = stream_case(rng, uniform_sizes, len(uniform_sizes), "n x n modules, n uniform from 1 to 16")
+    assert owed_window(uniform, clusters) > 2000
+    return [case, alternating, single, mixed, packing, empty, dropped, two, three, lane_mix, uniform]
 
 
 # Saturation and rounding
