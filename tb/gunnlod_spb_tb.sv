@@ -1,7 +1,11 @@
 `timescale 1ns/1ps
 
 // Top-level testbench of gunnlod_spb, checked against the reference model's case files
-module gunnlod_spb_tb;
+module gunnlod_spb_tb #(
+  // Must equal the design's own lane count. It is not passed to dut, because sign-off allows no
+  // override of the design's parameters, so a run at another count also sets the design's value.
+  parameter int LANES = 8
+);
 
   // Registers and tables
   localparam logic [15:0] CTRL = 16'h0000;
@@ -826,7 +830,7 @@ module gunnlod_spb_tb;
   endtask
 
   // Rate cases run without gaps and with point_ready high, measured from 10% to 90% of their points
-  task automatic measure_case(input int number, input string name, input real minimum);
+  task automatic run_rate_window(input int number);
     gap_percent = 0;
     ready_mode = READY_ALWAYS;
     configure(number);
@@ -836,7 +840,43 @@ module gunnlod_spb_tb;
     rate_last_cycle = 0;
     start_case(number);
     drain_case(number);
+  endtask
+
+  task automatic measure_case(input int number, input string name, input real minimum);
+    run_rate_window(number);
     report_rate(name, minimum);
+    apb_write(CTRL, 32'h0);
+  endtask
+
+  // Streams of modules wider than the lanes are judged against the comparator cycles that their
+  // points owe. An n x n module takes n x ceil(n / LANES) cycles and its words arrive in n cycles,
+  // so each of its points owes ceil(n / LANES). The points taken inside the window are rate_first + 1
+  // to rate_last.
+  int square_sizes [$];
+  int point_owed [$];
+
+  task automatic measure_owed_case(input int number, input string name, input real minimum);
+    longint cycles;
+    longint owed;
+    real share;
+    run_rate_window(number);
+    cycles = rate_last_cycle - rate_first_cycle;
+    if (rate_first_cycle == 0 || rate_last_cycle == 0 || cycles <= 0
+        || point_owed.size() != points_count[number]) begin
+      fail({"no rate window for ", name});
+    end else begin
+      owed = 0;
+      for (int point = rate_first + 1; point <= rate_last; point++)
+        owed += longint'(point_owed[point]);
+      share = 100.0 * real'(owed) / real'(cycles);
+      $display("rate window: points %0d to %0d owe %0d comparator cycles at %0d lanes and took %0d core cycles",
+               rate_first, rate_last, owed, LANES, cycles);
+      $display("FIGURE %s %.2f", name, share);
+      if (cycles < 2000)
+        fail($sformatf("rate window of %0d cycles is shorter than 2,000", cycles));
+      if (share < minimum)
+        fail($sformatf("%s %.2f is below %.1f", name, share, minimum));
+    end
     apb_write(CTRL, 32'h0);
   endtask
 
@@ -935,6 +975,107 @@ module gunnlod_spb_tb;
       $display("case %0d: %0d modules of 1 to %0d clusters, %0d points", number, modules, largest, clusters);
   endtask
 
+  // The same framing for streams of n x n modules with n up to 16, whose sizes are kept. The
+  // last-point flags of the expected points must close exactly these modules, or the owed cycles
+  // would land on the wrong points.
+  task automatic check_square_stream(input int number, output bit good);
+    logic [31:0] word [2];
+    int size;
+    bit open;
+    bit shape_bad;
+    int point;
+    good = 0;
+    square_sizes.delete();
+    point_owed.delete();
+    if (axial_count[number] != stereo_count[number]) begin
+      fail($sformatf("case %0d: %0d axial and %0d stereo words", number, axial_count[number],
+                     stereo_count[number]));
+      return;
+    end
+    size = 0;
+    open = 0;
+    shape_bad = 0;
+    for (int index = 0; index < axial_count[number] && !shape_bad; index++) begin
+      word[0] = image[axial_at[number] + index][31:0];
+      word[1] = image[stereo_at[number] + index][31:0];
+      if (word[0][31:30] != word[1][31:30] || word[0][19:12] == 0 || word[1][19:12] == 0)
+        shape_bad = 1;
+      if (word[0][30] == open)
+        shape_bad = 1;
+      if (word[0][30]) begin
+        if (word[0][29:20] != word[1][29:20] || int'(word[0][29:20]) != square_sizes.size() % 512)
+          shape_bad = 1;
+        open = 1;
+        size = 0;
+      end
+      size++;
+      if (word[0][31]) begin
+        if (size > 16)
+          shape_bad = 1;
+        square_sizes.push_back(size);
+        for (int member = 0; member < size; member++)
+          point_owed.push_back((size + LANES - 1) / LANES);
+        open = 0;
+      end
+    end
+    if (shape_bad || open || square_sizes.size() == 0) begin
+      fail($sformatf("case %0d: the streams are not n x n modules of 1 to 16 clusters in rising order", number));
+      return;
+    end
+    if (point_owed.size() != points_count[number]) begin
+      fail($sformatf("case %0d: %0d axial clusters but %0d points expected", number, point_owed.size(),
+                     points_count[number]));
+      return;
+    end
+    point = 0;
+    foreach (square_sizes[step]) begin
+      for (int member = 0; member < square_sizes[step]; member++) begin
+        if (image[points_at[number] + point][60] != (member == square_sizes[step] - 1)) begin
+          fail($sformatf("case %0d: expected point %0d does not match the end of module %0d", number, point,
+                         step));
+          return;
+        end
+        point++;
+      end
+    end
+    good = 1;
+  endtask
+
+  // Sizes repeat one LANES x LANES module (at most 16) and two 3 x 3 modules
+  task automatic check_lane_mix(input int number, output bit good);
+    int pattern [3];
+    check_square_stream(number, good);
+    if (!good)
+      return;
+    pattern = '{LANES < 16 ? LANES : 16, 3, 3};
+    foreach (square_sizes[step])
+      if (square_sizes[step] != pattern[step % 3])
+        good = 0;
+    if (!good || square_sizes.size() % 3 != 0)
+      fail($sformatf("case %0d: sizes do not repeat %0d, 3, 3", number, pattern[0]));
+    else
+      $display("case %0d: %0d modules in groups of %0d, 3 and 3 clusters, %0d points", number,
+               square_sizes.size(), pattern[0], point_owed.size());
+  endtask
+
+  // Every size from 1 to 16 occurs
+  task automatic check_every_size(input int number, output bit good);
+    bit [16:1] seen;
+    check_square_stream(number, good);
+    if (!good)
+      return;
+    seen = '0;
+    foreach (square_sizes[step])
+      seen[square_sizes[step]] = 1'b1;
+    if (seen != '1) begin
+      good = 0;
+      fail($sformatf("case %0d: not every size from 1 to 16 occurs (sizes seen %b)", number, seen));
+    end else begin
+      $display("case %0d: %0d modules of 1 to 16 clusters, %0d points", number, square_sizes.size(),
+               point_owed.size());
+    end
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -973,6 +1114,7 @@ module gunnlod_spb_tb;
   endtask
 
   task automatic run_pruner();
+    bit shape_good;
     read_cases("pruner");
     gap_percent = 15;
     ready_mode = READY_RANDOM;
@@ -994,6 +1136,14 @@ module gunnlod_spb_tb;
     measure_stream(6, "dropped_gap_stream_pct", 98.0);
     measure_stream(7, "narrow_bank_stream_pct", 98.0);
     measure_stream(8, "wide_bank_stream_pct", 98.0);
+
+    // long modules that tie up the wide lane banks
+    check_lane_mix(9, shape_good);
+    if (shape_good)
+      measure_owed_case(9, "lane_mix_rate_pct", 98.0);
+    check_every_size(10, shape_good);
+    if (shape_good)
+      measure_owed_case(10, "uniform_size_rate_pct", 98.0);
   endtask
 
   // Cuts a stream of 1x1 modules (one word a side and one point each) after point_ready was low for
