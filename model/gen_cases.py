@@ -762,7 +762,16 @@ def pruner_cases(rng, clusters):
     assert set(uniform_sizes) == set(range(1, 17))
     uniform = stream_case(rng, uniform_sizes, len(uniform_sizes), "n x n modules, n uniform from 1 to 16")
     assert owed_window(uniform, clusters) > 2000
-    return [case, alternating, single, mixed, packing, empty, dropped, two, three, lane_mix, uniform]
+
+    # A long module may start in the comparator only when its load has at most four reads left, so
+    # the loader must run LANES - 4 modules of 1 x 1 ahead of it. Four 1 x 1 modules after a long one
+    # leave no spare module at LANES = 8, and seven leave three.
+    lead_sizes = [clusters] + [1] * 4 + [clusters] + [1] * 7
+    lead_groups = -(-2600 // sum(lead_sizes))
+    lane_lead = stream_case(rng, lead_sizes, len(lead_sizes) * lead_groups,
+                            f"{clusters}x{clusters} modules, each followed by four or by seven 1x1 modules in turn")
+    assert owed_window(lane_lead, clusters) > 2000
+    return [case, alternating, single, mixed, packing, empty, dropped, two, three, lane_mix, uniform, lane_lead]
 
 
 # Saturation and rounding

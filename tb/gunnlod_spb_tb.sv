@@ -1058,6 +1058,27 @@ module gunnlod_spb_tb #(
                square_sizes.size(), pattern[0], point_owed.size());
   endtask
 
+  // Sizes repeat one LANES x LANES module (at most 16) and four 1 x 1 modules, then one LANES x LANES
+  // module and seven 1 x 1 modules
+  task automatic check_lane_lead(input int number, output bit good);
+    int pattern [13];
+    check_square_stream(number, good);
+    if (!good)
+      return;
+    pattern = '{default: 1};
+    pattern[0] = LANES < 16 ? LANES : 16;
+    pattern[5] = pattern[0];
+    foreach (square_sizes[step])
+      if (square_sizes[step] != pattern[step % 13])
+        good = 0;
+    if (!good || square_sizes.size() % 13 != 0)
+      fail($sformatf("case %0d: sizes do not repeat %0d, four times 1, %0d, seven times 1", number, pattern[0],
+                     pattern[0]));
+    else
+      $display("case %0d: %0d modules in groups of %0d and four 1 x 1, then %0d and seven 1 x 1, %0d points",
+               number, square_sizes.size(), pattern[0], pattern[0], point_owed.size());
+  endtask
+
   // Every size from 1 to 16 occurs
   task automatic check_every_size(input int number, output bit good);
     bit [16:1] seen;
@@ -1144,6 +1165,9 @@ module gunnlod_spb_tb #(
     check_every_size(10, shape_good);
     if (shape_good)
       measure_owed_case(10, "uniform_size_rate_pct", 98.0);
+    check_lane_lead(11, shape_good);
+    if (shape_good)
+      measure_owed_case(11, "lane_lead_rate_pct", 98.0);
   endtask
 
   // Cuts a stream of 1x1 modules (one word a side and one point each) after point_ready was low for
