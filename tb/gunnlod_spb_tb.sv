@@ -2,8 +2,9 @@
 
 // Top-level testbench of gunnlod_spb, checked against the reference model's case files
 module gunnlod_spb_tb #(
-  // Must equal the design's own lane count. It is not passed to dut, because sign-off allows no
-  // override of the design's parameters, so a run at another count also sets the design's value.
+  // Must equal the design's own lane count, which the bench cannot check. Sign-off refuses both an
+  // override of the design's parameters and a reference into dut, so a run at another count must
+  // set the design's value as well.
   parameter int LANES = 8
 );
 
