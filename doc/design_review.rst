@@ -13,8 +13,11 @@ and narrow lane banks, changed the architecture after the RTL freeze, so it was 
 same way by a reviewer who had no part in it, working cases through the changed sections of the
 specification. Rows S1 to S5 are that review's findings. Rows P1 and P2 cover the clock tree as built, which replaced the plan's hand-drawn trunk
 and added clones of the clock gates. Rows L1 to L6 are faults of release 1.0's layout and flow that
-the work on the block's own fill, the spare gates and the single ECO round found. Every fix is now
-part of the specification, the interface specification or the flow.
+the work on the block's own fill, the spare gates and the single ECO round found. Rows A3 and A4 are
+throughput faults of the RTL as built, found by streams that earlier runs did not send. The fix of
+A3, a ring of lane slots in place of three 16-entry banks, changed the architecture again, and rows
+G1 to G4 are the findings of its review, made in the same way. Every fix is now part of the
+specification, the interface specification or the flow, and the rows without a fix say so.
 
 The bench runs are named by their plusargs. Timing and layout items are covered by the placed-run
 timing report or by the floorplan check in CI, and clock items by ``scripts/clock_report.tcl``.
@@ -335,3 +338,63 @@ timing report or by the floorplan check in CI, and clock items by ``scripts/cloc
      - minor
      - The SPEF's date line is emptied and the GDS is written without time stamps.
      - two streams of run 20's final DEF gave the same SHA-256
+   * - A3
+     - A module of three or more stereo clusters took one of three 16-entry banks in module order.
+       With 8 x 8, 3 x 3, 3 x 3 modules repeated at ``LANES`` = 8, the two short modules take the
+       other banks and the next 8 x 8 module waits for the bank of the last one, so the comparator
+       idles one cycle in 15 (93.33 per 100 cycles). At ``LANES`` = 16 the same pattern gave 70.81,
+       and n x n modules with n uniform from 1 to 16 gave 97.08.
+     - serious
+     - A ring of ``LANES`` / 4 + 3 slots of ``LANES`` entries, one slot per group of stereo
+       clusters, ``LANES`` narrow banks and a module queue sized from ``LANES`` (specification, Lane
+       slots). At ``LANES`` = 8 the register file holds 56 entries against 60.
+     - ``+test=pruner`` (``lane_mix_rate_pct`` for ``LANES`` x ``LANES``, 3 x 3, 3 x 3 modules and
+       ``uniform_size_rate_pct`` for n x n modules with n from 1 to 16, goal 98 each), the cycle
+       model of the specification (Lane slots)
+   * - A4
+     - The sequencer makes one decision a cycle, and a dropped head takes one of its own. When the
+       modules dropped by the number check have one cluster each, a 1 x 1 module followed by one
+       such module on each side needs three decisions for two words a side, so both streams take a
+       word in only a third of the cycles, against the 98 of the other streams.
+     - serious
+     - None. Two decisions a cycle would need a look at the second descriptor of each side. The
+       specification holds dropped modules of two or more clusters to 98 and states the figure
+       for one-cluster modules as a miss.
+     - ``+test=pruner`` (``dropped_gap_stream_pct`` with two-cluster modules), a probe run of the
+       bench on the one-cluster stream
+   * - G1
+     - At ``LANES`` = 8 a module of nine to 16 stereo clusters takes two slots, so the ring of five
+       holds two such modules and one more. Repeated 1 x 9, 14 x 12 and 3 x 9 modules reach 75
+       per 100 cycles in the cycle model, and 16 x 16 modules each followed by two 3 x 3 modules
+       81, although the statement of work's throughput rule covers these modules.
+     - serious
+     - None in the block. Eight slots, 12 narrow banks and a queue of 12 would reach 99.4 in the
+       model, for about 1.5 points more utilization of the fixed outline. The specification states
+       the miss for modules wider than the lanes.
+     - the cycle model, a probe run of the bench on 16 x 16, 3 x 3, 3 x 3 modules
+   * - G2
+     - The figures of the cycle model assumed that a full module queue takes a new module in the
+       cycle in which the comparator takes its head, which the RTL did not do. With the full flag
+       taken at the start of the cycle, 8 x 8 modules each followed by four 1 x 1 modules reach
+       92.5 per 100 cycles.
+     - serious
+     - A full queue takes a module in the cycle in which the comparator pops it, and the
+       specification states the rule (Module sequencer).
+     - ``+test=pruner`` (``lane_lead_rate_pct`` for ``LANES`` x ``LANES`` modules each followed by
+       four or seven 1 x 1 modules, goal 98), RTL assertion on queue overflow
+   * - G3
+     - The specification did not say when a slot's module number, count and overflow flag are
+       written, and a row of the previous module that read them after the next load began would
+       take the new module's count.
+     - serious
+     - They are written with the first entry of the new module, after the last row of the
+       previous one has read them, and every row carries its bank or first slot and its group.
+     - ``+test=pruner`` and ``+test=random`` (every point and counter compared with the model)
+   * - G4
+     - Placeholders for figures, a lowest model figure taken from a stream that the text said was
+       not covered, a lane select count that left out the narrow banks, and no queue depth for 9
+       to 15 lanes.
+     - minor
+     - The text gives the measured figures, the streams behind the model's figures, the 13-way
+       select of lanes 0 and 1, and the depth for every lane count.
+     - the specification

@@ -46,8 +46,8 @@ pair a cycle into the crossing and the rotation array, and the finished points l
        protocol checks
      - 2 x 1,300 (estimate)
    * - module sequencer
-     - head pairing, three lane banks of 16 entries and six of two entries, port B reads of both
-       buffers, slot packing, row pipeline, pruner credits
+     - head pairing, a ring of five lane slots of eight entries and eight lane banks of two
+       entries, port B reads of both buffers, slot packing, row pipeline, pruner credits
      - 2,300 (estimate)
    * - overlap lookup
      - module type from seven bounds, single-port 512x32 table, two dividers for the charge
@@ -82,7 +82,9 @@ estimates, and together they fall short of the 37,933 cells that the whole desig
 The pruner slots and narrow lane banks (Pruner slots and credits), added after the RTL freeze,
 took the synthesized design from 38,938 to 41,387 logic cells, from 11,698 to 12,043 flops and from
 822,537 to 858,608 um2 of cell area (4.4% more), which raises the utilization of the fixed core at
-the floorplan from 53.27% to 54.48%.
+the floorplan from 53.27% to 54.48%. The ring of lane slots (Lane slots), the second change after the
+freeze, gives 41,510 logic cells, 12,031 flops and 860,314 um2 of cell area, and 54.52% at the
+floorplan.
 
 Units
 =====
@@ -122,12 +124,22 @@ A paired module with no clusters on one side makes no candidates. It retires in 
 frees both slots without entering the pruner.
 
 Stereo clusters (centroid and charge, 20 bits) are loaded one per cycle from port B of the stereo
-buffer into a lane bank. There are three banks of 16 entries, so the load can run up to two modules
-ahead of the comparator (see Pipeline and throughput for the reason), and six banks of two entries
-for modules with one or two stereo clusters (see Narrow lane banks). A bank is busy from the start of
-its load until the third edge after the axial read of its module's last row. The next load into it
-then reads at the following edge and writes its first entry at the edge at which that last row's
-candidates are registered. The axial clusters of the module
+buffer into the lane register file. A module with one or two stereo clusters takes one of ``LANES``
+banks of two entries (see Narrow lane banks). Any other module takes one slot of ``LANES`` entries for
+each group of ``LANES`` stereo clusters, from a ring of ``LANES`` / 4 + 3 slots (see Lane slots). At
+``LANES`` = 8 there are eight narrow banks and five slots, and a module of three to eight stereo
+clusters takes one slot and a module of nine to 16 takes two neighbouring ones. Banks and slots are
+taken in module order. A bank, or a module's slots, are busy from the start of its load until the
+third edge after the axial read of its module's last row. The next load into it then reads at the
+following edge and writes its first entry at the edge at which that last row's candidates are
+registered. The module's number, stereo count and overflow flag are kept with its bank or first slot
+and are written with its first entry, so the rows of the previous module read theirs until that
+edge. Every row carries its bank or first slot and its group, and a row of the second group reads
+the next slot of the ring.
+
+Between the loader and the comparator a queue holds four modules at ``LANES`` = 8, eight from 9 to
+12 lanes and 16 above. It counts the module being loaded, and a full queue takes a new module in
+the cycle in which the comparator takes its head. The axial clusters of the module
 in the comparator are read one per cycle from port B of the axial buffer. The sequencer places each
 module in a pruner slot as it starts it in the comparator, and starts a module that opens a new slot
 only while it holds a pruner credit (see Pruner slots and credits). Each row it issues carries its
@@ -454,8 +466,22 @@ for A axial and S stereo clusters (A, S >= 1), which is A x ceil(S / 8) at ``LAN
 with up to eight stereo clusters then takes one cycle per axial cluster, and a module whose pairs
 all survive gives one point per cycle. The sustained workload therefore uses 8 x 8 modules. A 16 x 16 module takes 32
 cycles while its words arrive in 16, so the readies drop and the streams wait. The stereo load needs
-S cycles and the input streams deliver a module in max(A, S) cycles, so the comparator keeps pace
-with the streams as long as S is at most 8.
+S cycles and the input streams deliver a module in max(A, S) cycles. The comparator starts a module
+only when its load has at most four reads left, so the loader must run S - 4 cycles ahead of it. The
+lane banks and the module queue let it run ``LANES`` - 4 cycles ahead even when the modules in
+between are 1 x 1, so the comparator keeps pace with the streams for every mix of modules with S at
+most ``LANES`` (see Lane slots).
+
+This does not hold for modules with more stereo clusters than lanes, which the block misses. At
+``LANES`` = 8 a module of nine to 16 stereo clusters takes two slots, so the ring of five holds two
+such modules and one more, and the next long module waits for a slot while the comparator runs dry.
+For example, repeated 16 x 16 modules each followed by two 3 x 3 modules need six slots at once, and
+reach 81 per 100 cycles of what the streams allow in the cycle model (Lane slots), and 80.52 in a
+probe run of the bench outside its runs. The worst mix that the model finds, 1 x 9, 14 x 12 and 3 x
+9 modules repeated, reaches 75. Eight slots, 12 narrow banks and a queue of 12 would keep every mix
+of modules up to 16 x 16 at 99.4 or more in the model, for about 760 more flops and about 1.5 points
+more utilization of the fixed core (an estimate), so the ring was sized for modules of up to
+``LANES`` stereo clusters.
 
 Back-pressure from ``point_ready`` stops at the pair issue and, through the pruner credits, at the
 sequencer. The front end and the back end, and the pair issue and the point FIFO, are joined by
@@ -530,20 +556,31 @@ Narrow lane banks
 
 A lane bank is busy from the start of its load until the third edge after the axial read of the
 module's last row (see Module sequencer). For a module loaded in cycle t whose rows start at t + 1,
-that is A + 4 cycles. Three 16-entry banks therefore carry three 1 x 1 modules in five cycles, and
-three 2 x 2 modules in six cycles, which is exactly the stream's pace with no margin. A module with
-one or two stereo clusters therefore takes one of six two-entry banks (narrow banks) instead of one
-of the three 16-entry banks. Lanes 0 and 1 read the narrow bank, and the other lanes report 0 because
-the module has at most two stereo clusters. Six narrow banks carry one 1 x 1 module a cycle even when
-the comparator starts a module two cycles after its load. Narrow banks are taken and freed in module
-order, as the wide banks are.
+that is A + 4 cycles, so a stream of 1 x 1 modules keeps five banks busy. A module with one or two
+stereo clusters therefore takes one of ``LANES`` two-entry banks (narrow banks) instead of a ring
+slot. Lanes 0 and 1 read the narrow bank, and the other lanes report 0 because the module has at most
+two stereo clusters. ``LANES`` narrow banks let the loader run ``LANES`` - 4 modules of 1 x 1 ahead
+of the comparator while the banks of the modules just finished are still busy, which a ``LANES`` x
+``LANES`` module after them needs. With the six narrow banks that the block had before, 8 x 8
+modules each followed by seven 1 x 1 modules reach 88.8 per 100 cycles in the cycle model (Lane
+slots), and 100 with eight. Narrow banks are taken and freed in module order, as the ring slots
+are.
 
 For streams that give few points the pruner run measures the share of cycles in which both input
-streams take a word: 1 x 1 modules each followed by two empty modules (``empty_gap_stream_pct``) or
-by two modules dropped by the number check (``dropped_gap_stream_pct``), 2 x 2 modules
-(``narrow_bank_stream_pct``), and 1 x 3 and 3 x 1 modules alternating (``wide_bank_stream_pct``).
-Each must reach 98. With one credit per module and three lane banks they measured 88.80, 90.23,
-27.78 and 26.47.
+streams take a word: 1 x 1 modules each followed by two modules empty on both sides
+(``empty_gap_stream_pct``), 1 x 1 modules each followed by a module of two clusters on the axial side
+only and then a module of two clusters on the stereo side only, which the number check drops
+(``dropped_gap_stream_pct``), 2 x 2 modules (``narrow_bank_stream_pct``), and 1 x 3 and 3 x 1 modules
+alternating (``wide_bank_stream_pct``). Each must reach 98. With one credit per module and three
+lane banks they measured 88.80, 90.23, 27.78 and 26.47.
+
+The sequencer makes one decision a cycle, and a dropped head takes a decision of its own. In the
+dropped stream above each side sends three words for the three decisions of a group (one pair and
+two drops), so the streams keep their pace. With dropped modules of one cluster each, each side
+sends two words for the same three decisions, so a stream can take a word in at most two cycles of
+three. A probe run of the bench on that stream, outside its runs, measured both streams taking a
+word in 33.30% of cycles, and each stream in 66.65%. This is a miss. Dropped modules of two or more
+clusters are held to 98, and dropped modules of one cluster only to the figures above.
 
 At ``LANES`` = 16 the bench measured 100% (``bench_point_rate_pct``) for the sustained workload of
 16 x 16 modules. At ``LANES`` = 8 the bench runs the sustained workload with 8 x 8 modules
@@ -561,57 +598,103 @@ modules of 1 x 1 to 4 x 4 clusters in the repeated order 1, 1, 2, 1, 3, 1, 4, 2,
 to 90% of their points and must reach 99 points per 100 cycles. With one credit per module and
 three lane banks they measured 31.27 and 60.54.
 
-Why three lane banks
---------------------
+Two more streams of the pruner run mix long and short modules, with the same matching and sending:
+``LANES`` x ``LANES`` modules each followed by two 3 x 3 modules (``lane_mix_rate_pct``), and 400
+modules of n x n clusters with n uniform from 1 to 16 (``uniform_size_rate_pct``). Each point owes
+ceil(S / ``LANES``) comparator cycles, and the figure is the cycles owed by the points of the 10% to
+90% window per 100 cycles of the window. A third stream of the same kind sends ``LANES`` x ``LANES``
+modules followed in turn by four and by seven 1 x 1 modules (``lane_lead_rate_pct``), which needs
+the loader ``LANES`` - 4 modules ahead. Each must reach 98.
 
-A bank is busy from the start of its load until shortly after the comparator has finished the
-module (see Module sequencer). Take
-modules alternating between 16 x 16 and 1 x 1 clusters, with 16 lanes as in the plan. With two
-banks, the load of the third module cannot start until the first module has left the comparator,
-and the comparator then waits for it.
+.. list-table:: Streams of long and short modules, per 100 cycles of what the streams allow
+   :header-rows: 1
+   :widths: 28 18 18 18 18
 
-.. list-table:: Alternating 16 x 16 and 1 x 1 modules, cycle numbers
+   * - stream
+     - three banks, ``LANES`` = 8
+     - three banks, ``LANES`` = 16
+     - ring, ``LANES`` = 8
+     - ring, ``LANES`` = 16
+   * - ``lane_mix_rate_pct``
+     - 93.33
+     - 70.81
+     - 100
+     - 100
+   * - ``uniform_size_rate_pct``
+     - 99.09
+     - 97.08
+     - 99.80
+     - 100
+   * - ``lane_lead_rate_pct``
+     -
+     -
+     - 100
+     - 100
+
+The ``LANES`` = 16 figures come from runs by hand of a copy of the testbench that sets 16 lanes on
+its top and passes them to the design. The ring measured 93.16 on ``lane_lead_rate_pct`` before a
+full queue took a module in the cycle of a pop (see Module sequencer).
+
+Lane slots
+----------
+
+A long module is loaded while the comparator works through the modules ahead of it, so the lane
+register file must hold those modules and the long one at the same time. Three 16-entry banks, one
+per module, held too few. Take ``LANES`` = 8 and the repeated sizes 8 x 8, 3 x 3, 3 x 3 (M0, M1 and
+M2, then M3, the next 8 x 8).
+
+.. list-table:: 8 x 8, 3 x 3, 3 x 3 modules at ``LANES`` = 8, cycle numbers
    :header-rows: 1
    :widths: 16 21 21 21 21
 
    * - module
-     - load, two banks
-     - compare, two banks
      - load, three banks
      - compare, three banks
-   * - M0 16 x 16
-     - 0 to 15
-     - 16 to 31
-     - 0 to 15
-     - 16 to 31
-   * - M1 1 x 1
-     - 16
-     - 32
-     - 16
-     - 32
-   * - M2 16 x 16
-     - 32 to 47
-     - 48 to 63
-     - 17 to 32
-     - 33 to 48
-   * - M3 1 x 1
-     - 48
-     - 64
-     - 33
-     - 49
-   * - M4 16 x 16
-     - 64 to 79
-     - 80 to 95
-     - 34 to 49
-     - 50 to 65
+     - load, ring of five
+     - compare, ring of five
+   * - M0 8 x 8
+     - 0 to 7
+     - 4 to 11
+     - 0 to 7
+     - 4 to 11
+   * - M1 3 x 3
+     - 8 to 10
+     - 12 to 14
+     - 8 to 10
+     - 12 to 14
+   * - M2 3 x 3
+     - 11 to 13
+     - 15 to 17
+     - 11 to 13
+     - 15 to 17
+   * - M3 8 x 8
+     - 15 to 22
+     - 19 to 26
+     - 14 to 21
+     - 18 to 25
 
-With two banks each pair of modules takes 32 cycles for 17 cycles of comparison, so the comparator
-is busy 53% of the time. With three banks the load runs up to two modules ahead and the comparator
-is busy in every cycle.
+With three banks M1 and M2 take the two banks left, and M3 must wait for M0's bank, which is free
+only in cycle 14. M3 then loads from cycle 15, may start with four reads left, and the comparator
+waits in cycle 18. Every group of three modules gives 14 points in 15 cycles (93.33 per 100). At
+``LANES`` = 16 the same pattern loses nine cycles in every 31.
 
-For clarity the table starts the comparator only when a load is complete. The sequencer starts it
-while the last four stereo reads are still in flight, which moves the cycle numbers but not the
-conclusion.
+The ring gives a module one slot of ``LANES`` entries for each group of ``LANES`` stereo clusters,
+so a short module no longer takes a whole 16-entry bank. At ``LANES`` = 8 five slots hold 40 entries
+against the 48 of three banks, and M3 loads into the fourth slot from cycle 14 and follows M2
+without a gap. A slot is read by lane l at its entry l, and the second group of a long module reads
+the next slot of the ring, so at ``LANES`` = 8 each lane selects one of five entries, and lanes 0 and
+1 one of 13 with the narrow banks.
+
+The sizes, ``LANES`` / 4 + 3 slots, ``LANES`` narrow banks and a queue of four modules at ``LANES``
+= 8 (seven slots, 16 banks and 16 modules at ``LANES`` = 16), were chosen with a cycle model of the
+loader and the comparator (``model/lane_schedule.py``). It runs the start rule, the busy time of a
+bank and the queue, with descriptors always waiting and without the pruner credits, so its figures
+are estimates. It tries a long module followed by one to 12 short ones of every size up to ``LANES``
+x ``LANES``, 600 repeated random groups of the same sizes, and five streams of n x n modules with n
+uniform from 1 to 16. The lowest figure it finds is 99.35 per 100 cycles of what the streams allow
+at ``LANES`` = 8 (one of the uniform streams, whose modules above 8 x 8 are too scattered to tie up
+the ring) and 99.23 at ``LANES`` = 16, against 88.82 and 70.89 with the banks before the ring. Mixes
+built on purpose from modules wider than the lanes fall lower (see Pipeline and throughput).
 
 Clocks and resets
 =================
