@@ -83,8 +83,8 @@ The pruner slots and narrow lane banks (Pruner slots and credits), added after t
 took the synthesized design from 38,938 to 41,387 logic cells, from 11,698 to 12,043 flops and from
 822,537 to 858,608 um2 of cell area (4.4% more), which raises the utilization of the fixed core at
 the floorplan from 53.27% to 54.48%. The ring of lane slots (Lane slots), the second change after the
-freeze, gives 41,510 logic cells, 12,031 flops and 860,314 um2 of cell area, and 54.52% at the
-floorplan.
+freeze, gives 41,387 logic cells, 12,031 flops and 859,658 um2 of cell area, and 54.50% at the
+floorplan (commit 3416182).
 
 Units
 =====
