@@ -112,10 +112,12 @@ module spb_sequencer #(
   localparam int SLOT_MODULES = 8;
 
   // Lane banks and module queue, sized so that the loader can run LANES - 4 comparator cycles ahead
-  // even when every module ahead is 1 x 1, which a module of LANES stereo clusters needs.
+  // even when every module ahead is 1 x 1, which a module of LANES stereo clusters needs. The queue
+  // has one entry more than that lead, because a full queue takes a new module only in the cycle
+  // after the comparator has taken its head.
   localparam int RING_SLOTS = LANES / 4 + 3;
   localparam int NARROW_BANKS = LANES;
-  localparam int DEPTH = (LANES > 12) ? 16 : ((LANES > 8) ? 8 : 4);
+  localparam int DEPTH = LANES - 3;
   localparam int INDEX_BITS = $clog2(NARROW_BANKS);
   localparam int BANK_BITS = INDEX_BITS + 1;
   localparam int QUEUE_BITS = $clog2(DEPTH);
@@ -188,9 +190,7 @@ module spb_sequencer #(
   assign heads_two_groups = stereo_desc_count > 5'(LANES);
   assign ring_need = heads_two_groups ? RING_BITS'(2) : RING_BITS'(1);
   assign bank_free = heads_narrow ? (narrow_used != (INDEX_BITS + 1)'(NARROW_BANKS)) : ({1'b0, ring_used} + {1'b0, ring_need} <= (RING_BITS + 1)'(RING_SLOTS));
-  // A full queue takes a module in the cycle in which the comparator takes its head, because the
-  // loader must keep the full LANES - 4 cycles ahead after a long module.
-  assign queue_free = (queue_count != (QUEUE_BITS + 1)'(DEPTH)) | queue_pop;
+  assign queue_free = queue_count != (QUEUE_BITS + 1)'(DEPTH);
   assign load_idle = load_left == 4'd0;
   assign decide = enable & load_idle & heads_valid;
   assign start_load = decide & heads_equal & heads_filled & bank_free & queue_free;
@@ -415,6 +415,10 @@ module spb_sequencer #(
   assign row_overflow = overflow_of(row_bank[6]);
 
   // module queue
+  function automatic logic [QUEUE_BITS-1:0] next_entry(input logic [QUEUE_BITS-1:0] entry);
+    return (entry == QUEUE_BITS'(DEPTH - 1)) ? '0 : entry + 1'b1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue_compare[queue_write] <= start_load;
@@ -431,10 +435,10 @@ module spb_sequencer #(
       queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue_write <= queue_write + 1'b1;
+        queue_write <= next_entry(queue_write);
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 1'b1;
+        queue_read <= next_entry(queue_read);
       end
       if (queue_push && !queue_pop) begin
         queue_count <= queue_count + 1'b1;
@@ -791,7 +795,7 @@ module spb_sequencer #(
       assert (credits <= 3'(CREDITS)) else $error("more pruner credits than slots");
       assert (!(prune_credit && (credits == 3'(CREDITS)))) else $error("pruner credit beyond the limit");
       assert (!(slot_new && (credits == 3'd0))) else $error("slot opened without a pruner credit");
-      assert (!(queue_push && !queue_pop && (queue_count == (QUEUE_BITS + 1)'(DEPTH)))) else $error("module queue overflow");
+      assert (!(queue_push && (queue_count == (QUEUE_BITS + 1)'(DEPTH)))) else $error("module queue overflow");
       assert (!start_compare || (issue_bank == check_bank[queue_read])) else $error("comparator bank differs from the one loaded");
       assert (ring_used >= ring_freed) else $error("ring slot freed twice");
       assert (!(ring_take && ({1'b0, ring_used} + {1'b0, ring_need} > (RING_BITS + 1)'(RING_SLOTS)))) else $error("ring slot taken with none free");
