@@ -368,17 +368,20 @@ timing report or by the floorplan check in CI, and clock items by ``scripts/cloc
        per 100 cycles in the cycle model, and 16 x 16 modules each followed by two 3 x 3 modules
        81, although the statement of work's throughput rule covers these modules.
      - serious
-     - None in the block. Eight slots, 12 narrow banks and a queue of 12 would reach 99.4 in the
+     - None in the block. Eight slots, 12 narrow banks and a queue of 13 would reach 99.4 in the
        model, for about 1.5 points more utilization of the fixed outline. The specification states
        the miss for modules wider than the lanes.
      - the cycle model, a probe run of the bench on 16 x 16, 3 x 3, 3 x 3 modules
    * - G2
      - The figures of the cycle model assumed that a full module queue takes a new module in the
        cycle in which the comparator takes its head, which the RTL did not do. With the full flag
-       taken at the start of the cycle, 8 x 8 modules each followed by four 1 x 1 modules reach
-       92.5 per 100 cycles.
+       taken at the start of the cycle and a queue of four, 8 x 8 modules each followed by four
+       1 x 1 modules reach 92.5 per 100 cycles.
      - serious
-     - A full queue takes a module in the cycle in which the comparator pops it, and the
+     - The queue holds ``LANES`` - 3 modules, one more than the loader's lead needs, and the model
+       takes the full flag at the start of the cycle as the RTL does. Taking a module in the cycle
+       of a pop was tried first, but it put the comparator's start logic in front of the loader's
+       start and the descriptor pop, and global routing read -3.857 ns there before repair. The
        specification states the rule (Module sequencer).
      - ``+test=pruner`` (``lane_lead_rate_pct`` for ``LANES`` x ``LANES`` modules each followed by
        four or seven 1 x 1 modules, goal 98), RTL assertion on queue overflow

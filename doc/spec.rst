@@ -83,8 +83,8 @@ The pruner slots and narrow lane banks (Pruner slots and credits), added after t
 took the synthesized design from 38,938 to 41,387 logic cells, from 11,698 to 12,043 flops and from
 822,537 to 858,608 um2 of cell area (4.4% more), which raises the utilization of the fixed core at
 the floorplan from 53.27% to 54.48%. The ring of lane slots (Lane slots), the second change after the
-freeze, gives 41,387 logic cells, 12,031 flops and 859,658 um2 of cell area, and 54.50% at the
-floorplan (commit 3416182).
+freeze, gives 41,477 logic cells, 12,048 flops and 862,515 um2 of cell area, and 54.59% at the
+floorplan (commit 648879a).
 
 Units
 =====
@@ -137,15 +137,17 @@ and are written with its first entry, so the rows of the previous module read th
 edge. Every row carries its bank or first slot and its group, and a row of the second group reads
 the next slot of the ring.
 
-Between the loader and the comparator a queue holds four modules at ``LANES`` = 8, eight from 9 to
-12 lanes and 16 above. It counts the module being loaded, and a full queue takes a new module in
-the cycle in which the comparator takes its head. The axial clusters of the module
-in the comparator are read one per cycle from port B of the axial buffer. The sequencer places each
-module in a pruner slot as it starts it in the comparator, and starts a module that opens a new slot
-only while it holds a pruner credit (see Pruner slots and credits). Each row it issues carries its
-row and first column in the slot and whether it starts its module. When the block is disabled, no new pair of
-heads is taken, and every module whose stereo load has begun still goes through the comparator and
-finishes.
+Between the loader and the comparator a queue holds ``LANES`` - 3 modules (five at ``LANES`` = 8).
+It counts the module being loaded, and its full flag is the count at the start of the cycle, so a
+full queue takes a new module only in the cycle after the comparator has taken its head. The queue
+therefore has one entry more than the loader's lead of ``LANES`` - 4 modules needs.
+
+The axial clusters of the module in the comparator are read one per cycle from port B of the axial
+buffer. The sequencer places each module in a pruner slot as it starts it in the comparator, and
+starts a module that opens a new slot only while it holds a pruner credit (see Pruner slots and
+credits). Each row it issues carries its row and first column in the slot and whether it starts its
+module. When the block is disabled, no new pair of heads is taken, and every module whose stereo
+load has begun still goes through the comparator and finishes.
 
 Overlap lookup
 --------------
@@ -478,8 +480,8 @@ such modules and one more, and the next long module waits for a slot while the c
 For example, repeated 16 x 16 modules each followed by two 3 x 3 modules need six slots at once, and
 reach 81 per 100 cycles of what the streams allow in the cycle model (Lane slots), and 80.52 in a
 probe run of the bench outside its runs. The worst mix that the model finds, 1 x 9, 14 x 12 and 3 x
-9 modules repeated, reaches 75. Eight slots, 12 narrow banks and a queue of 12 would keep every mix
-of modules up to 16 x 16 at 99.4 or more in the model, for about 760 more flops and about 1.5 points
+9 modules repeated, reaches 75. Eight slots, 12 narrow banks and a queue of 13 would keep every mix
+of modules up to 16 x 16 at 99.4 or more in the model, for about 840 more flops and about 1.5 points
 more utilization of the fixed core (an estimate), so the ring was sized for modules of up to
 ``LANES`` stereo clusters.
 
@@ -632,8 +634,8 @@ the loader ``LANES`` - 4 modules ahead. Each must reach 98.
      - 100
 
 The ``LANES`` = 16 figures come from runs by hand of a copy of the testbench that sets 16 lanes on
-its top and passes them to the design. The ring measured 93.16 on ``lane_lead_rate_pct`` before a
-full queue took a module in the cycle of a pop (see Module sequencer).
+its top and passes them to the design. The ring measured 93.16 on ``lane_lead_rate_pct`` with a
+queue of four modules (see Module sequencer).
 
 Lane slots
 ----------
@@ -685,15 +687,16 @@ without a gap. A slot is read by lane l at its entry l, and the second group of 
 the next slot of the ring, so at ``LANES`` = 8 each lane selects one of five entries, and lanes 0 and
 1 one of 13 with the narrow banks.
 
-The sizes, ``LANES`` / 4 + 3 slots, ``LANES`` narrow banks and a queue of four modules at ``LANES``
-= 8 (seven slots, 16 banks and 16 modules at ``LANES`` = 16), were chosen with a cycle model of the
+The sizes, ``LANES`` / 4 + 3 slots, ``LANES`` narrow banks and a queue of ``LANES`` - 3 modules (five
+slots, eight banks and five modules at ``LANES`` = 8, seven, 16 and 13 at ``LANES`` = 16), were chosen with a cycle model of the
 loader and the comparator (``model/lane_schedule.py``). It runs the start rule, the busy time of a
 bank and the queue, with descriptors always waiting and without the pruner credits, so its figures
 are estimates. It tries a long module followed by one to 12 short ones of every size up to ``LANES``
 x ``LANES``, 600 repeated random groups of the same sizes, and five streams of n x n modules with n
-uniform from 1 to 16. The lowest figure it finds is 99.35 per 100 cycles of what the streams allow
+uniform from 1 to 16. The lowest figure it finds is 99.37 per 100 cycles of what the streams allow
 at ``LANES`` = 8 (one of the uniform streams, whose modules above 8 x 8 are too scattered to tie up
-the ring) and 99.23 at ``LANES`` = 16, against 88.82 and 70.89 with the banks before the ring. Mixes
+the ring) and 99.23 at ``LANES`` = 16, against 88.82 and 69.69 with the banks and the queue of four
+before the ring. Mixes
 built on purpose from modules wider than the lanes fall lower (see Pipeline and throughput).
 
 Clocks and resets

@@ -4,8 +4,10 @@
 The loader reads one stereo word a cycle into a narrow bank (one or two clusters) or into ring
 slots of LANES entries (one per group of LANES clusters). The comparator issues A x ceil(S / LANES)
 rows per module, may start a module when its load has at most four reads left, and a module's bank
-is free again in the fourth cycle after its last row. Descriptors are always waiting and the pruner
-credits are left out, so the figures are estimates of what the banks and the module queue allow.
+is free again in the fourth cycle after its last row. The module queue counts the module being
+loaded, and its full flag is the count at the start of the cycle. Descriptors are always waiting
+and the pruner credits are left out, so the figures are estimates of what the banks and the module
+queue allow.
 """
 
 import argparse
@@ -18,7 +20,7 @@ def ring_slots(lanes):
 
 
 def queue_depth(lanes):
-    return 16 if lanes > 12 else (8 if lanes > 8 else 4)
+    return lanes - 3
 
 
 def simulate(modules, lanes, slots, slot_size, narrow_banks, depth):
@@ -43,6 +45,8 @@ def simulate(modules, lanes, slots, slot_size, narrow_banks, depth):
                 slots_used -= count
         frees = [entry for entry in frees if entry[0] != cycle]
 
+        queue_full = len(queue) >= depth
+
         # comparator
         if compare_left == 0 and queue and (len(queue) >= 2 or load_left <= 4):
             current = queue.pop(0)
@@ -60,7 +64,7 @@ def simulate(modules, lanes, slots, slot_size, narrow_banks, depth):
                 done += 1
 
         # loader
-        if load_left == 0 and next_module < len(modules) and len(queue) < depth:
+        if load_left == 0 and next_module < len(modules) and not queue_full:
             stereo = modules[next_module][1]
             if stereo <= 2:
                 free = narrow_used < narrow_banks

@@ -52,7 +52,7 @@ check {abs($aspect - $target_aspect) <= 0.01 * $target_aspect} \
 
 # Utilization at the floorplan
 # The outline was sized for 53% at RTL freeze and is fixed since. The RTL changes after the freeze
-# raised the figure to 54.50% on the same outline, so the check allows 2 points either way.
+# raised the figure to 54.6% on the same outline, so the check allows 2 points either way.
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $::env(FLOORPLAN_DB)
 set floorplan_block [[$floorplan getChip] getBlock]
