@@ -6,7 +6,7 @@ each module, removes ghost pairs, and turns each surviving pair into a global (x
 trigger formatter. It is one flat hard macro, `gunnlod_spb`, in IHP SG13G2, with a 120.24 MHz core
 clock, a 50 MHz APB4 control port, six SRAM macros and full scan.
 
-![Routed and filled layout of run 21, release 1.1 (Metal3 fill in grey)](runs/img/layout_run21.png)
+![Routed and filled layout of run 22, the current RTL, before its sign-off (Metal3 fill in grey)](runs/img/layout_run22.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the interface [doc/interface.rst](doc/interface.rst),
 the review table [doc/design_review.rst](doc/design_review.rst) and the integration notes
@@ -24,7 +24,8 @@ Two RTL changes were made after the freeze. The first was for review row A2 and 
 against the specification's 99, because each module held one of five pruner credits for a 16-cycle
 loop and three lane banks turned over too slowly. The pruner now packs up to eight modules into one
 16 x 16 slot along its diagonal and takes a credit per slot, and modules with one or two stereo
-clusters use six two-entry lane banks (specification, Pruner slots and credits, Narrow lane banks).
+clusters got six two-entry lane banks, eight since the second change (specification, Pruner slots
+and credits, Narrow lane banks).
 The change was written into the specification and the model first and reviewed (review rows S1 to
 S5), and then built in commits 82d209d to dc6a4d3 and tidied in bc5ee7b. Both streams now measure
 100. Synthesis went from 38,938 to 41,387 logic cells, from 11,698 to 12,043 flops and from 822,537
@@ -48,17 +49,23 @@ the script.
 
 ## Targets and results
 
-Release 1.1 (commit cb5f1ae) was built and judged by run 21, a `make signoff` from an empty build folder
-(runs/21_release_1_1.rst). The sign-off command gave
+The current RTL, with the ring of lane slots (commit 648879a), is not signed off. Its layout, run
+22, is a `make signoff` from an empty build folder at that commit (runs/22_lane_slots.rst). It had
+reached the final database and the filled GDS, with the sign-off command running (started at 10:48
+UTC), when this README was written, so no sign-off of it exists yet. In the flow's own timing after
+the ECO rounds it has +0.100 ns of setup at slow and +0.021 ns of hold at fast, -0.006 ns of setup
+with the fill drawn as grounded metal, 0 router markers and 68,042 cells without fillers. On this
+RTL `make test` passes on a clean clone (bench 16 of 16 items, mutants 30 of 30 and 19 of 20 in
+control logic, coverage 98.4% of lines and 96.1% of branches), and CI passes.
+
+The layout rows of the table are run 21's, that is release 1.1 (commit cb5f1ae), built on the RTL
+before the ring. Its sign-off command gave
 `SIGNOFF OPEN gunnlod_spb (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record`.
 This is not SIGNOFF PASS. The one open item is the kit's global TopMetal2 density rule (TM2.c, 0%
 against 25%), which stands in `signoff/pending` because TopMetal2 belongs to the chip and the block
 leaves it empty. Every other check passed, every other density rule included, and the project's own
-scripts passed after it. The make was stopped after the clock reports, and the sign-off command and
-the own scripts were run by hand with the make's commands, the sign-off command started as soon as
-the filled GDS existed (run record). Release 1.0 (commit ad4bb89, run 20) gave SIGNOFF PASS before
-the density rules were part of the limits. The figures below are run 21's unless a row names another
-run.
+scripts passed after it. Release 1.0 (commit ad4bb89, run 20) gave SIGNOFF PASS before the density
+rules were part of the limits. The throughput rows come from the bench on the current RTL.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -75,16 +82,18 @@ run.
 | DRC, main rules | clean | 0 markers in the front-end, back-end and well rules on the filled GDS; extra rules not run (below) | run 21 sign-off |
 | DRC, density | the kit's rules | every rule met but TM2.c (pending). Global Activ 36.75% (at least 35), GatPoly 22.36% (15), Metal1 to Metal5 36.30 to 45.24% (35 to 60), TopMetal1 40.61% (25 to 70); thinnest 800 um window 30.15% on Metal5 to 43.29% on Metal1 (at least 25) | run 21 sign-off, `scripts/density_report.py` |
 | DRC, extra rules | clean | 0 markers in all six parts, 13,653 s, on run 07's unfilled final layout | run 07 whole sign-off run |
-| size | about 32,000 cells | 41,387 cells at synthesis (41,381 logic cells), LANES = 8; 68,986 cells in the final database without fillers (breakdown below) | run 21 |
-| utilization and outline | 53%, 3:2 | 54.5% at the floorplan, 56.4% after placement with the spare gates, 66.0% in the final database (sign-off's placement figure), die 2343.36 x 1561.14 um (3,658,313 um2, goal at most 3,658,400) | run 21 |
+| size | about 32,000 cells | current RTL: 41,484 cells at synthesis (41,477 logic cells), LANES = 8. Release 1.1: 41,387 at synthesis and 68,986 in the final database without fillers (breakdown below) | `make synth`, commit 648879a; run 21 |
+| utilization and outline | 53%, 3:2 | current RTL: 54.59% at the floorplan, 56.3% after placement in run 22. Release 1.1: 54.5% at the floorplan, 56.4% after placement with the spare gates, 66.0% in the final database (sign-off's placement figure), die 2343.36 x 1561.14 um (3,658,313 um2, goal at most 3,658,400) | run 21 |
 | spare gates | for metal-only ECOs | 100 groups of ten gates with 300 ties, 12,338 um2: 1.2% of the area of the synthesized logic and flops, 0.8% of all standard cells | `reports/spare_cells.txt`, run 21 |
-| throughput, sustained workload | 99 points per 100 cycles | 100 | run 21 sign-off, bench run test=workload |
-| throughput, alternating 8 x 8 / 1 x 1 modules | one cycle per axial cluster | 100 points per 100 cycles | run 21 sign-off, bench run test=pruner |
-| throughput, stream of 1 x 1 modules | 99 points per 100 cycles | 100 (31.27 before the pruner slots) | run 21 sign-off, goal bench_single_cluster_rate_pct |
-| throughput, stream of 1 x 1 to 4 x 4 modules | 99 points per 100 cycles | 100 (60.54 before) | run 21 sign-off, goal bench_small_module_rate_pct |
-| pace of the input streams with empty modules, dropped modules of two clusters, 2 x 2 modules, 1 x 3 and 3 x 1 modules | 98% of cycles | 100 each (88.80, 90.23, 27.78 and 26.47 before) | run 21 sign-off, bench run test=pruner |
+| throughput, sustained workload | 99 points per 100 cycles | 100 | `make test`, commit 648879a, bench run test=workload |
+| throughput, alternating 8 x 8 / 1 x 1 modules | one cycle per axial cluster | 100 points per 100 cycles | `make test`, commit 648879a, bench run test=pruner |
+| throughput, stream of 1 x 1 modules | 99 points per 100 cycles | 100 (31.27 before the pruner slots) | `make test`, commit 648879a, goal bench_single_cluster_rate_pct |
+| throughput, stream of 1 x 1 to 4 x 4 modules | 99 points per 100 cycles | 100 (60.54 before) | `make test`, commit 648879a, goal bench_small_module_rate_pct |
+| throughput, long and short modules: `LANES` x `LANES` with two 3 x 3, n x n with n from 1 to 16, `LANES` x `LANES` with four or seven 1 x 1 | 98 per 100 cycles of what the streams allow (specification, Narrow lane banks) | 100, 99.80 and 100 (93.33 and 99.09 with three banks, and 93.16 on the third with a queue of four) | `make test`, commit 648879a, bench run test=pruner |
+| throughput, modules wider than the lanes mixed with short ones | one cycle per axial cluster for each group of `LANES` stereo clusters | missed: 80.52 per 100 cycles for 16 x 16 modules each followed by two 3 x 3 at `LANES` = 8, 75 at worst in the cycle model (specification, Pipeline and throughput) | probe run of the bench, commit 3416182 |
+| pace of the input streams with empty modules, dropped modules of two clusters, 2 x 2 modules, 1 x 3 and 3 x 1 modules | 98% of cycles | 100 each (88.80, 90.23, 27.78 and 26.47 before) | `make test`, commit 648879a, bench run test=pruner |
 | pace of the input streams with dropped modules of one cluster | 98% of cycles | missed: 33.30% with both streams moving, 66.65% each (specification, Narrow lane banks) | probe run of the bench, commit 3416182 |
-| bench, gate simulation, mutants, coverage | 90% lines and branches | bench 16 of 16 items, gate simulation 24 of 24, mutants 100% of 30 and 100% of 20 in control logic, coverage 99.8% lines and 99.7% branches | run 21 sign-off |
+| bench, gate simulation, mutants, coverage | 90% lines and branches | current RTL: bench 16 of 16 items, mutants 100% of 30 and 95% of 20 in control logic (one survivor, below), coverage 98.4% lines and 96.1% branches; gate simulation not run on it. Release 1.1: gate simulation 24 of 24, mutants 30 of 30 and 20 of 20, coverage 99.8% and 99.7% | `make test`, commit 648879a; run 21 sign-off |
 | equivalence | netlist against synthesis, and against the RTL | equiv 6 of 6 and rtl 7 of 7 pass (7 of 38,087 compare points rest on 20,000 random cycles) | run 21 sign-off |
 | power | from the workload's activity | 137.7 mW over the workload's point window (53.0 mW clock, 48.3 mW SRAMs) | run 21 sign-off |
 | rotation array latency | constant, at most 9 cycles | 7 | run 21 |
@@ -120,18 +129,23 @@ delay cells.
 
 ## What is closed and what is open
 
-Closed: the full RTL at its real size, frozen, with one change after the freeze; the reference model
+Closed: the full RTL at its real size, frozen, with two changes after the freeze; the reference model
 and the self-checking bench with mutants and coverage in CI; constraints for the `func` and `shift`
 modes; the whole flow from an empty build folder to a filled GDS, the hand-off views and the
-sign-off command by `make signoff` (run 21, release 1.1); the floorplan and fixed outline, the
+sign-off command by `make signoff` (run 21, release 1.1, on the RTL before the ring); the floorplan and fixed outline, the
 power grid and its IR drop; routing, antennas, LVS, DRC's main rules and the kit's density rules
 but TM2.c; the crossings; setup and hold in both modes at every corner, with and without the fill
 drawn as grounded metal; the clock budgets at every corner, a buffer at every port, and every pin
-within its slew, capacitance and fanout limits; the throughput of short modules; spare gates with
+within its slew, capacitance and fanout limits; the throughput of short modules, and of long and
+short modules mixed as long as none is wider than the lanes; spare gates with
 their report. The sign-off goals (die area, the sustained workload, the stream of 1 x 1 modules
 and the stream of 1 x 1 to 4 x 4 modules) are met.
 
 Open:
+- The current RTL (commit 648879a, the ring of lane slots) has no layout through sign-off yet. Run
+  22 had reached the final database and the filled GDS, with the sign-off command running, when
+  this README was written (runs/22_lane_slots.rst). Until it is signed off, the layout figures
+  above and the views in RELEASE.rst are release 1.1's, on the RTL before the ring.
 - The kit's global TopMetal2 density rule (TM2.c) fails at 0% against 25%, because TopMetal2
   belongs to the chip and the block leaves it empty. It is the one row of `signoff/pending`, so the
   verdict is SIGNOFF OPEN. The chip's straps and fill over the block must bring TopMetal2 up
@@ -181,7 +195,7 @@ Open:
   count) also needs the row's valid bit, which keeps its reset, so no bench run has been found that
   can see it, and the tool could not prove it harmless. The draws of commit bc5ee7b and of runs 20 and 21
   did not contain it. The draw of the ring's RTL contains it again, and it survives again (19 of 20
-  in control logic, 30 of 30 in the other draw, `make test` on a clean clone of commit b5eaf4f), so
+  in control logic, 30 of 30 in the other draw, `make test` on a clean clone of commit 648879a), so
   the weakness stands untested rather than mended.
 - The planned hand-drawn clock trunk is replaced by the tree builder's root segment from the
   south-centre pin (review rows P1 and P2, run 05).
