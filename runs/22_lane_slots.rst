@@ -9,7 +9,14 @@ fill timing report without a stage being run by hand. It was then stopped so tha
 command, which had been started by hand with the make's arguments as soon as the filled GDS was
 written (10:48 UTC), would not meet the make's own in the same folder, and the views and clock
 reports were made by hand with ``make views clock-report``. The sign-off command had not finished
-when this record was written, so the figures below are the flow's own.
+when this record was written. By 11:12 UTC it had passed lock, design, size, placement, structure,
+grid, antenna, crossings, equiv, bench, parasitics, electrical, corners and slack, with setup at
++0.140 ns at slow (a bank Z read into ``dout_q[2]``), hold at +0.036 ns at fast (the axial SRAM's
+``A_DIN[0]``) and the shift mode at +6.570 / +0.071 ns, and was still running DRC, LVS, IR drop,
+gate simulation, mutants and coverage. The other figures below are the flow's own.
+
+The clock reports (``make clock-report``) give an insertion delay of 2.324, 1.476 and 1.024 ns and a
+skew of 0.459, 0.278 and 0.213 ns at the slow, typical and fast corners, within 2.7 and 0.6 ns.
 
 Two earlier starts were stopped. The first, at commit a775d68, was stopped in global routing when
 the review of the change found that the module queue took a new module only in the cycle after a

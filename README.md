@@ -52,7 +52,11 @@ the script.
 The current RTL, with the ring of lane slots (commit 648879a), is not signed off. Its layout, run
 22, is a `make signoff` from an empty build folder at that commit (runs/22_lane_slots.rst). It had
 reached the final database and the filled GDS, with the sign-off command running (started at 10:48
-UTC), when this README was written, so no sign-off of it exists yet. In the flow's own timing after
+UTC), when this README was written, so no verdict of it exists yet. By 11:12 UTC the command had
+passed its timing checks on it (setup +0.140 ns at slow, hold +0.036 ns at fast, both modes and
+every corner), the electrical limits, the bench and equivalence, with DRC, LVS, IR drop, gate
+simulation, mutants and coverage still running. Its clock budgets are met (insertion 2.324 ns and
+skew 0.459 ns at slow, `make clock-report`). In the flow's own timing after
 the ECO rounds it has +0.100 ns of setup at slow and +0.021 ns of hold at fast, -0.006 ns of setup
 with the fill drawn as grounded metal, 0 router markers and 68,042 cells without fillers. On this
 RTL `make test` passes on a clean clone (bench 16 of 16 items, mutants 30 of 30 and 19 of 20 in
