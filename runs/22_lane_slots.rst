@@ -12,8 +12,10 @@ reports were made by hand with ``make views clock-report``. The sign-off command
 when this record was written. By 11:12 UTC it had passed lock, design, size, placement, structure,
 grid, antenna, crossings, equiv, bench, parasitics, electrical, corners and slack, with setup at
 +0.140 ns at slow (a bank Z read into ``dout_q[2]``), hold at +0.036 ns at fast (the axial SRAM's
-``A_DIN[0]``) and the shift mode at +6.570 / +0.071 ns, and was still running DRC, LVS, IR drop,
-gate simulation, mutants and coverage. The other figures below are the flow's own.
+``A_DIN[0]``) and the shift mode at +6.570 / +0.071 ns. By 11:23 it had also passed exceptions,
+clocks, sdc, macros, coverage, routing, rtl, power, gatesim (24 of 24) and mutants (with the known
+``row_first`` survivor), and drc was open on the pending row TM2.c alone. LVS, IR drop and the goals
+were still running at the landing. The other figures below are the flow's own.
 
 The clock reports (``make clock-report``) give an insertion delay of 2.324, 1.476 and 1.024 ns and a
 skew of 0.459, 0.278 and 0.213 ns at the slow, typical and fast corners, within 2.7 and 0.6 ns.

@@ -54,8 +54,9 @@ The current RTL, with the ring of lane slots (commit 648879a), is not signed off
 reached the final database and the filled GDS, with the sign-off command running (started at 10:48
 UTC), when this README was written, so no verdict of it exists yet. By 11:12 UTC the command had
 passed its timing checks on it (setup +0.140 ns at slow, hold +0.036 ns at fast, both modes and
-every corner), the electrical limits, the bench and equivalence, with DRC, LVS, IR drop, gate
-simulation, mutants and coverage still running. Its clock budgets are met (insertion 2.324 ns and
+every corner), the electrical limits, the bench, equivalence, gate simulation, mutants, coverage
+and power, and DRC was open on the pending TopMetal2 density row alone. LVS, IR drop and the goals
+were still running when this README was written. Its clock budgets are met (insertion 2.324 ns and
 skew 0.459 ns at slow, `make clock-report`). In the flow's own timing after
 the ECO rounds it has +0.100 ns of setup at slow and +0.021 ns of hold at fast, -0.006 ns of setup
 with the fill drawn as grounded metal, 0 router markers and 68,042 cells without fillers. On this
