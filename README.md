@@ -52,7 +52,7 @@ the script.
 The current RTL, with the ring of lane slots (commit 648879a), is not signed off. Its layout, run
 22, is a `make signoff` from an empty build folder at that commit (runs/22_lane_slots.rst). It had
 reached the final database and the filled GDS, with the sign-off command running (started at 10:48
-UTC), when this README was written, so no verdict of it exists yet. By 11:12 UTC the command had
+UTC), when this README was written, so no verdict of it exists yet. By 11:23 UTC the command had
 passed its timing checks on it (setup +0.140 ns at slow, hold +0.036 ns at fast, both modes and
 every corner), the electrical limits, the bench, equivalence, gate simulation, mutants, coverage
 and power, and DRC was open on the pending TopMetal2 density row alone. LVS, IR drop and the goals
@@ -88,7 +88,7 @@ rules were part of the limits. The throughput rows come from the bench on the cu
 | DRC, density | the kit's rules | every rule met but TM2.c (pending). Global Activ 36.75% (at least 35), GatPoly 22.36% (15), Metal1 to Metal5 36.30 to 45.24% (35 to 60), TopMetal1 40.61% (25 to 70); thinnest 800 um window 30.15% on Metal5 to 43.29% on Metal1 (at least 25) | run 21 sign-off, `scripts/density_report.py` |
 | DRC, extra rules | clean | 0 markers in all six parts, 13,653 s, on run 07's unfilled final layout | run 07 whole sign-off run |
 | size | about 32,000 cells | current RTL: 41,484 cells at synthesis (41,477 logic cells), LANES = 8. Release 1.1: 41,387 at synthesis and 68,986 in the final database without fillers (breakdown below) | `make synth`, commit 648879a; run 21 |
-| utilization and outline | 53%, 3:2 | current RTL: 54.59% at the floorplan, 56.3% after placement in run 22. Release 1.1: 54.5% at the floorplan, 56.4% after placement with the spare gates, 66.0% in the final database (sign-off's placement figure), die 2343.36 x 1561.14 um (3,658,313 um2, goal at most 3,658,400) | run 21 |
+| utilization and outline | 53%, 3:2 | current RTL: 54.59% at the floorplan, 56.3% after placement in run 22. Release 1.1: 54.5% at the floorplan, 56.4% after placement with the spare gates, 66.0% in the final database (sign-off's placement figure), die 2343.36 x 1561.14 um (3,658,313 um2, goal at most 3,658,400) | `make floorplan`, commit 648879a; run 22; run 21 |
 | spare gates | for metal-only ECOs | 100 groups of ten gates with 300 ties, 12,338 um2: 1.2% of the area of the synthesized logic and flops, 0.8% of all standard cells | `reports/spare_cells.txt`, run 21 |
 | throughput, sustained workload | 99 points per 100 cycles | 100 | `make test`, commit 648879a, bench run test=workload |
 | throughput, alternating 8 x 8 / 1 x 1 modules | one cycle per axial cluster | 100 points per 100 cycles | `make test`, commit 648879a, bench run test=pruner |
@@ -98,8 +98,8 @@ rules were part of the limits. The throughput rows come from the bench on the cu
 | throughput, modules wider than the lanes mixed with short ones | one cycle per axial cluster for each group of `LANES` stereo clusters | missed: 80.52 per 100 cycles for 16 x 16 modules each followed by two 3 x 3 at `LANES` = 8, 75 at worst in the cycle model (specification, Pipeline and throughput) | probe run of the bench, commit 3416182 |
 | pace of the input streams with empty modules, dropped modules of two clusters, 2 x 2 modules, 1 x 3 and 3 x 1 modules | 98% of cycles | 100 each (88.80, 90.23, 27.78 and 26.47 before) | `make test`, commit 648879a, bench run test=pruner |
 | pace of the input streams with dropped modules of one cluster | 98% of cycles | missed: 33.30% with both streams moving, 66.65% each (specification, Narrow lane banks) | probe run of the bench, commit 3416182 |
-| bench, gate simulation, mutants, coverage | 90% lines and branches | current RTL: bench 16 of 16 items, mutants 100% of 30 and 95% of 20 in control logic (one survivor, below), coverage 98.4% lines and 96.1% branches; gate simulation not run on it. Release 1.1: gate simulation 24 of 24, mutants 30 of 30 and 20 of 20, coverage 99.8% and 99.7% | `make test`, commit 648879a; run 21 sign-off |
-| equivalence | netlist against synthesis, and against the RTL | equiv 6 of 6 and rtl 7 of 7 pass (7 of 38,087 compare points rest on 20,000 random cycles) | run 21 sign-off |
+| bench, gate simulation, mutants, coverage | 90% lines and branches | current RTL: bench 16 of 16 items, mutants 100% of 30 and 95% of 20 in control logic (one survivor, below), coverage 98.4% lines and 96.1% branches; gate simulation 24 of 24 in run 22's unfinished sign-off. Release 1.1: gate simulation 24 of 24, mutants 30 of 30 and 20 of 20, coverage 99.8% and 99.7% | `make test`, commit 648879a; run 22 and run 21 sign-off |
+| equivalence | netlist against synthesis, and against the RTL | run 22: equiv 6 of 6 and rtl 6 of 6 pass. Release 1.1: equiv 6 of 6 and rtl 7 of 7 pass (7 of 38,087 compare points rest on 20,000 random cycles) | run 22 and run 21 sign-off |
 | power | from the workload's activity | 137.7 mW over the workload's point window (53.0 mW clock, 48.3 mW SRAMs) | run 21 sign-off |
 | rotation array latency | constant, at most 9 cycles | 7 | run 21 |
 | scan shift, four-state reset | every chain, no unknown control output | 17 of 17 chains shift their pattern (12,043 scan flops); no required output unknown on the RTL or on run 21's netlist | run 21 |
@@ -152,8 +152,8 @@ Open:
   this README was written (runs/22_lane_slots.rst). Until it is signed off, the layout figures
   above and the views in RELEASE.rst are release 1.1's, on the RTL before the ring.
 - The kit's global TopMetal2 density rule (TM2.c) fails at 0% against 25%, because TopMetal2
-  belongs to the chip and the block leaves it empty. It is the one row of `signoff/pending`, so the
-  verdict is SIGNOFF OPEN. The chip's straps and fill over the block must bring TopMetal2 up
+  belongs to the chip and the block leaves it empty. It is the one sign-off row of
+  `signoff/pending`, so the verdict is SIGNOFF OPEN. The chip's straps and fill over the block must bring TopMetal2 up
   (integration notes, Fill and density).
 - The density minimums pass with less margin than intended on two layers: Activ at 36.75% and
   Metal2 at 36.30% against 35%. Metal2 fill already stands at the kit's least fill spacing, and
@@ -178,12 +178,12 @@ Open:
   on run 20 or run 21, and no modified copy of a kit deck is run any more.
 - The extra DRC rules are left out of the configuration, as a release of over 10,000 cells leaves
   them out, because they take 3.5 hours on this die. They ran clean on run 07's unfilled layout only, not on the filled layout of run 21.
-- Missed: the pace with dropped modules of one cluster. The sequencer makes one decision a cycle
+- Missed (`signoff/pending`, `single_cluster_drop_pace`): the pace with dropped modules of one cluster. The sequencer makes one decision a cycle
   and a dropped head takes one of its own, so when each 1 x 1 module is followed by a one-cluster
   module on each side alone, both streams take a word in 33.30% of cycles and each in 66.65% (a
   probe run of the bench at commit 3416182), against the 98 that the specification holds for dropped
   modules of two or more clusters (`dropped_gap_stream_pct`, 100). Review row A4.
-- Missed: modules wider than the lanes. At `LANES` = 8 a module of 9 to 16 stereo clusters takes
+- Missed (`signoff/pending`, `wide_module_pace`): modules wider than the lanes. At `LANES` = 8 a module of 9 to 16 stereo clusters takes
   two ring slots, and mixes built from such modules leave the comparator idle. 16 x 16 modules each
   followed by two 3 x 3 modules reach 80.52 per 100 cycles of what the streams allow (probe at
   commit 3416182), and 1 x 9, 14 x 12 and 3 x 9 modules repeated reach 75 in the cycle model. Eight
