@@ -8,14 +8,16 @@ THREADS=8 ROUTE_THREADS=14 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 6
 fill timing report without a stage being run by hand. It was then stopped so that the sign-off
 command, which had been started by hand with the make's arguments as soon as the filled GDS was
 written (10:48 UTC), would not meet the make's own in the same folder, and the views and clock
-reports were made by hand with ``make views clock-report``. The sign-off command had not finished
-when this record was written. By 11:12 UTC it had passed lock, design, size, placement, structure,
+reports were made by hand with ``make views clock-report``. The sign-off command ended at 11:25 UTC
+with ``SIGNOFF OPEN gunnlod_spb (not signed off): 28 passed; open: drc; not applicable: frozen,
+rebuilt, levels, faults, record``, open on the pending TM2.c row alone, with IR drop 0.16% VDD and
+0.12% VSS, power 138.9 mW, utilization 65.7% and LVS 12 of 12. By 11:12 UTC it had passed lock, design, size, placement, structure,
 grid, antenna, crossings, equiv, bench, parasitics, electrical, corners and slack, with setup at
 +0.140 ns at slow (a bank Z read into ``dout_q[2]``), hold at +0.036 ns at fast (the axial SRAM's
 ``A_DIN[0]``) and the shift mode at +6.570 / +0.071 ns. By 11:23 it had also passed exceptions,
 clocks, sdc, macros, coverage, routing, rtl, power, gatesim (24 of 24) and mutants (with the known
-``row_first`` survivor), and drc was open on the pending row TM2.c alone. LVS, IR drop and the goals
-were still running at the landing. The other figures below are the flow's own.
+``row_first`` survivor), and drc was open on the pending row TM2.c alone; LVS, IR drop and the goals
+passed last. The other figures below are the flow's own.
 
 The clock reports (``make clock-report``) give an insertion delay of 2.324, 1.476 and 1.024 ns and a
 skew of 0.459, 0.278 and 0.213 ns at the slow, typical and fast corners, within 2.7 and 0.6 ns.
@@ -157,9 +159,8 @@ unknown after reset in the four-state run on the RTL and on the netlist.
 What failed or went unchecked
 -----------------------------
 
-* The sign-off command had not finished when this record was written. The sign-off's setup, hold,
-  electrical limits, IR drop, DRC, LVS, density, gate simulation and equivalence of this layout are
-  therefore not known here, and the current RTL is not signed off.
+* The verdict is SIGNOFF OPEN on TM2.c, not SIGNOFF PASS. The sign-off's own timing of the fill drawn
+  as grounded metal was not run on this layout.
 * The flow's timing of the fill drawn as grounded metal read -0.006 ns of setup at slow, as run
   21's read -0.009 ns. Floating fill was not extracted.
 * The ECO check round did not pass its input on.

@@ -222,11 +222,11 @@ file.
      - 41,381
    * - :doc:`22 <22_lane_slots>`
      - ring of lane slots, commit 648879a
-     - final database and filled GDS, sign-off not finished
-     - +0.100
+     - sign-off, SIGNOFF OPEN (TM2.c pending)
+     - +0.140
      - 0
-     - +0.021
+     - +0.036
      - 0
-     - 0 router markers (flow's own check)
+     - 0 router markers, antennas 0, DRC 0 but TM2.c
      - 2323.20 x 1538.46
      - 41,477

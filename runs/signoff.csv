@@ -2,6 +2,8 @@ name,figure,value
 gunnlod_spb,bench_alternating_rate_pct,100
 gunnlod_spb,bench_dropped_gap_stream_pct,100
 gunnlod_spb,bench_empty_gap_stream_pct,100
+gunnlod_spb,bench_lane_lead_rate_pct,100
+gunnlod_spb,bench_lane_mix_rate_pct,100
 gunnlod_spb,bench_narrow_bank_stream_pct,100
 gunnlod_spb,bench_point_rate_pct,100
 gunnlod_spb,bench_point_window_end_ns,40952.1
@@ -9,17 +11,18 @@ gunnlod_spb,bench_point_window_start_ns,19663.2
 gunnlod_spb,bench_ready_use_pct,100
 gunnlod_spb,bench_single_cluster_rate_pct,100
 gunnlod_spb,bench_small_module_rate_pct,100
+gunnlod_spb,bench_uniform_size_rate_pct,99.8
 gunnlod_spb,bench_wide_bank_stream_pct,100
-gunnlod_spb,cell_area_um2,1.52849e+06
+gunnlod_spb,cell_area_um2,1.51739e+06
 gunnlod_spb,core_area_um2,3.57415e+06
 gunnlod_spb,die_area_um2,3.65831e+06
-gunnlod_spb,excepted_endpoints,2298
+gunnlod_spb,excepted_endpoints,2308
 gunnlod_spb,exceptions,18
-gunnlod_spb,hold_slack_ns,0.029526
+gunnlod_spb,hold_slack_ns,0.036229
 gunnlod_spb,max_delays_ns,68.316
 gunnlod_spb,period_ns,8.316
-gunnlod_spb,power_mw,137.704
-gunnlod_spb,setup_slack_ns,0.152479
-gunnlod_spb,synth_cells,41387
-gunnlod_spb,timed_endpoints,54466
-gunnlod_spb,wire_length_um,5.70492e+06
+gunnlod_spb,power_mw,138.869
+gunnlod_spb,setup_slack_ns,0.139674
+gunnlod_spb,synth_cells,41484
+gunnlod_spb,timed_endpoints,54319
+gunnlod_spb,wire_length_um,5.71373e+06

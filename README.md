@@ -6,7 +6,7 @@ each module, removes ghost pairs, and turns each surviving pair into a global (x
 trigger formatter. It is one flat hard macro, `gunnlod_spb`, in IHP SG13G2, with a 120.24 MHz core
 clock, a 50 MHz APB4 control port, six SRAM macros and full scan.
 
-![Routed and filled layout of run 22, the current RTL, before its sign-off (Metal3 fill in grey)](runs/img/layout_run22.png)
+![Routed and filled layout of run 22, the current RTL (Metal3 fill in grey)](runs/img/layout_run22.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the interface [doc/interface.rst](doc/interface.rst),
 the review table [doc/design_review.rst](doc/design_review.rst) and the integration notes
@@ -49,22 +49,24 @@ the script.
 
 ## Targets and results
 
-The current RTL, with the ring of lane slots (commit 648879a), is not signed off. Its layout, run
-22, is a `make signoff` from an empty build folder at that commit (runs/22_lane_slots.rst). It had
-reached the final database and the filled GDS, with the sign-off command running (started at 10:48
-UTC), when this README was written, so no verdict of it exists yet. By 11:23 UTC the command had
-passed its timing checks on it (setup +0.140 ns at slow, hold +0.036 ns at fast, both modes and
-every corner), the electrical limits, the bench, equivalence, gate simulation, mutants, coverage
-and power, and DRC was open on the pending TopMetal2 density row alone. LVS, IR drop and the goals
-were still running when this README was written. Its clock budgets are met (insertion 2.324 ns and
-skew 0.459 ns at slow, `make clock-report`). In the flow's own timing after
-the ECO rounds it has +0.100 ns of setup at slow and +0.021 ns of hold at fast, -0.006 ns of setup
-with the fill drawn as grounded metal, 0 router markers and 68,042 cells without fillers. On this
-RTL `make test` passes on a clean clone (bench 16 of 16 items, mutants 30 of 30 and 19 of 20 in
-control logic, coverage 98.4% of lines and 96.1% of branches), and CI passes.
+The current RTL, with the ring of lane slots (commit 648879a), was laid out and judged by run 22,
+a `make signoff` from an empty build folder at that commit (runs/22_lane_slots.rst). The make ran
+through the fill timing report; the sign-off command, started by hand with the make's arguments as
+soon as the filled GDS existed, gave
+`SIGNOFF OPEN gunnlod_spb (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record`,
+the same verdict as release 1.1 and not SIGNOFF PASS: the one open sign-off item is again the
+pending TopMetal2 density row. Setup +0.140 ns at slow, hold +0.036 ns at fast, shift +6.570 / +0.071
+ns, IR drop 0.16% VDD (1.86 mV) and 0.12% VSS, power 138.9 mW, 68,042 cells, utilization 65.7%,
+LVS 12 of 12, gate simulation 24 of 24, equivalence 6 of 6 and 6 of 6. The clock budgets are met
+(insertion 2.324 ns and skew 0.459 ns at slow, `make clock-report`), and the own scripts passed on
+its netlist. With the fill drawn as grounded metal the flow's own timing reads -0.006 ns of setup
+on one endpoint; the sign-off's timing of that bound was not run on this layout. On this RTL `make
+test` passes on a clean clone (bench 16 of 16 items, mutants 30 of 30 and 19 of 20 in control
+logic, coverage 98.4% of lines and 96.1% of branches), and CI passes. Run 22's views were built and
+read, but run 22 is not a release, and RELEASE.rst is unchanged.
 
-The layout rows of the table are run 21's, that is release 1.1 (commit cb5f1ae), built on the RTL
-before the ring. Its sign-off command gave
+The rows of the table not named otherwise are run 21's, that is release 1.1 (commit cb5f1ae), built
+on the RTL before the ring, and run 22's figures are in the paragraph above. Run 21's sign-off gave
 `SIGNOFF OPEN gunnlod_spb (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record`.
 This is not SIGNOFF PASS. The one open item is the kit's global TopMetal2 density rule (TM2.c, 0%
 against 25%), which stands in `signoff/pending` because TopMetal2 belongs to the chip and the block
@@ -98,7 +100,7 @@ rules were part of the limits. The throughput rows come from the bench on the cu
 | throughput, modules wider than the lanes mixed with short ones | one cycle per axial cluster for each group of `LANES` stereo clusters | missed: 80.52 per 100 cycles for 16 x 16 modules each followed by two 3 x 3 at `LANES` = 8, 75 at worst in the cycle model (specification, Pipeline and throughput) | probe run of the bench, commit 3416182 |
 | pace of the input streams with empty modules, dropped modules of two clusters, 2 x 2 modules, 1 x 3 and 3 x 1 modules | 98% of cycles | 100 each (88.80, 90.23, 27.78 and 26.47 before) | `make test`, commit 648879a, bench run test=pruner |
 | pace of the input streams with dropped modules of one cluster | 98% of cycles | missed: 33.30% with both streams moving, 66.65% each (specification, Narrow lane banks) | probe run of the bench, commit 3416182 |
-| bench, gate simulation, mutants, coverage | 90% lines and branches | current RTL: bench 16 of 16 items, mutants 100% of 30 and 95% of 20 in control logic (one survivor, below), coverage 98.4% lines and 96.1% branches; gate simulation 24 of 24 in run 22's unfinished sign-off. Release 1.1: gate simulation 24 of 24, mutants 30 of 30 and 20 of 20, coverage 99.8% and 99.7% | `make test`, commit 648879a; run 22 and run 21 sign-off |
+| bench, gate simulation, mutants, coverage | 90% lines and branches | current RTL: bench 16 of 16 items, mutants 100% of 30 and 95% of 20 in control logic (one survivor, below), coverage 98.4% lines and 96.1% branches; gate simulation 24 of 24 in run 22's sign-off. Release 1.1: gate simulation 24 of 24, mutants 30 of 30 and 20 of 20, coverage 99.8% and 99.7% | `make test`, commit 648879a; run 22 and run 21 sign-off |
 | equivalence | netlist against synthesis, and against the RTL | run 22: equiv 6 of 6 and rtl 6 of 6 pass. Release 1.1: equiv 6 of 6 and rtl 7 of 7 pass (7 of 38,087 compare points rest on 20,000 random cycles) | run 22 and run 21 sign-off |
 | power | from the workload's activity | 137.7 mW over the workload's point window (53.0 mW clock, 48.3 mW SRAMs) | run 21 sign-off |
 | rotation array latency | constant, at most 9 cycles | 7 | run 21 |
@@ -147,10 +149,9 @@ their report. The sign-off goals (die area, the sustained workload, the stream o
 and the stream of 1 x 1 to 4 x 4 modules) are met.
 
 Open:
-- The current RTL (commit 648879a, the ring of lane slots) has no layout through sign-off yet. Run
-  22 had reached the final database and the filled GDS, with the sign-off command running, when
-  this README was written (runs/22_lane_slots.rst). Until it is signed off, the layout figures
-  above and the views in RELEASE.rst are release 1.1's, on the RTL before the ring.
+- The current RTL (commit 648879a) is judged by run 22 with SIGNOFF OPEN (TM2.c), and its
+  figures are not yet carried into every row of the table below, which still gives release 1.1's
+  layout figures. Run 22 is not a release, and its views are not in RELEASE.rst.
 - The kit's global TopMetal2 density rule (TM2.c) fails at 0% against 25%, because TopMetal2
   belongs to the chip and the block leaves it empty. It is the one sign-off row of
   `signoff/pending`, so the verdict is SIGNOFF OPEN. The chip's straps and fill over the block must bring TopMetal2 up
