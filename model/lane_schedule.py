@@ -16,11 +16,11 @@ import random
 
 
 def ring_slots(lanes):
-    return lanes // 4 + 3
+    return 32 // lanes + 4
 
 
-def queue_depth(lanes):
-    return lanes - 3
+NARROW_BANKS = 12
+QUEUE_DEPTH = 13
 
 
 def simulate(modules, lanes, slots, slot_size, narrow_banks, depth):
@@ -114,15 +114,21 @@ def streams(lanes, largest):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, default=8)
-    parser.add_argument("--largest", type=int, default=0, help="largest module size (default LANES)")
+    parser.add_argument("--largest", type=int, default=16, help="largest module size")
     parser.add_argument("--old", action="store_true", help="three 16-entry banks, six narrow, queue of 4")
+    parser.add_argument("--slots", type=int, help="ring slots in place of 32 / LANES + 4")
+    parser.add_argument("--narrow", type=int, help="narrow banks in place of 12")
+    parser.add_argument("--depth", type=int, help="module queue entries in place of 13")
     arguments = parser.parse_args()
     lanes = arguments.lanes
-    largest = arguments.largest or lanes
+    largest = arguments.largest
     if arguments.old:
         banks = dict(slots=3, slot_size=16, narrow_banks=6, depth=4)
     else:
-        banks = dict(slots=ring_slots(lanes), slot_size=lanes, narrow_banks=lanes, depth=queue_depth(lanes))
+        banks = dict(slots=ring_slots(lanes), slot_size=lanes, narrow_banks=NARROW_BANKS, depth=QUEUE_DEPTH)
+    for key, value in (("slots", arguments.slots), ("narrow_banks", arguments.narrow), ("depth", arguments.depth)):
+        if value is not None:
+            banks[key] = value
     results = sorted((pace(modules, lanes, **banks), name) for name, modules in streams(lanes, largest))
     print(f"LANES {lanes}, modules up to {largest} x {largest}, {banks}")
     for figure, name in results[:5]:
@@ -130,6 +136,7 @@ def main():
     sizes = random.Random(1)
     named = {
         f"{lanes}x{lanes}, 3x3, 3x3": [(lanes, lanes), (3, 3), (3, 3)] * 300,
+        "16x16, 3x3, 3x3": [(16, 16), (3, 3), (3, 3)] * 300,
         "uniform 1 to 16": [(size, size) for size in (sizes.randint(1, 16) for _ in range(2000))],
     }
     for name, modules in named.items():

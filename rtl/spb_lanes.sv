@@ -8,8 +8,8 @@
 // A narrow bank feeds lanes 0 and 1 only.
 module spb_lanes #(
     parameter int LANES = 16,
-    parameter int RING_SLOTS = 7,
-    parameter int NARROW_BANKS = 16,
+    parameter int RING_SLOTS = 6,
+    parameter int NARROW_BANKS = 12,
     parameter int INDEX_BITS = 4,
     localparam int COPIES = (LANES + 3) / 4,
     localparam int BANK_BITS = INDEX_BITS + 1

@@ -2,9 +2,9 @@
 //
 // The loader pairs the heads of the two descriptor FIFOs, drops the head that is behind, and copies
 // the stereo clusters of each paired module into a lane bank, one read a cycle on port B of the
-// stereo buffer. Modules with one or two stereo clusters take one of LANES two-entry banks. The
-// others take one or two slots of LANES entries, one per group of LANES stereo clusters, from a
-// ring of LANES / 4 + 3 slots. Both kinds are taken in module order. The comparator then reads the axial
+// stereo buffer. Modules with one or two stereo clusters take one of 12 two-entry banks. The others
+// take one or two slots of LANES entries, one per group of LANES stereo clusters, from a ring of
+// 32 / LANES + 4 slots. Both kinds are taken in module order. The comparator then reads the axial
 // clusters one a cycle on port B of the axial buffer, A x ceil(S / LANES) rows per module, and each
 // row passes the overlap lookup and the lanes to become a candidate row for the pruner. Both engines
 // start the next module in the cycle after the last read of the previous one, so modules follow
@@ -111,13 +111,14 @@ module spb_sequencer #(
   localparam int CREDITS = 4;
   localparam int SLOT_MODULES = 8;
 
-  // Lane banks and module queue, sized so that the loader can run LANES - 4 comparator cycles ahead
-  // even when every module ahead is 1 x 1, which a module of LANES stereo clusters needs. The queue
-  // has one entry more than that lead, because a full queue takes a new module only in the cycle
-  // after the comparator has taken its head.
-  localparam int RING_SLOTS = LANES / 4 + 3;
-  localparam int NARROW_BANKS = LANES;
-  localparam int DEPTH = LANES - 3;
+  // Lane banks and module queue, sized so that the loader can run 12 comparator cycles ahead even
+  // when every module ahead is 1 x 1, which a module of 16 stereo clusters needs. The queue has one
+  // entry more than that lead, because a full queue takes a new module only in the cycle after the
+  // comparator has taken its head. The ring holds two modules of 16 stereo clusters and four short
+  // ones, the fewest slots with which the lane schedule model keeps pace on all its streams.
+  localparam int RING_SLOTS = 32 / LANES + 4;
+  localparam int NARROW_BANKS = 12;
+  localparam int DEPTH = 13;
   localparam int INDEX_BITS = $clog2(NARROW_BANKS);
   localparam int BANK_BITS = INDEX_BITS + 1;
   localparam int QUEUE_BITS = $clog2(DEPTH);
