@@ -345,9 +345,9 @@ timing report or by the floorplan check in CI, and clock items by ``scripts/cloc
        idles one cycle in 15 (93.33 per 100 cycles). At ``LANES`` = 16 the same pattern gave 70.81,
        and n x n modules with n uniform from 1 to 16 gave 97.08.
      - serious
-     - A ring of ``LANES`` / 4 + 3 slots of ``LANES`` entries, one slot per group of stereo
-       clusters, ``LANES`` narrow banks and a module queue sized from ``LANES`` (specification, Lane
-       slots). At ``LANES`` = 8 the register file holds 56 entries against 60.
+     - A ring of 32 / ``LANES`` + 4 slots of ``LANES`` entries, one slot per group of stereo
+       clusters, 12 narrow banks and a module queue of 13 (specification, Lane slots). At
+       ``LANES`` = 8 the register file holds 88 entries against 60.
      - ``+test=pruner`` (``lane_mix_rate_pct`` for ``LANES`` x ``LANES``, 3 x 3, 3 x 3 modules and
        ``uniform_size_rate_pct`` for n x n modules with n from 1 to 16, goal 98 each), the cycle
        model of the specification (Lane slots)
@@ -368,17 +368,18 @@ timing report or by the floorplan check in CI, and clock items by ``scripts/cloc
        per 100 cycles in the cycle model, and 16 x 16 modules each followed by two 3 x 3 modules
        81, although the statement of work's throughput rule covers these modules.
      - serious
-     - None in the block. Eight slots, 12 narrow banks and a queue of 13 would reach 99.4 in the
-       model, for about 1.5 points more utilization of the fixed outline. The specification states
-       the miss for modules wider than the lanes.
-     - the cycle model, a probe run of the bench on 16 x 16, 3 x 3, 3 x 3 modules
+     - Eight slots at ``LANES`` = 8 (32 / ``LANES`` + 4), 12 narrow banks and a queue of 13, sized
+       for modules of up to 16 stereo clusters. The cycle model gives 99.40 at worst, and the
+       fixed outline holds 2.0 points more utilization at the floorplan (56.6%).
+     - ``+test=pruner`` (``wide_mix_rate_pct`` for 16 x 16, 3 x 3, 3 x 3 modules, goal 98), the
+       cycle model
    * - G2
      - The figures of the cycle model assumed that a full module queue takes a new module in the
        cycle in which the comparator takes its head, which the RTL did not do. With the full flag
        taken at the start of the cycle and a queue of four, 8 x 8 modules each followed by four
        1 x 1 modules reach 92.5 per 100 cycles.
      - serious
-     - The queue holds ``LANES`` - 3 modules, one more than the loader's lead needs, and the model
+     - The queue holds one module more than the loader's lead needs, and the model
        takes the full flag at the start of the cycle as the RTL does. Taking a module in the cycle
        of a pop was tried first, but it put the comparator's start logic in front of the loader's
        start and the descriptor pop, and global routing read -3.857 ns there before repair. The
@@ -398,6 +399,6 @@ timing report or by the floorplan check in CI, and clock items by ``scripts/cloc
        not covered, a lane select count that left out the narrow banks, and no queue depth for 9
        to 15 lanes.
      - minor
-     - The text gives the measured figures, the streams behind the model's figures, the 13-way
-       select of lanes 0 and 1, and the depth for every lane count.
+     - The text gives the measured figures, the streams behind the model's figures, the select
+       of lanes 0 and 1 with the narrow banks, and the depth for every lane count.
      - the specification

@@ -46,7 +46,7 @@ pair a cycle into the crossing and the rotation array, and the finished points l
        protocol checks
      - 2 x 1,300 (estimate)
    * - module sequencer
-     - head pairing, a ring of five lane slots of eight entries and eight lane banks of two
+     - head pairing, a ring of eight lane slots of eight entries and 12 lane banks of two
        entries, port B reads of both buffers, slot packing, row pipeline, pruner credits
      - 2,300 (estimate)
    * - overlap lookup
@@ -83,8 +83,10 @@ The pruner slots and narrow lane banks (Pruner slots and credits), added after t
 took the synthesized design from 38,938 to 41,387 logic cells, from 11,698 to 12,043 flops and from
 822,537 to 858,608 um2 of cell area (4.4% more), which raises the utilization of the fixed core at
 the floorplan from 53.27% to 54.48%. The ring of lane slots (Lane slots), the second change after the
-freeze, gives 41,477 logic cells, 12,048 flops and 862,515 um2 of cell area, and 54.59% at the
-floorplan (commit 648879a).
+freeze, gives 43,646 logic cells, 12,911 flops and 916,982 um2 of cell area, and 56.6% at the
+floorplan (commit c235f9c). Most of the growth is in the eight slots, the 12 narrow banks and the
+queue of 13 modules that modules of up to 16 stereo clusters need (862,515 um2 with five slots,
+eight narrow banks and a queue of five).
 
 Units
 =====
@@ -124,11 +126,11 @@ A paired module with no clusters on one side makes no candidates. It retires in 
 frees both slots without entering the pruner.
 
 Stereo clusters (centroid and charge, 20 bits) are loaded one per cycle from port B of the stereo
-buffer into the lane register file. A module with one or two stereo clusters takes one of ``LANES``
+buffer into the lane register file. A module with one or two stereo clusters takes one of 12
 banks of two entries (see Narrow lane banks). Any other module takes one slot of ``LANES`` entries for
-each group of ``LANES`` stereo clusters, from a ring of ``LANES`` / 4 + 3 slots (see Lane slots). At
-``LANES`` = 8 there are eight narrow banks and five slots, and a module of three to eight stereo
-clusters takes one slot and a module of nine to 16 takes two neighbouring ones. Banks and slots are
+each group of ``LANES`` stereo clusters, from a ring of 32 / ``LANES`` + 4 slots (see Lane slots). At
+``LANES`` = 8 there are eight slots, and a module of three to eight stereo clusters takes one slot and
+a module of nine to 16 takes two neighbouring ones. Banks and slots are
 taken in module order. A bank, or a module's slots, are busy from the start of its load until the
 third edge after the axial read of its module's last row. The next load into it then reads at the
 following edge and writes its first entry at the edge at which that last row's candidates are
@@ -137,10 +139,10 @@ and are written with its first entry, so the rows of the previous module read th
 edge. Every row carries its bank or first slot and its group, and a row of the second group reads
 the next slot of the ring.
 
-Between the loader and the comparator a queue holds ``LANES`` - 3 modules (five at ``LANES`` = 8).
-It counts the module being loaded, and its full flag is the count at the start of the cycle, so a
-full queue takes a new module only in the cycle after the comparator has taken its head. The queue
-therefore has one entry more than the loader's lead of ``LANES`` - 4 modules needs.
+Between the loader and the comparator a queue holds 13 modules. It counts the module being loaded,
+and its full flag is the count at the start of the cycle, so a full queue takes a new module only in
+the cycle after the comparator has taken its head. The queue therefore has one entry more than the
+loader's lead of 12 modules needs.
 
 The axial clusters of the module in the comparator are read one per cycle from port B of the axial
 buffer. The sequencer places each module in a pruner slot as it starts it in the comparator, and
@@ -469,21 +471,11 @@ with up to eight stereo clusters then takes one cycle per axial cluster, and a m
 all survive gives one point per cycle. The sustained workload therefore uses 8 x 8 modules. A 16 x 16 module takes 32
 cycles while its words arrive in 16, so the readies drop and the streams wait. The stereo load needs
 S cycles and the input streams deliver a module in max(A, S) cycles. The comparator starts a module
-only when its load has at most four reads left, so the loader must run S - 4 cycles ahead of it. The
-lane banks and the module queue let it run ``LANES`` - 4 cycles ahead even when the modules in
-between are 1 x 1, so the comparator keeps pace with the streams for every mix of modules with S at
-most ``LANES`` (see Lane slots).
-
-This does not hold for modules with more stereo clusters than lanes, which the block misses. At
-``LANES`` = 8 a module of nine to 16 stereo clusters takes two slots, so the ring of five holds two
-such modules and one more, and the next long module waits for a slot while the comparator runs dry.
-For example, repeated 16 x 16 modules each followed by two 3 x 3 modules need six slots at once, and
-reach 81 per 100 cycles of what the streams allow in the cycle model (Lane slots), and 80.52 in a
-probe run of the bench outside its runs. The worst mix that the model finds, 1 x 9, 14 x 12 and 3 x
-9 modules repeated, reaches 75. Eight slots, 12 narrow banks and a queue of 13 would keep every mix
-of modules up to 16 x 16 at 99.4 or more in the model, for about 840 more flops and about 1.5 points
-more utilization of the fixed core (an estimate), so the ring was sized for modules of up to
-``LANES`` stereo clusters.
+only when its load has at most four reads left, so the loader must run S - 4 cycles ahead of it, 12
+cycles for the largest module (S = 16). The lane banks and the module queue let it run 12 cycles
+ahead even when the modules in between are 1 x 1, and the ring holds two modules of 16 stereo
+clusters beside the short ones, so the comparator keeps pace with the streams for every mix of
+modules up to 16 x 16 at ``LANES`` = 8 and at 16 (see Lane slots).
 
 Back-pressure from ``point_ready`` stops at the pair issue and, through the pruner credits, at the
 sequencer. The front end and the back end, and the pair issue and the point FIFO, are joined by
@@ -559,14 +551,13 @@ Narrow lane banks
 A lane bank is busy from the start of its load until the third edge after the axial read of the
 module's last row (see Module sequencer). For a module loaded in cycle t whose rows start at t + 1,
 that is A + 4 cycles, so a stream of 1 x 1 modules keeps five banks busy. A module with one or two
-stereo clusters therefore takes one of ``LANES`` two-entry banks (narrow banks) instead of a ring
-slot. Lanes 0 and 1 read the narrow bank, and the other lanes report 0 because the module has at most
-two stereo clusters. ``LANES`` narrow banks let the loader run ``LANES`` - 4 modules of 1 x 1 ahead
-of the comparator while the banks of the modules just finished are still busy, which a ``LANES`` x
-``LANES`` module after them needs. With the six narrow banks that the block had before, 8 x 8
-modules each followed by seven 1 x 1 modules reach 88.8 per 100 cycles in the cycle model (Lane
-slots), and 100 with eight. Narrow banks are taken and freed in module order, as the ring slots
-are.
+stereo clusters therefore takes one of 12 two-entry banks (narrow banks) instead of a ring slot.
+Lanes 0 and 1 read the narrow bank, and the other lanes report 0 because the module has at most two
+stereo clusters. Twelve narrow banks let the loader run 12 modules of 1 x 1 ahead of the comparator
+while the banks of the modules just finished are still busy, which a 16 x 16 module after them
+needs. With 11 narrow banks, 16 x 16 modules each followed by 12 modules of 1 x 1 reach 90.6 per 100
+cycles in the cycle model at ``LANES`` = 8 (Lane slots). Narrow banks are taken and freed in module order, as the
+ring slots are.
 
 For streams that give few points the pruner run measures the share of cycles in which both input
 streams take a word: 1 x 1 modules each followed by two modules empty on both sides
@@ -652,8 +643,8 @@ M2, then M3, the next 8 x 8).
    * - module
      - load, three banks
      - compare, three banks
-     - load, ring of five
-     - compare, ring of five
+     - load, ring
+     - compare, ring
    * - M0 8 x 8
      - 0 to 7
      - 4 to 11
@@ -681,23 +672,27 @@ waits in cycle 18. Every group of three modules gives 14 points in 15 cycles (93
 ``LANES`` = 16 the same pattern loses nine cycles in every 31.
 
 The ring gives a module one slot of ``LANES`` entries for each group of ``LANES`` stereo clusters,
-so a short module no longer takes a whole 16-entry bank. At ``LANES`` = 8 five slots hold 40 entries
-against the 48 of three banks, and M3 loads into the fourth slot from cycle 14 and follows M2
-without a gap. A slot is read by lane l at its entry l, and the second group of a long module reads
-the next slot of the ring, so at ``LANES`` = 8 each lane selects one of five entries, and lanes 0 and
-1 one of 13 with the narrow banks.
+so a short module no longer takes a whole 16-entry bank, and M3 loads into the fourth slot from
+cycle 14 and follows M2 without a gap. A slot is read by lane l at its entry l, and the second group
+of a long module reads the next slot of the ring, so at ``LANES`` = 8 each lane selects one of eight
+entries, and lanes 0 and 1 one of 20 with the narrow banks.
 
-The sizes, ``LANES`` / 4 + 3 slots, ``LANES`` narrow banks and a queue of ``LANES`` - 3 modules (five
-slots, eight banks and five modules at ``LANES`` = 8, seven, 16 and 13 at ``LANES`` = 16), were chosen with a cycle model of the
-loader and the comparator (``model/lane_schedule.py``). It runs the start rule, the busy time of a
-bank and the queue, with descriptors always waiting and without the pruner credits, so its figures
-are estimates. It tries a long module followed by one to 12 short ones of every size up to ``LANES``
-x ``LANES``, 600 repeated random groups of the same sizes, and five streams of n x n modules with n
-uniform from 1 to 16. The lowest figure it finds is 99.37 per 100 cycles of what the streams allow
-at ``LANES`` = 8 (one of the uniform streams, whose modules above 8 x 8 are too scattered to tie up
-the ring) and 99.23 at ``LANES`` = 16, against 88.82 and 69.69 with the banks and the queue of four
-before the ring. Mixes
-built on purpose from modules wider than the lanes fall lower (see Pipeline and throughput).
+A module wider than the lanes takes two slots at ``LANES`` = 8, and the ring must hold two of them
+besides the short modules between. With 16 x 16, 3 x 3, 3 x 3 modules repeated, M3 needs two slots
+while M0's two, M1's and M2's are still taken, which is six. A ring of five made the comparator wait
+for M0's slots, and the stream reached 80.9 per 100 cycles in the cycle model. Eight slots hold 64
+entries at ``LANES`` = 8, against the 48 of three banks, and six slots 96 at ``LANES`` = 16.
+
+The sizes, 32 / ``LANES`` + 4 slots, 12 narrow banks and a queue of 13 modules, were chosen with a
+cycle model of the loader and the comparator (``model/lane_schedule.py``). It runs the start rule,
+the busy time of a bank and the queue, with descriptors always waiting and without the pruner
+credits, so its figures are estimates. It tries a long module followed by one to 12 short ones of
+every size up to 16 x 16, 600 repeated random groups of the same sizes, and five streams of n x n
+modules with n uniform from 1 to 16. The lowest figure it finds is 99.40 per 100 cycles of what the
+streams allow at ``LANES`` = 8 and 99.23 at ``LANES`` = 16. One slot, one narrow bank or one queue
+entry fewer gives 98 or less on some stream (seven slots 91.94 and five slots at ``LANES`` = 16
+90.61). The ring of five with eight narrow banks and a queue of five, which the block had before,
+gave 75.02 at ``LANES`` = 8, and the three banks with a queue of four 79.31.
 
 Clocks and resets
 =================
