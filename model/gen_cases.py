@@ -771,7 +771,14 @@ def pruner_cases(rng, clusters):
     lane_lead = stream_case(rng, lead_sizes, len(lead_sizes) * lead_groups,
                             f"{clusters}x{clusters} modules, each followed by four or by seven 1x1 modules in turn")
     assert owed_window(lane_lead, clusters) > 2000
-    return [case, alternating, single, mixed, packing, empty, dropped, two, three, lane_mix, uniform, lane_lead]
+
+    # The long modules stay 16 x 16 at every lane count and span two groups of stereo clusters
+    # below 16 lanes. They are drawn last to keep the cases above unchanged.
+    wide_groups = -(-2600 // 22)
+    wide_mix = stream_case(rng, [16, 3, 3], 3 * wide_groups, "16x16 modules, each followed by two 3x3 modules")
+    assert owed_window(wide_mix, clusters) > 2000
+    return [case, alternating, single, mixed, packing, empty, dropped, two, three, lane_mix, uniform, lane_lead,
+            wide_mix]
 
 
 # Saturation and rounding

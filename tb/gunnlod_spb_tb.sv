@@ -41,7 +41,7 @@ module gunnlod_spb_tb #(
   localparam int FLAG_NO_COUNTERS = 4;
 
   localparam int IMAGE_WORDS = 131072;
-  localparam int MAX_CASES = 12;
+  localparam int MAX_CASES = 13;
   localparam int APB_LIMIT = 16;
 
   localparam int READY_ALWAYS = 0;
