@@ -1042,13 +1042,13 @@ module gunnlod_spb_tb #(
     good = 1;
   endtask
 
-  // Sizes repeat one LANES x LANES module (at most 16) and two 3 x 3 modules
-  task automatic check_lane_mix(input int number, output bit good);
+  // Sizes repeat one long_size x long_size module and two 3 x 3 modules
+  task automatic check_lane_mix(input int number, input int long_size, output bit good);
     int pattern [3];
     check_square_stream(number, good);
     if (!good)
       return;
-    pattern = '{LANES < 16 ? LANES : 16, 3, 3};
+    pattern = '{long_size, 3, 3};
     foreach (square_sizes[step])
       if (square_sizes[step] != pattern[step % 3])
         good = 0;
@@ -1160,7 +1160,7 @@ module gunnlod_spb_tb #(
     measure_stream(8, "wide_bank_stream_pct", 98.0);
 
     // long modules that tie up the wide lane banks
-    check_lane_mix(9, shape_good);
+    check_lane_mix(9, LANES < 16 ? LANES : 16, shape_good);
     if (shape_good)
       measure_owed_case(9, "lane_mix_rate_pct", 98.0);
     check_every_size(10, shape_good);
@@ -1169,6 +1169,11 @@ module gunnlod_spb_tb #(
     check_lane_lead(11, shape_good);
     if (shape_good)
       measure_owed_case(11, "lane_lead_rate_pct", 98.0);
+
+    // long modules wider than the lanes below LANES = 16
+    check_lane_mix(12, 16, shape_good);
+    if (shape_good)
+      measure_owed_case(12, "wide_mix_rate_pct", 98.0);
   endtask
 
   // Cuts a stream of 1x1 modules (one word a side and one point each) after point_ready was low for
