@@ -591,42 +591,57 @@ modules of 1 x 1 to 4 x 4 clusters in the repeated order 1, 1, 2, 1, 3, 1, 4, 2,
 to 90% of their points and must reach 99 points per 100 cycles. With one credit per module and
 three lane banks they measured 31.27 and 60.54.
 
-Two more streams of the pruner run mix long and short modules, with the same matching and sending:
-``LANES`` x ``LANES`` modules each followed by two 3 x 3 modules (``lane_mix_rate_pct``), and 400
-modules of n x n clusters with n uniform from 1 to 16 (``uniform_size_rate_pct``). Each point owes
-ceil(S / ``LANES``) comparator cycles, and the figure is the cycles owed by the points of the 10% to
-90% window per 100 cycles of the window. A third stream of the same kind sends ``LANES`` x ``LANES``
-modules followed in turn by four and by seven 1 x 1 modules (``lane_lead_rate_pct``), which needs
-the loader ``LANES`` - 4 modules ahead. Each must reach 98.
+Four more streams of the pruner run mix long and short modules, with the same matching and sending:
+``LANES`` x ``LANES`` modules each followed by two 3 x 3 modules (``lane_mix_rate_pct``), 16 x 16
+modules each followed by two 3 x 3 modules (``wide_mix_rate_pct``), and 400 modules of n x n
+clusters with n uniform from 1 to 16 (``uniform_size_rate_pct``). Each point owes ceil(S /
+``LANES``) comparator cycles, and the figure is the cycles owed by the points of the 10% to 90%
+window per 100 cycles of the window, which can come out slightly above 100 where the window's ends
+cut a module. The fourth sends ``LANES`` x ``LANES`` modules followed in turn by four and by seven
+1 x 1 modules (``lane_lead_rate_pct``), which needs the loader ``LANES`` - 4 modules ahead. Each
+must reach 98.
 
 .. list-table:: Streams of long and short modules, per 100 cycles of what the streams allow
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 15 15 15 15 16
 
    * - stream
      - three banks, ``LANES`` = 8
      - three banks, ``LANES`` = 16
-     - ring, ``LANES`` = 8
-     - ring, ``LANES`` = 16
+     - ring of five, ``LANES`` = 8
+     - ring of eight, ``LANES`` = 8
+     - ring of six, ``LANES`` = 16
    * - ``lane_mix_rate_pct``
      - 93.33
      - 70.81
      - 100
      - 100
+     - 100
+   * - ``wide_mix_rate_pct``
+     -
+     -
+     - 80.52
+     - 99.67
+     - 100
    * - ``uniform_size_rate_pct``
      - 99.09
      - 97.08
      - 99.80
+     - 100.18
      - 100
    * - ``lane_lead_rate_pct``
      -
      -
      - 100
      - 100
+     - 100
 
-The ``LANES`` = 16 figures come from runs by hand of a copy of the testbench that sets 16 lanes on
-its top and passes them to the design. The ring measured 93.16 on ``lane_lead_rate_pct`` with a
-queue of four modules (see Module sequencer).
+The ring of eight slots and the ring of six are the current RTL at ``LANES`` = 8 and 16 (commit
+c235f9c). The ring of five, with eight narrow banks and a queue of five, is commit 648879a. The
+``LANES`` = 16 figures come from runs by hand of a copy of the testbench that sets 16 lanes on its
+top and passes them to the design, and for the ring of six the copy read cases generated with
+``--lanes 16``. A ring of five
+measured 93.16 on ``lane_lead_rate_pct`` with a queue of four modules (see Module sequencer).
 
 Lane slots
 ----------
