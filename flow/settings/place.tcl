@@ -4,10 +4,11 @@
 # The cells fill about 42% of the free rows at the floorplan, so a target
 # density of 0.6 keeps each unit compact and leaves room for repair buffers.
 set place_density 0.6
-# Routability-driven placement doubled the run time here for a longer wire,
-# a worse slack and no less global-route overflow (none either way).
+# Routability-driven placement, because the ring of eight lane slots pushed
+# pruner and pair-issue logic into the strip under bank Z, and global routing
+# no longer converged there with plain timing-driven placement.
 set place_timing_driven 1
-set place_routability_driven 0
+set place_routability_driven 1
 
 # Port buffers
 set port_buffer sg13g2_buf_4

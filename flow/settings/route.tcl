@@ -1,8 +1,9 @@
 # Routing
 
 # Global-route capacity left on each layer
-# Crowding Metal2 slows detailed routing most, so it keeps the most room.
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Crowding Metal2 slows detailed routing most, so it keeps the most room. The
+# ring of eight lane slots needed more of Metal2 and Metal3 at bank Z's pin edge.
+set layer_adjustment {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 50
 
 # Antenna repair
