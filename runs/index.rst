@@ -230,3 +230,13 @@ file.
      - 0 router markers, antennas 0, DRC 0 but TM2.c
      - 2323.20 x 1538.46
      - 41,477
+   * - :doc:`23 <23_ring_of_eight>`
+     - ring of eight lane slots, commit c235f9c
+     - global routing, first start stopped without convergence
+     - -0.161 (clock tree)
+     - -1.975
+     - +0.080
+     - not converged
+     - -
+     - 2323.20 x 1538.46
+     - 43,646
