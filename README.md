@@ -217,7 +217,7 @@ when the content of its inputs changes:
 |---|---|
 | `make synth` | Yosys synthesis |
 | `make floorplan`, `make pdn` | macros, pins, scan replacement, power grid |
-| `make place` | global placement with scan stitching, a buffer at every port and at each SRAM output above 54% of its capacitance limit, a buffer per SRAM at its pin edge on nets shared by several SRAMs, buffering of wires over 400 um, shared ties, spare gates (`scripts/spare_cells.tcl`), setup repair |
+| `make place` | timing- and routability-driven global placement with scan stitching, a buffer at every port and at each SRAM output above 54% of its capacitance limit, a buffer per SRAM at its pin edge on nets shared by several SRAMs, buffering of wires over 400 um, shared ties, spare gates (`scripts/spare_cells.tcl`), setup repair |
 | `make cts` | clock gate clones, clock tree, the axial and overlap SRAM clock pins moved about 0.3 ns up their delay chains, setup and hold repair |
 | `make global_route`, `make route` | global routing with two passes of repair to 80% of every slew and capacitance limit, a fanout of 7, 0.15 ns of setup and 0.085 ns of hold (0.1 and 0.015 of it for the fill), antennas, fillers, detailed routing |
 | `make eco` | two ECO rounds on extracted parasitics (`flow/6_3_eco.tcl`), each timing the slow and fast corners twice, without fill and with a trial fill drawn as grounded metal: a repair round with clock balance, buffering by length of the nets at 95% of a slew or capacitance limit or above, and repair to a fanout of 7, 0.01 ns of setup and 0.02 ns of hold, then a check round at the SDC's fanout of 8 and no margin, which passes its input on when nothing needs mending; a round legalizes with unchanged cells locked and reroutes the nets that changed |
