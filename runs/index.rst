@@ -232,11 +232,11 @@ file.
      - 41,477
    * - :doc:`23 <23_ring_of_eight>`
      - ring of eight lane slots, commit c235f9c
-     - global routing, first start stopped without convergence
-     - -0.161 (clock tree)
-     - -1.975
-     - +0.080
-     - not converged
-     - -
+     - ECO repair round done, stopped in the extraction after it (first start stopped in global routing)
+     - -0.864 (first extraction)
+     - -1.188
+     - +0.036
+     - 0 (second start)
+     - 0 router markers
      - 2323.20 x 1538.46
      - 43,646

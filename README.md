@@ -55,9 +55,14 @@ reason written in the script.
 
 The current RTL (commit c235f9c, the ring of eight lane slots) has no layout that reached sign-off
 yet. Run 23 lays it out on the fixed outline (runs/23_ring_of_eight.rst). Its first start did not converge in global routing, because the larger
-centre column pushed pruner logic into the strip under bank Z, and its second start, with
-routability-driven placement and more global-route capacity on Metal2 and Metal3, had not reached
-global routing when this README was written.
+centre column pushed pruner logic into the strip under bank Z. The second start, with
+routability-driven placement and more global-route capacity on Metal2 and Metal3 (commit 4191c56),
+routed globally without overflow and in detail with 0 violations. Its first extraction read -0.864 ns of setup at slow (-1.287 ns with the trial fill) on one long net
+in the control unit, of the kind that the ECO repair round buffers by length, and hold +0.036 ns at
+fast. The ECO repair round then buffered 14 nets by length, added 32 hold buffers and rerouted 269
+nets with 0 violations, and the run was stopped in the extraction after it, before its timing was
+read and before the check round, the fill, the GDS, the views and the sign-off, so none of these
+exist for the current RTL.
 
 The layout rows of the table therefore come from run 22 (runs/22_lane_slots.rst), a `make signoff`
 from an empty build folder at commit 648879a, whose RTL had the ring of five slots, eight narrow
