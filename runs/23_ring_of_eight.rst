@@ -70,12 +70,13 @@ The second start, from 13:37 UTC, reran global placement, detailed placement and
 commit 4191c56.
 Placement ended at +0.015 ns and the tree at -0.005 ns (-0.161 ns in the first start). Global
 routing converged after 17 extra iterations with no overflow, using 58.0% of Metal2 and 63.5% of
-Metal3, and the two repair passes ended at -0.265 ns before the second. Antenna repair then needed
+Metal3, and the first of the two repair passes left -0.265 ns for the second. Antenna repair then needed
 four rounds of incremental routing (185, 8, 9 and 2 diodes), and two of them converged only after
 the router had dropped the non-default rules of four clock nets, which run 22 never did. Two lie at
 the south edge near the clock entry (``clknet_0_u_apb_slave.held_clk_clone3`` at x = 1,525 to 1,583
 um, and a pruner gate clone at x = 1,564 um, y = 98 um), and one runs up the channel west of banks
-Y and Z (``clknet_1_1_0_clk``, x = 1,526 to 1,619 um, y = 340 to 786 um). The stage took 5,056 s
+Y and Z (``clknet_1_1_0_clk``, x = 1,526 to 1,619 um, y = 340 to 786 um). The fourth, a pruner
+queue stage's gate clone root, was not located. The stage took 5,056 s
 against 2,207 s in run 22 and ended at -0.308 ns of setup (``u_control.addr_q[11]`` to
 ``u_control.rsp_rdata[3]``) and -0.004 ns of hold at fast.
 
@@ -100,6 +101,10 @@ and the strip under bank Z are where the first start overflowed. A count of the 
    * - x 1,000 to 1,400, y 0 to 385
      - 65.8%
      - 66.4%
+
+The placement of the second start, drawn by ``flow/layout_image.py`` in ``make place``:
+
+.. image:: img/placement_run23.png
 
 The clock entry was already the densest region in run 22. The strip under bank Z took about 1,400
 more cells, and the routes between it and the centre column pass the clock entry. A partial

@@ -99,7 +99,7 @@ at commit a4dce6a, which has the current RTL and testbench).
 | throughput, alternating 8 x 8 / 1 x 1 modules | one cycle per axial cluster | 100 points per 100 cycles | `make test`, bench run test=pruner |
 | throughput, stream of 1 x 1 modules | 99 points per 100 cycles | 100 (31.27 before the pruner slots) | `make test`, goal bench_single_cluster_rate_pct |
 | throughput, stream of 1 x 1 to 4 x 4 modules | 99 points per 100 cycles | 100 (60.54 before) | `make test`, goal bench_small_module_rate_pct |
-| throughput, long and short modules: `LANES` x `LANES` with two 3 x 3, 16 x 16 with two 3 x 3, n x n with n from 1 to 16, `LANES` x `LANES` with four or seven 1 x 1 | 98 per 100 cycles of what the streams allow (specification, Narrow lane banks) | 100, 99.67, 100.18 and 100 at `LANES` = 8, and 100 each at 16 in a run by hand (93.33, none, 99.09 and none with three banks; 100, 80.52, 99.80 and 100 with the ring of five) | `make test`, bench run test=pruner |
+| throughput, long and short modules: `LANES` x `LANES` with two 3 x 3, 16 x 16 with two 3 x 3, n x n with n from 1 to 16, `LANES` x `LANES` with four or seven 1 x 1 | 98 per 100 cycles of what the streams allow (specification, Narrow lane banks) | 100, 99.67, 100.18 and 100 at `LANES` = 8, and 100 each at 16 in a run by hand (93.33, not measured, 99.09 and not measured with three banks; 100, 80.52, 99.80 and 100 with the ring of five) | `make test`, bench run test=pruner |
 | pace of the input streams with empty modules, dropped modules of two clusters, 2 x 2 modules, 1 x 3 and 3 x 1 modules | 98% of cycles | 100 each (88.80, 90.23, 27.78 and 26.47 before) | `make test`, bench run test=pruner |
 | pace of the input streams with dropped modules of one cluster | 98% of cycles | missed: 33.30% with both streams moving, 66.65% each (specification, Narrow lane banks) | probe run of the bench, commit 3416182 |
 | bench, gate simulation, mutants, coverage | 90% lines and branches | current RTL: bench 16 of 16 items, mutants 100% of 30 and 95% of 20 in control logic (one survivor, below), coverage 99.1% lines and 97.9% branches. Run 22: gate simulation 24 of 24 | `make test`; run 22 sign-off |
