@@ -19,7 +19,7 @@ def ring_slots(lanes):
     return 32 // lanes + 4
 
 
-NARROW_BANKS = 12
+NARROW_BANKS = 16
 QUEUE_DEPTH = 13
 
 
@@ -93,10 +93,10 @@ def pace(modules, lanes, **banks):
 
 
 def streams(lanes, largest):
-    """Named streams: a long module followed by k short ones, repeated, and random mixes."""
+    """Named streams: a long module followed by 1 to 24, 32 or 40 short ones, repeated, and random mixes."""
     for long_size in range(3, largest + 1):
         for short_size in range(1, largest + 1):
-            for count in range(1, 13):
+            for count in list(range(1, 25)) + [32, 40]:
                 group = [(long_size, long_size)] + [(short_size, short_size)] * count
                 yield f"{long_size}x{long_size} + {count} x {short_size}x{short_size}", group * max(2, 150 // len(group))
     rng = random.Random(7)
@@ -117,7 +117,7 @@ def main():
     parser.add_argument("--largest", type=int, default=16, help="largest module size")
     parser.add_argument("--old", action="store_true", help="three 16-entry banks, six narrow, queue of 4")
     parser.add_argument("--slots", type=int, help="ring slots in place of 32 / LANES + 4")
-    parser.add_argument("--narrow", type=int, help="narrow banks in place of 12")
+    parser.add_argument("--narrow", type=int, help="narrow banks in place of 16")
     parser.add_argument("--depth", type=int, help="module queue entries in place of 13")
     arguments = parser.parse_args()
     lanes = arguments.lanes
@@ -137,6 +137,8 @@ def main():
     named = {
         f"{lanes}x{lanes}, 3x3, 3x3": [(lanes, lanes), (3, 3), (3, 3)] * 300,
         "16x16, 3x3, 3x3": [(16, 16), (3, 3), (3, 3)] * 300,
+        "16x16, 13 x 1x1": ([(16, 16)] + [(1, 1)] * 13) * 40,
+        "16x16, 20 x 1x1": ([(16, 16)] + [(1, 1)] * 20) * 30,
         "uniform 1 to 16": [(size, size) for size in (sizes.randint(1, 16) for _ in range(2000))],
     }
     for name, modules in named.items():

@@ -9,7 +9,7 @@
 module spb_lanes #(
     parameter int LANES = 16,
     parameter int RING_SLOTS = 6,
-    parameter int NARROW_BANKS = 12,
+    parameter int NARROW_BANKS = 16,
     parameter int INDEX_BITS = 4,
     localparam int COPIES = (LANES + 3) / 4,
     localparam int BANK_BITS = INDEX_BITS + 1

@@ -112,12 +112,15 @@ module spb_sequencer #(
   localparam int SLOT_MODULES = 8;
 
   // Lane banks and module queue, sized so that the loader can run 12 comparator cycles ahead even
-  // when every module ahead is 1 x 1, which a module of 16 stereo clusters needs. The queue has one
-  // entry more than that lead, because a full queue takes a new module only in the cycle after the
-  // comparator has taken its head. The ring holds two modules of 16 stereo clusters and four short
-  // ones, the fewest slots with which the lane schedule model keeps pace on all its streams.
+  // when every module ahead is 1 x 1, which a module of 16 stereo clusters needs. A narrow bank is
+  // busy until the fourth cycle after its module's row, so in a run of 1 x 1 modules of any length
+  // four banks belong to modules that the comparator has already taken: 16 narrow banks keep 12
+  // modules ahead. The queue has one entry more than that lead, because a full queue takes a new
+  // module only in the cycle after the comparator has taken its head. The ring holds two modules of
+  // 16 stereo clusters and four short ones. Each size is the fewest with which the lane schedule
+  // model keeps pace on all its streams.
   localparam int RING_SLOTS = 32 / LANES + 4;
-  localparam int NARROW_BANKS = 12;
+  localparam int NARROW_BANKS = 16;
   localparam int DEPTH = 13;
   localparam int INDEX_BITS = $clog2(NARROW_BANKS);
   localparam int BANK_BITS = INDEX_BITS + 1;
