@@ -781,6 +781,23 @@ def pruner_cases(rng, clusters):
             wide_mix]
 
 
+# 16 x 16 modules after runs of 1 x 1 modules
+
+def wide_lead_cases(rng, clusters):
+    """A 16 x 16 module may start in the comparator only with four reads of its load left, so after
+    any run of 1 x 1 modules the loader must still be 12 modules ahead. Runs of 13 and 20 are longer
+    than that lead, and 20 is also longer than the module queue."""
+    cases = []
+    for ones in (13, 20):
+        sizes = [16] + [1] * ones
+        groups = -(-2600 // sum(sizes))
+        case = stream_case(rng, sizes, len(sizes) * groups,
+                           f"16x16 modules, each followed by {ones} 1x1 modules")
+        assert owed_window(case, clusters) > 2000
+        cases.append(case)
+    return cases
+
+
 # Saturation and rounding
 
 def extreme_cases(rng):
@@ -959,6 +976,7 @@ def main():
     write("bist", restart_cases(random.Random(10), "BIST"))
     rng = random.Random(13)
     write("ready", [ready_case(rng, clusters), stall_case(rng)])
+    write("wide_lead", wide_lead_cases(random.Random(14), clusters))
 
 
 if __name__ == "__main__":
