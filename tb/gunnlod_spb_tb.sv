@@ -1080,6 +1080,23 @@ module gunnlod_spb_tb #(
                number, square_sizes.size(), pattern[0], pattern[0], point_owed.size());
   endtask
 
+  // Sizes repeat one 16 x 16 module and a run of 1 x 1 modules
+  task automatic check_wide_lead(input int number, input int ones, output bit good);
+    check_square_stream(number, good);
+    if (!good)
+      return;
+    foreach (square_sizes[step])
+      if (square_sizes[step] != (step % (ones + 1) == 0 ? 16 : 1))
+        good = 0;
+    if (square_sizes.size() % (ones + 1) != 0)
+      good = 0;
+    if (!good)
+      fail($sformatf("case %0d: sizes do not repeat 16 and %0d times 1", number, ones));
+    else
+      $display("case %0d: %0d modules in groups of 16 and %0d 1 x 1, %0d points", number,
+               square_sizes.size(), ones, point_owed.size());
+  endtask
+
   // Every size from 1 to 16 occurs
   task automatic check_every_size(input int number, output bit good);
     bit [16:1] seen;
@@ -1174,6 +1191,16 @@ module gunnlod_spb_tb #(
     check_lane_mix(12, 16, shape_good);
     if (shape_good)
       measure_owed_case(12, "wide_mix_rate_pct", 98.0);
+
+    // 16 x 16 modules after runs of 1 x 1 modules, read from a file of their own because pruner.hex
+    // holds as many cases as the bench takes and sign-off allows no further run
+    read_cases("wide_lead");
+    check_wide_lead(0, 13, shape_good);
+    if (shape_good)
+      measure_owed_case(0, "wide_lead_13_rate_pct", 98.0);
+    check_wide_lead(1, 20, shape_good);
+    if (shape_good)
+      measure_owed_case(1, "wide_lead_20_rate_pct", 98.0);
   endtask
 
   // Cuts a stream of 1x1 modules (one word a side and one point each) after point_ready was low for
