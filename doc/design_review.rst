@@ -346,8 +346,8 @@ timing report or by the floorplan check in CI, and clock items by ``scripts/cloc
        and n x n modules with n uniform from 1 to 16 gave 97.08.
      - serious
      - A ring of 32 / ``LANES`` + 4 slots of ``LANES`` entries, one slot per group of stereo
-       clusters, 12 narrow banks and a module queue of 13 (specification, Lane slots). At
-       ``LANES`` = 8 the register file holds 88 entries against 60.
+       clusters, 16 narrow banks (row G5) and a module queue of 13 (specification, Lane slots).
+       At ``LANES`` = 8 the register file holds 96 entries against 60.
      - ``+test=pruner`` (``lane_mix_rate_pct`` for ``LANES`` x ``LANES``, 3 x 3, 3 x 3 modules and
        ``uniform_size_rate_pct`` for n x n modules with n from 1 to 16, goal 98 each), the cycle
        model of the specification (Lane slots)
@@ -368,7 +368,7 @@ timing report or by the floorplan check in CI, and clock items by ``scripts/cloc
        per 100 cycles in the cycle model, and 16 x 16 modules each followed by two 3 x 3 modules
        81, although the statement of work's throughput rule covers these modules.
      - serious
-     - Eight slots at ``LANES`` = 8 (32 / ``LANES`` + 4), 12 narrow banks and a queue of 13, sized
+     - Eight slots at ``LANES`` = 8 (32 / ``LANES`` + 4), narrow banks (row G5) and a queue of 13, sized
        for modules of up to 16 stereo clusters. The cycle model gives 99.40 at worst, and the
        fixed outline holds 2.0 points more utilization at the floorplan (56.6%).
      - ``+test=pruner`` (``wide_mix_rate_pct`` for 16 x 16, 3 x 3, 3 x 3 modules, goal 98), the
@@ -402,3 +402,16 @@ timing report or by the floorplan check in CI, and clock items by ``scripts/cloc
      - The text gives the measured figures, the streams behind the model's figures, the select
        of lanes 0 and 1 with the narrow banks, and the depth for every lane count.
      - the specification
+   * - G5
+     - A narrow bank stays busy until the fourth cycle after its module's row, so in a run of 1 x 1
+       modules four of the 12 narrow banks belonged to modules that the comparator had already
+       taken, and the loader ran only eight modules ahead. A 16 x 16 module after more than twelve
+       1 x 1 modules then waited to start: with thirteen, 87.88 per 100 cycles at ``LANES`` = 16,
+       and 59.18 against the 64.44 that the comparator allows at ``LANES`` = 8. The sizing had
+       tried runs of at most 12 short modules.
+     - serious
+     - 16 narrow banks, with the queue of 13 unchanged (specification, Narrow lane banks), and
+       57.2% utilization at the floorplan. The cycle model now tries runs of up to 40 short
+       modules after a long one.
+     - ``+test=pruner`` (``wide_lead_13_rate_pct`` and ``wide_lead_20_rate_pct`` for 16 x 16
+       modules each followed by thirteen or twenty 1 x 1 modules, goal 98), the cycle model

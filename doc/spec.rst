@@ -46,7 +46,7 @@ pair a cycle into the crossing and the rotation array, and the finished points l
        protocol checks
      - 2 x 1,300 (estimate)
    * - module sequencer
-     - head pairing, a ring of eight lane slots of eight entries and 12 lane banks of two
+     - head pairing, a ring of eight lane slots of eight entries and 16 lane banks of two
        entries, port B reads of both buffers, slot packing, row pipeline, pruner credits
      - 2,300 (estimate)
    * - overlap lookup
@@ -79,14 +79,12 @@ pair a cycle into the crossing and the rotation array, and the finished points l
 
 The lane and pruner figures come from the first synthesis. The others are still the plan's
 estimates, and together they fall short of the 37,933 cells that the whole design synthesized to.
-The pruner slots and narrow lane banks (Pruner slots and credits), added after the RTL freeze,
-took the synthesized design from 38,938 to 41,387 logic cells, from 11,698 to 12,043 flops and from
-822,537 to 858,608 um2 of cell area (4.4% more), which raises the utilization of the fixed core at
-the floorplan from 53.27% to 54.48%. The ring of lane slots (Lane slots), the second change after the
-freeze, gives 43,646 logic cells, 12,911 flops and 916,982 um2 of cell area, and 56.6% at the
-floorplan (commit c235f9c). Most of the growth is in the eight slots, the 12 narrow banks and the
-queue of 13 modules that modules of up to 16 stereo clusters need (862,515 um2 with five slots,
-eight narrow banks and a queue of five).
+The two changes after the RTL freeze, the pruner slots (Pruner slots and credits) and the lane
+slots with their narrow banks (Narrow lane banks, Lane slots), bring the synthesized design at
+``LANES`` = 8 to 44,230 logic cells, 13,115 flops and 932,561 um2 of cell area, 57.2% of the fixed
+core at the floorplan against 53.27% at the freeze (commit 7908d89). Most of the growth is in the
+eight slots, the 16 narrow banks and the queue of 13 modules that modules of up to 16 stereo
+clusters need.
 
 Units
 =====
@@ -126,7 +124,7 @@ A paired module with no clusters on one side makes no candidates. It retires in 
 frees both slots without entering the pruner.
 
 Stereo clusters (centroid and charge, 20 bits) are loaded one per cycle from port B of the stereo
-buffer into the lane register file. A module with one or two stereo clusters takes one of 12
+buffer into the lane register file. A module with one or two stereo clusters takes one of 16
 banks of two entries (see Narrow lane banks). Any other module takes one slot of ``LANES`` entries for
 each group of ``LANES`` stereo clusters, from a ring of 32 / ``LANES`` + 4 slots (see Lane slots). At
 ``LANES`` = 8 there are eight slots, and a module of three to eight stereo clusters takes one slot and
@@ -551,21 +549,23 @@ Narrow lane banks
 A lane bank is busy from the start of its load until the third edge after the axial read of the
 module's last row (see Module sequencer). For a module loaded in cycle t whose rows start at t + 1,
 that is A + 4 cycles, so a stream of 1 x 1 modules keeps five banks busy. A module with one or two
-stereo clusters therefore takes one of 12 two-entry banks (narrow banks) instead of a ring slot.
+stereo clusters therefore takes one of 16 two-entry banks (narrow banks) instead of a ring slot.
 Lanes 0 and 1 read the narrow bank, and the other lanes report 0 because the module has at most two
-stereo clusters. Twelve narrow banks let the loader run 12 modules of 1 x 1 ahead of the comparator
-while the banks of the modules just finished are still busy, which a 16 x 16 module after them
-needs. With 11 narrow banks, 16 x 16 modules each followed by 12 modules of 1 x 1 reach 90.6 per 100
-cycles in the cycle model at ``LANES`` = 8 (Lane slots). Narrow banks are taken and freed in module order, as the
-ring slots are.
+stereo clusters. Narrow banks are taken and freed in module order, as the ring slots are.
+
+The count of 16 comes from the longest module. A module of 16 stereo clusters must start its load
+12 comparator cycles before its first row (see Pipeline and throughput), so when 1 x 1 modules come
+before it the loader must hold 12 of them that the comparator has not yet taken. In a run of 1 x 1
+modules the four modules that the comparator took last still hold their banks as well, so 16 banks
+keep that lead after a run of any length. With 15, the cycle model gives 97.3 per 100 cycles at
+``LANES`` = 16 for sixteen 1 x 1 modules after each 16 x 16 module (Lane slots).
 
 For streams that give few points the pruner run measures the share of cycles in which both input
 streams take a word: 1 x 1 modules each followed by two modules empty on both sides
 (``empty_gap_stream_pct``), 1 x 1 modules each followed by a module of two clusters on the axial side
 only and then a module of two clusters on the stereo side only, which the number check drops
 (``dropped_gap_stream_pct``), 2 x 2 modules (``narrow_bank_stream_pct``), and 1 x 3 and 3 x 1 modules
-alternating (``wide_bank_stream_pct``). Each must reach 98. With one credit per module and three
-lane banks they measured 88.80, 90.23, 27.78 and 26.47.
+alternating (``wide_bank_stream_pct``). Each must reach 98.
 
 The sequencer makes one decision a cycle, and a dropped head takes a decision of its own. In the
 dropped stream above each side sends three words for the three decisions of a group (one pair and
@@ -579,69 +579,59 @@ At ``LANES`` = 16 the bench measured 100% (``bench_point_rate_pct``) for the sus
 16 x 16 modules. At ``LANES`` = 8 the bench runs the sustained workload with 8 x 8 modules
 (``+test=workload``, ``bench_point_rate_pct``, goal 99 or more) and a case of 8 x 8 modules
 alternating with 1 x 1 modules (``+test=pruner``, ``alternating_rate_pct``, goal 98 or more). On the
-current RTL both measure 100 points per 100 cycles. The alternating case measured 74.94 while the
-credit still returned after the holding register of the pair issue and the pass stage had to wait
-for the holding register to empty.
+current RTL both measure 100 points per 100 cycles.
 
 The pruner run also measures two streams of small modules, sent without gaps and with
 ``point_ready`` held high, in which every axial cluster matches exactly one stereo cluster. The
 first has 2,560 modules of 1 x 1 clusters (``single_cluster_rate_pct``). The second has 1,024
 modules of 1 x 1 to 4 x 4 clusters in the repeated order 1, 1, 2, 1, 3, 1, 4, 2, 2, 3, 2, 4, 3, 3,
 4, 4, so that every size follows every size (``small_module_rate_pct``). Both are counted from 10%
-to 90% of their points and must reach 99 points per 100 cycles. With one credit per module and
-three lane banks they measured 31.27 and 60.54.
+to 90% of their points and must reach 99 points per 100 cycles.
 
-Four more streams of the pruner run mix long and short modules, with the same matching and sending:
-``LANES`` x ``LANES`` modules each followed by two 3 x 3 modules (``lane_mix_rate_pct``), 16 x 16
-modules each followed by two 3 x 3 modules (``wide_mix_rate_pct``), and 400 modules of n x n
-clusters with n uniform from 1 to 16 (``uniform_size_rate_pct``). Each point owes ceil(S /
-``LANES``) comparator cycles, and the figure is the cycles owed by the points of the 10% to 90%
-window per 100 cycles of the window, which can come out slightly above 100 where the window's ends
-cut a module. The fourth sends ``LANES`` x ``LANES`` modules followed in turn by four and by seven
-1 x 1 modules (``lane_lead_rate_pct``), which needs the loader ``LANES`` - 4 modules ahead. Each
-must reach 98.
+Six more streams of the pruner run mix long and short modules, with the same matching and sending:
+
+* ``LANES`` x ``LANES`` modules each followed by two 3 x 3 modules (``lane_mix_rate_pct``),
+* 16 x 16 modules each followed by two 3 x 3 modules (``wide_mix_rate_pct``),
+* 400 modules of n x n clusters with n uniform from 1 to 16 (``uniform_size_rate_pct``),
+* ``LANES`` x ``LANES`` modules followed in turn by four and by seven 1 x 1 modules
+  (``lane_lead_rate_pct``), which needs the loader ``LANES`` - 4 modules ahead,
+* 16 x 16 modules each followed by thirteen 1 x 1 modules (``wide_lead_13_rate_pct``) and by twenty
+  (``wide_lead_20_rate_pct``), which need the loader 12 modules ahead after a run of 1 x 1 modules
+  longer than that lead. These two come from a case file of their own (``wide_lead.hex``).
+
+Each point owes ceil(S / ``LANES``) comparator cycles, and the figure is the cycles owed by the
+points of the 10% to 90% window per 100 cycles of the window, which can come out slightly above 100
+where the window's ends cut a module. Each must reach 98.
 
 .. list-table:: Streams of long and short modules, per 100 cycles of what the streams allow
    :header-rows: 1
-   :widths: 24 15 15 15 15 16
+   :widths: 40 30 30
 
    * - stream
-     - three banks, ``LANES`` = 8
-     - three banks, ``LANES`` = 16
-     - ring of five, ``LANES`` = 8
-     - ring of eight, ``LANES`` = 8
-     - ring of six, ``LANES`` = 16
+     - ``LANES`` = 8
+     - ``LANES`` = 16
    * - ``lane_mix_rate_pct``
-     - 93.33
-     - 70.81
-     - 100
      - 100
      - 100
    * - ``wide_mix_rate_pct``
-     -
-     -
-     - 80.52
      - 99.67
      - 100
    * - ``uniform_size_rate_pct``
-     - 99.09
-     - 97.08
-     - 99.80
      - 100.18
      - 100
    * - ``lane_lead_rate_pct``
-     -
-     -
      - 100
      - 100
-     - 100
+   * - ``wide_lead_13_rate_pct``
+     - 100.00
+     - 100.00
+   * - ``wide_lead_20_rate_pct``
+     - 100.16
+     - 100.00
 
-The ring of eight slots and the ring of six are the current RTL at ``LANES`` = 8 and 16 (commit
-c235f9c). The ring of five, with eight narrow banks and a queue of five, is commit 648879a. The
-``LANES`` = 16 figures come from runs by hand of a copy of the testbench that sets 16 lanes on its
-top and passes them to the design, and for the ring of six the copy read cases generated with
-``--lanes 16``. A ring of five
-measured 93.16 on ``lane_lead_rate_pct`` with a queue of four modules (see Module sequencer).
+The figures are for commit 7908d89 with the testbench of commit 26086a4. The ``LANES`` = 16
+column comes from runs by hand of a copy of the testbench that sets 16 lanes on its top, passes
+them to the design and reads cases generated with ``--lanes 16``.
 
 Lane slots
 ----------
@@ -690,7 +680,7 @@ The ring gives a module one slot of ``LANES`` entries for each group of ``LANES`
 so a short module no longer takes a whole 16-entry bank, and M3 loads into the fourth slot from
 cycle 14 and follows M2 without a gap. A slot is read by lane l at its entry l, and the second group
 of a long module reads the next slot of the ring, so at ``LANES`` = 8 each lane selects one of eight
-entries, and lanes 0 and 1 one of 20 with the narrow banks.
+entries, and lanes 0 and 1 one of 24 with the narrow banks.
 
 A module wider than the lanes takes two slots at ``LANES`` = 8, and the ring must hold two of them
 besides the short modules between. With 16 x 16, 3 x 3, 3 x 3 modules repeated, M3 needs two slots
@@ -698,16 +688,34 @@ while M0's two, M1's and M2's are still taken, which is six. A ring of five made
 for M0's slots, and the stream reached 80.9 per 100 cycles in the cycle model. Eight slots hold 64
 entries at ``LANES`` = 8, against the 48 of three banks, and six slots 96 at ``LANES`` = 16.
 
-The sizes, 32 / ``LANES`` + 4 slots, 12 narrow banks and a queue of 13 modules, were chosen with a
+The sizes, 32 / ``LANES`` + 4 slots, 16 narrow banks and a queue of 13 modules, were chosen with a
 cycle model of the loader and the comparator (``model/lane_schedule.py``). It runs the start rule,
 the busy time of a bank and the queue, with descriptors always waiting and without the pruner
-credits, so its figures are estimates. It tries a long module followed by one to 12 short ones of
-every size up to 16 x 16, 600 repeated random groups of the same sizes, and five streams of n x n
-modules with n uniform from 1 to 16. The lowest figure it finds is 99.40 per 100 cycles of what the
-streams allow at ``LANES`` = 8 and 99.23 at ``LANES`` = 16. One slot, one narrow bank or one queue
-entry fewer gives 98 or less on some stream (seven slots 91.94 and five slots at ``LANES`` = 16
-90.61). The ring of five with eight narrow banks and a queue of five, which the block had before,
-gave 75.02 at ``LANES`` = 8, and the three banks with a queue of four 79.31.
+credits, so its figures are estimates. It tries a long module followed by 1 to 24, 32 or 40 short
+ones of every size up to 16 x 16, 600 repeated random groups of the same sizes, and five streams of
+n x n modules with n uniform from 1 to 16. The lowest figure it finds is 99.40 per 100 cycles of
+what the streams allow at ``LANES`` = 8 and 99.23 at ``LANES`` = 16. With one size reduced the
+lowest figure falls below 98 at ``LANES`` = 16, and at 8 as well except for the narrow banks.
+
+.. list-table:: Lowest figure of the cycle model with one size reduced
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - sizes
+     - ``LANES`` = 8
+     - ``LANES`` = 16
+   * - as built
+     - 99.40
+     - 99.23
+   * - one slot fewer
+     - 91.94
+     - 90.61
+   * - 15 narrow banks
+     - 98.21
+     - 97.34
+   * - queue of 12
+     - 97.98
+     - 96.86
 
 Clocks and resets
 =================
