@@ -786,7 +786,9 @@ def pruner_cases(rng, clusters):
 def wide_lead_cases(rng, clusters):
     """A 16 x 16 module may start in the comparator only with four reads of its load left, so after
     any run of 1 x 1 modules the loader must still be 12 modules ahead. Runs of 13 and 20 are longer
-    than that lead, and 20 is also longer than the module queue."""
+    than that lead, and 20 is also longer than the module queue. The third stream changes the run
+    length after every 16 x 16 module, from 1 to 20 and again, so that short and long runs of odd
+    and even length follow each other."""
     cases = []
     for ones in (13, 20):
         sizes = [16] + [1] * ones
@@ -795,6 +797,16 @@ def wide_lead_cases(rng, clusters):
                            f"16x16 modules, each followed by {ones} 1x1 modules")
         assert owed_window(case, clusters) > 2000
         cases.append(case)
+
+    # drawn after the two above to keep them unchanged
+    sizes = []
+    for ones in range(1, 21):
+        sizes += [16] + [1] * ones
+    rounds = -(-2600 // sum(sizes))
+    case = stream_case(rng, sizes, len(sizes) * rounds,
+                       "16x16 modules, each followed by 1 to 20 1x1 modules in turn")
+    assert owed_window(case, clusters) > 2000
+    cases.append(case)
     return cases
 
 
