@@ -1097,6 +1097,30 @@ module gunnlod_spb_tb #(
                square_sizes.size(), ones, point_owed.size());
   endtask
 
+  // Sizes repeat one 16 x 16 module and 1 x 1 modules, the run growing by one after each long module
+  // from 1 to longest and then starting again
+  task automatic check_wide_steps(input int number, input int longest, output bit good);
+    int pattern [$];
+    check_square_stream(number, good);
+    if (!good)
+      return;
+    for (int ones = 1; ones <= longest; ones++) begin
+      pattern.push_back(16);
+      repeat (ones)
+        pattern.push_back(1);
+    end
+    foreach (square_sizes[step])
+      if (square_sizes[step] != pattern[step % pattern.size()])
+        good = 0;
+    if (square_sizes.size() % pattern.size() != 0)
+      good = 0;
+    if (!good)
+      fail($sformatf("case %0d: sizes do not repeat 16 followed by 1 to %0d times 1", number, longest));
+    else
+      $display("case %0d: %0d modules in rounds of 16 followed by 1 to %0d 1 x 1, %0d points", number,
+               square_sizes.size(), longest, point_owed.size());
+  endtask
+
   // Every size from 1 to 16 occurs
   task automatic check_every_size(input int number, output bit good);
     bit [16:1] seen;
@@ -1201,6 +1225,9 @@ module gunnlod_spb_tb #(
     check_wide_lead(1, 20, shape_good);
     if (shape_good)
       measure_owed_case(1, "wide_lead_20_rate_pct", 98.0);
+    check_wide_steps(2, 20, shape_good);
+    if (shape_good)
+      measure_owed_case(2, "wide_lead_mixed_rate_pct", 98.0);
   endtask
 
   // Cuts a stream of 1x1 modules (one word a side and one point each) after point_ready was low for
