@@ -413,5 +413,6 @@ timing report or by the floorplan check in CI, and clock items by ``scripts/cloc
      - 16 narrow banks, with the queue of 13 unchanged (specification, Narrow lane banks), and
        57.2% utilization at the floorplan. The cycle model now tries runs of up to 40 short
        modules after a long one.
-     - ``+test=pruner`` (``wide_lead_13_rate_pct`` and ``wide_lead_20_rate_pct`` for 16 x 16
-       modules each followed by thirteen or twenty 1 x 1 modules, goal 98), the cycle model
+     - ``+test=pruner`` (``wide_lead_13_rate_pct``, ``wide_lead_20_rate_pct`` and
+       ``wide_lead_mixed_rate_pct`` for 16 x 16 modules each followed by thirteen, twenty or 1 to
+       20 1 x 1 modules, goal 98), the cycle model

@@ -588,16 +588,19 @@ modules of 1 x 1 to 4 x 4 clusters in the repeated order 1, 1, 2, 1, 3, 1, 4, 2,
 4, 4, so that every size follows every size (``small_module_rate_pct``). Both are counted from 10%
 to 90% of their points and must reach 99 points per 100 cycles.
 
-Six more streams of the pruner run mix long and short modules, with the same matching and sending:
+Seven more streams of the pruner run mix long and short modules, with the same matching and sending:
 
 * ``LANES`` x ``LANES`` modules each followed by two 3 x 3 modules (``lane_mix_rate_pct``),
 * 16 x 16 modules each followed by two 3 x 3 modules (``wide_mix_rate_pct``),
 * 400 modules of n x n clusters with n uniform from 1 to 16 (``uniform_size_rate_pct``),
 * ``LANES`` x ``LANES`` modules followed in turn by four and by seven 1 x 1 modules
   (``lane_lead_rate_pct``), which needs the loader ``LANES`` - 4 modules ahead,
-* 16 x 16 modules each followed by thirteen 1 x 1 modules (``wide_lead_13_rate_pct``) and by twenty
-  (``wide_lead_20_rate_pct``), which need the loader 12 modules ahead after a run of 1 x 1 modules
-  longer than that lead. These two come from a case file of their own (``wide_lead.hex``).
+* 16 x 16 modules each followed by thirteen 1 x 1 modules (``wide_lead_13_rate_pct``), by twenty
+  (``wide_lead_20_rate_pct``), and by runs of 1 x 1 modules whose length steps from 1 to 20 and
+  starts again (``wide_lead_mixed_rate_pct``). They need the loader 12 modules ahead after a run of
+  1 x 1 modules longer than that lead, and the stepped runs also change the number of narrow banks
+  freed while a long module loads. These three come from a case file of their own
+  (``wide_lead.hex``).
 
 Each point owes ceil(S / ``LANES``) comparator cycles, and the figure is the cycles owed by the
 points of the 10% to 90% window per 100 cycles of the window, which can come out slightly above 100
@@ -628,8 +631,11 @@ where the window's ends cut a module. Each must reach 98.
    * - ``wide_lead_20_rate_pct``
      - 100.16
      - 100.00
+   * - ``wide_lead_mixed_rate_pct``
+     - 100.00
+     - 100.00
 
-The figures are for commit 7908d89 with the testbench of commit 26086a4. The ``LANES`` = 16
+The figures are for the RTL of commit 7908d89 with the testbench of commit b49c5ba. The ``LANES`` = 16
 column comes from runs by hand of a copy of the testbench that sets 16 lanes on its top, passes
 them to the design and reads cases generated with ``--lanes 16``.
 
