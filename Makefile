@@ -156,7 +156,7 @@ $(eval $(call eco_round,1,6_2_route,6_3_eco,flow/6_3_eco.tcl,repair))
 $(eval $(call eco_round,2,6_3_eco,6_3_eco_check,flow/6_3_eco.tcl,check))
 
 # Metal fill in the database, after the last routing change
-$(STAMPS)/6_4_fill: $(BUILD)/6_3_eco_check.odb flow/6_4_fill.tcl flow/fill.tcl flow/settings/fill.tcl flow/settings/fill.json flow/parasitics.tcl \
+$(STAMPS)/6_4_fill: $(BUILD)/6_3_eco_check.odb flow/6_4_fill.tcl flow/fill.tcl flow/settings/fill.tcl flow/settings/fill.json flow/settings/fill_final.json flow/parasitics.tcl \
 		flow/load.tcl flow/settings/design.tcl FORCE
 	$(call stamp)
 
