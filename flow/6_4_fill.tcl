@@ -12,7 +12,7 @@ filler_placement $fill_filler_cells
 check_placement
 
 # Metal1 to TopMetal1
-# Metal2 and Metal3 take long and 1.5 um wide shapes as well, because with 16 narrow lane banks
+# Metal2 and Metal3 take 1.5 um wide and 5 um long shapes as well, because with 16 narrow lane banks
 # the shapes of the trial fill left Metal2 at 33.3% against the global minimum of 35%.
 set fill_final_rules flow/settings/fill_final.json
 metal_fill $fill_final_rules
