@@ -240,3 +240,13 @@ file.
      - 0 router markers
      - 2323.20 x 1538.46
      - 43,646
+   * - :doc:`24 <24_narrow_banks>`
+     - 16 narrow lane banks, commit 7908d89
+     - sign-off, SIGNOFF OPEN (TM2.c pending)
+     - +0.100
+     - 0
+     - +0.016
+     - 0
+     - 0 router markers, antennas 0, DRC 0 but TM2.c
+     - 2323.20 x 1538.46
+     - 44,230
