@@ -1042,17 +1042,25 @@ module gunnlod_spb_tb #(
     good = 1;
   endtask
 
+  // Module sizes repeat the pattern a whole number of times
+  function automatic bit sizes_repeat(input int pattern [$]);
+    if (square_sizes.size() % pattern.size() != 0)
+      return 0;
+    foreach (square_sizes[step])
+      if (square_sizes[step] != pattern[step % pattern.size()])
+        return 0;
+    return 1;
+  endfunction
+
   // Sizes repeat one long_size x long_size module and two 3 x 3 modules
   task automatic check_lane_mix(input int number, input int long_size, output bit good);
-    int pattern [3];
+    int pattern [$];
     check_square_stream(number, good);
     if (!good)
       return;
     pattern = '{long_size, 3, 3};
-    foreach (square_sizes[step])
-      if (square_sizes[step] != pattern[step % 3])
-        good = 0;
-    if (!good || square_sizes.size() % 3 != 0)
+    good = sizes_repeat(pattern);
+    if (!good)
       fail($sformatf("case %0d: sizes do not repeat %0d, 3, 3", number, pattern[0]));
     else
       $display("case %0d: %0d modules in groups of %0d, 3 and 3 clusters, %0d points", number,
@@ -1062,17 +1070,16 @@ module gunnlod_spb_tb #(
   // Sizes repeat one LANES x LANES module (at most 16) and four 1 x 1 modules, then one LANES x LANES
   // module and seven 1 x 1 modules
   task automatic check_lane_lead(input int number, output bit good);
-    int pattern [13];
+    int pattern [$];
     check_square_stream(number, good);
     if (!good)
       return;
-    pattern = '{default: 1};
+    repeat (13)
+      pattern.push_back(1);
     pattern[0] = LANES < 16 ? LANES : 16;
     pattern[5] = pattern[0];
-    foreach (square_sizes[step])
-      if (square_sizes[step] != pattern[step % 13])
-        good = 0;
-    if (!good || square_sizes.size() % 13 != 0)
+    good = sizes_repeat(pattern);
+    if (!good)
       fail($sformatf("case %0d: sizes do not repeat %0d, four times 1, %0d, seven times 1", number, pattern[0],
                      pattern[0]));
     else
@@ -1082,14 +1089,14 @@ module gunnlod_spb_tb #(
 
   // Sizes repeat one 16 x 16 module and a run of 1 x 1 modules
   task automatic check_wide_lead(input int number, input int ones, output bit good);
+    int pattern [$];
     check_square_stream(number, good);
     if (!good)
       return;
-    foreach (square_sizes[step])
-      if (square_sizes[step] != (step % (ones + 1) == 0 ? 16 : 1))
-        good = 0;
-    if (square_sizes.size() % (ones + 1) != 0)
-      good = 0;
+    pattern.push_back(16);
+    repeat (ones)
+      pattern.push_back(1);
+    good = sizes_repeat(pattern);
     if (!good)
       fail($sformatf("case %0d: sizes do not repeat 16 and %0d times 1", number, ones));
     else
@@ -1109,11 +1116,7 @@ module gunnlod_spb_tb #(
       repeat (ones)
         pattern.push_back(1);
     end
-    foreach (square_sizes[step])
-      if (square_sizes[step] != pattern[step % pattern.size()])
-        good = 0;
-    if (square_sizes.size() % pattern.size() != 0)
-      good = 0;
+    good = sizes_repeat(pattern);
     if (!good)
       fail($sformatf("case %0d: sizes do not repeat 16 followed by 1 to %0d times 1", number, longest));
     else
